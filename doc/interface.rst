@@ -1,0 +1,714 @@
+Perthite-WUE interface
+======================
+
+This document gives what is seen at the ports and registers of ``wue``, the
+write-update push engine of one hub slice. It is the reference for the
+testbench and for integration. Bit 0 is the least significant bit of every
+field, and a field not named in a table is zero when driven and ignored when
+read.
+
+Ports
+-----
+
+Every output is driven from a flip-flop. Every input is registered at the block
+edge, except ``cpl_ready``, which loads the completion output register in the
+cycle it is presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - North
+     - Core clock, 0.941 ns
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - North
+     - Core reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - North
+     - Register ring clock, 4.0 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - North
+     - Ring reset, active low
+   * - ``in_valid``
+     - 1
+     - in
+     - ``clk``
+     - West
+     - Inbound update offered
+   * - ``in_ready``
+     - 1
+     - out
+     - ``clk``
+     - West
+     - Inbound update accepted when high together with ``in_valid``
+   * - ``in_data``
+     - 512
+     - in
+     - ``clk``
+     - West
+     - Line data, eight 64-bit words, word ``w`` in bits ``64w+63:64w``
+   * - ``in_check``
+     - 64
+     - in
+     - ``clk``
+     - West
+     - SEC-DED check bits, word ``w`` in bits ``8w+7:8w``
+   * - ``in_byte_en``
+     - 64
+     - in
+     - ``clk``
+     - West
+     - Byte enables, bit ``b`` for ``in_data[8b+7:8b]``
+   * - ``in_header``
+     - 48
+     - in
+     - ``clk``
+     - West
+     - Inbound header
+   * - ``own_req_valid``
+     - 1
+     - in
+     - ``clk``
+     - West
+     - Ownership request offered
+   * - ``own_req_ready``
+     - 1
+     - out
+     - ``clk``
+     - West
+     - Ownership request accepted when high together with ``own_req_valid``
+   * - ``own_req``
+     - 64
+     - in
+     - ``clk``
+     - West
+     - Ownership request
+   * - ``own_rsp_valid``
+     - 1
+     - out
+     - ``clk``
+     - West
+     - Ownership response, one cycle, never back-pressured
+   * - ``own_rsp``
+     - 16
+     - out
+     - ``clk``
+     - West
+     - Ownership response
+   * - ``cpl_valid``
+     - 1
+     - out
+     - ``clk``
+     - West
+     - Completion offered
+   * - ``cpl_ready``
+     - 1
+     - in
+     - ``clk``
+     - West
+     - Completion taken when high together with ``cpl_valid``
+   * - ``cpl_data``
+     - 32
+     - out
+     - ``clk``
+     - West
+     - Completion word
+   * - ``out_valid``
+     - 1
+     - out
+     - ``clk``
+     - East
+     - Outbound flit, one cycle, never back-pressured (credits)
+   * - ``out_dest_mask``
+     - 8
+     - out
+     - ``clk``
+     - East
+     - Destination sockets of the flit, bit ``s`` for socket ``s``
+   * - ``out_data``
+     - 512
+     - out
+     - ``clk``
+     - East
+     - Line data, as corrected at ingress
+   * - ``out_check``
+     - 64
+     - out
+     - ``clk``
+     - East
+     - SEC-DED check bits of ``out_data``, as at ingress
+   * - ``out_byte_en``
+     - 64
+     - out
+     - ``clk``
+     - East
+     - Byte enables, as received
+   * - ``out_header``
+     - 48
+     - out
+     - ``clk``
+     - East
+     - Outbound header
+   * - ``out_credit``
+     - 8
+     - in
+     - ``clk``
+     - East
+     - One credit returned for socket ``s`` when bit ``s`` is high
+   * - ``ack_data``
+     - 32
+     - in
+     - ``clk``
+     - East
+     - Two acknowledgment slots
+   * - ``ring_in``
+     - 8
+     - in
+     - ``ring_clk``
+     - North
+     - Register ring, from the previous node
+   * - ``ring_out``
+     - 8
+     - out
+     - ``ring_clk``
+     - North
+     - Register ring, to the next node
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - North
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 48
+     - in
+     - both
+     - North
+     - Scan chain inputs
+   * - ``scan_out``
+     - 48
+     - out
+     - both
+     - North
+     - Scan chain outputs, driven low in the RTL until the chains are stitched
+
+Handshakes
+----------
+
+A transfer on a valid/ready port takes place at a rising edge of ``clk`` at
+which both are high. The source holds valid and the payload until the transfer.
+``in_ready`` and ``own_req_ready`` are registered, so an update can be offered
+while ready is low and is taken at the first edge at which ready is high. The
+two-entry skid buffers behind both ports absorb the transfers made in the cycle
+in which ready falls.
+
+``own_rsp_valid`` and ``out_valid`` are high for exactly one cycle per response
+or flit and have no ready. ``cpl_valid`` stays high, with ``cpl_data`` stable,
+until ``cpl_ready`` is high.
+
+SEC-DED code
+------------
+
+Every 64-bit inbound word and every cache way is protected by the same extended
+Hamming code. Data bit ``j`` sits at code position ``p(j)``, the ``(j+1)``-th
+integer of 3, 5, 6, 7, 9, 10 and so on, that is the positive integers that are
+not powers of two. Check bit ``i`` for ``i`` in 0 to 6 is the XOR of every data
+bit whose position has bit ``i`` set. Check bit 7 is the XOR of all data bits and
+of check bits 0 to 6. An all-zero word has all-zero check bits.
+
+On reception the syndrome ``s[6:0]`` is the XOR of the received check bits 0 to
+6 with those computed from the received data, and ``q`` is the XOR of all 72
+received bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``s``
+     - Meaning
+     - Action
+   * - 0
+     - 0
+     - No error
+     - None
+   * - 1
+     - any
+     - Single error at position ``s`` (``s`` = 0 is check bit 7)
+     - Corrected, counted in ``CORRECTED``
+   * - 0
+     - not 0
+     - Double error
+     - Uncorrectable, counted in ``UNCORRECTABLE``
+
+Every write counts the errors of its eight inbound words, and every request
+that the lookup reads counts the errors of all four ways of its row, whatever
+the outcome. A single error whose position is larger than 71 (or, in a cache way, not in
+the shortened code) is treated as uncorrectable.
+
+Inbound header
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 36:0
+     - ``line``
+     - Line address, physical address bits 42:6
+   * - 39:37
+     - ``writer``
+     - Writing socket
+   * - 47:40
+     - ``tag``
+     - Home agent tag, returned in the completion
+
+Within the slice, ``line[3:2]`` selects the bank, ``line[11:4]`` the set and
+``line[36:12]`` is the tag stored in the cache. ``line[1:0]`` and ``line[36:12]``
+together with the bank and set name one line exactly, and every comparison of
+lines in this document compares all 37 bits.
+
+Ownership request and response
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``op``
+     - 0 ``OWN``, 1 ``SHARE``, 2 ``EVICT``, 3 reserved
+   * - 4:2
+     - ``socket``
+     - Requesting socket
+   * - 41:5
+     - ``line``
+     - Line address
+   * - 49:42
+     - ``tag``
+     - Request tag, returned in the response
+   * - 50
+     - ``sole``
+     - ``SHARE`` only: the home agent knows no other sharer of the line
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``tag``
+     - Request tag
+   * - 9:8
+     - ``status``
+     - 0 ``CLEAR``, 1 ``CONFLICT``, 2 ``REJECT``
+
+Every accepted request gets exactly one response, in acceptance order.
+
+Completion word
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``tag``
+     - Home agent tag of the write
+   * - 9:8
+     - ``status``
+     - 0 ``DONE``, 1 ``MISS``, 2 ``DATA_ERROR``
+   * - 12:10
+     - ``writer``
+     - Writing socket
+
+Every accepted write gets exactly one completion, unless a core reset abandons
+it.
+
+Outbound header
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 36:0
+     - ``line``
+     - Line address
+   * - 39:37
+     - ``writer``
+     - Writing socket
+   * - 45:40
+     - ``tracker``
+     - Tracker index, below ``N_TRACKERS``
+   * - 46
+     - ``gen``
+     - Generation bit of the tracker, inverted at each allocation
+
+Acknowledgment word
+-------------------
+
+``ack_data`` holds two slots with the same layout, slot 0 in bits 15:0 and
+slot 1 in bits 31:16. Both may be valid in one cycle, also for one tracker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - Slot holds an acknowledgment
+   * - 6:1
+     - ``tracker``
+     - Tracker index from the outbound header
+   * - 7
+     - ``gen``
+     - Generation bit from the outbound header
+   * - 10:8
+     - ``source``
+     - Acknowledging socket
+
+Operation
+---------
+
+Writes
+~~~~~~
+
+An accepted write takes a tracker, whose index is also its staging slot, and
+looks up its line in the sharer-vector cache. Every inbound word is checked and
+corrected. The outcome is decided by the lookup and the words' errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Destinations
+     - Completion
+   * - A word is uncorrectable
+     - none
+     - ``DATA_ERROR``
+   * - The line hits a valid, correctable entry
+     - the entry's vector and the writer
+     - ``DONE``
+   * - The line misses, or its entry is uncorrectable
+     - the writer alone
+     - ``MISS``
+
+The writer is a destination in every case but ``DATA_ERROR``, because the
+writer updated its own copy when it wrote and an older update to the line can
+still reach it afterwards. Pushing the new data to the writer again, in order
+behind every older update, leaves the writer with the newest data. After
+``MISS`` the home agent invalidates the other sockets' copies. After
+``DATA_ERROR`` it must invalidate every copy of the line, the writer's too.
+
+Each destination receives flits in the order in which their trackers were
+decided, so two updates to one line reach every socket in decision order. The
+order of flits between different destinations is free. A flit carries one
+tracker's line to every destination in ``out_dest_mask``; a tracker whose
+destinations do not all have credits is sent in several flits. Each flit takes
+one credit from each of its destinations.
+
+A tracker completes when every destination has acknowledged it and every older
+tracker of the same line has completed. Completions of different lines may
+leave in any order. The tracker and its slot stay held until the completion
+word is taken, so a low ``cpl_ready`` uses up trackers and lowers ``in_ready``.
+``in_ready`` is high while the skid buffer has room and the engine is out of
+reset; an accepted write waits in the buffer for a free tracker.
+
+Inbound writes never change the cache.
+
+Ownership operations
+~~~~~~~~~~~~~~~~~~~~
+
+The lookup decides writes and ownership operations in one order. When both
+ports have a request, the arbiter alternates between them.
+
+An ownership operation is answered ``CONFLICT``, and changes nothing, when its
+line matches any write that the engine has accepted and not yet completed,
+including writes still in the inbound port register or its skid buffer.
+Otherwise the answer is ``CLEAR`` (``REJECT`` for ``op`` 3, which changes
+nothing) and the cache changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Entry found (correctable)
+     - No entry, or entry uncorrectable
+   * - ``OWN``
+     - Entry invalidated
+     - No change
+   * - ``SHARE``, ``sole`` = 0
+     - Socket's bit set
+     - No change: the line stays absent and later writes to it miss
+   * - ``SHARE``, ``sole`` = 1
+     - Vector set to the socket's bit alone
+     - Entry allocated with the socket's bit alone, in an invalid way, else in
+       the set's round-robin victim
+   * - ``EVICT``
+     - Socket's bit cleared; the entry stays valid, also with an empty vector
+     - No change
+
+Each set has four ways and a two-bit round-robin pointer, which the sweep sets
+to 0. An allocation takes the lowest-numbered way that is invalid or
+uncorrectable. Only when every way is valid and correctable does it take the
+way that the pointer names, and the pointer then advances by one, modulo four.
+The pointer is stored in way 0's word, and is taken as 0 while that word is
+uncorrectable.
+
+A ``SHARE`` without ``sole`` never allocates, because an entry made on a miss
+would hold only the new sharer while older copies of the line may still exist.
+An uncorrectable entry is treated as absent by every operation, and a row
+rewrite keeps the other ways' code words exactly as they were read, so an
+uncorrectable way stays uncorrectable until it is replaced. A correctable way
+is written back corrected when its row is rewritten.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two writes to one line
+     - Both are pushed, the older first to every destination; the younger
+       completes after the older
+   * - Two writes from two sharers to one line
+     - As above; each writer also receives both lines in decision order and
+       ends with the younger one
+   * - Write and any ownership operation to one line, write accepted first
+     - The operation is answered ``CONFLICT`` until the write's completion is
+       taken
+   * - Ownership operation accepted before a write to its line
+     - The operation is decided first and the write sees its effect
+   * - Two ownership operations to one line or one set
+     - Decided in acceptance order, the second sees the first's effect
+   * - Write and ownership operation presented in one cycle
+     - The arbiter alternates; the order is free, and each sees the other's
+       effect as above
+   * - Two acknowledgments for one tracker in one cycle, two sources
+     - Both counted
+   * - Two acknowledgments for one tracker in one cycle, one source
+     - One counted, one dropped as a duplicate
+   * - Acknowledgment for a free tracker, a wrong generation, or a source not
+       pending
+     - Dropped, counted in ``DROPPED_ACKS``
+   * - Credit for a destination whose counter is at ``CREDIT_LIMIT``
+     - Dropped, counted in ``DROPPED_CREDITS``
+   * - Several trackers ready to complete in one cycle
+     - One enters the completion queue each cycle; the others wait
+   * - Completion word presented while ``cpl_ready`` is low
+     - Held, the queue behind it keeps its order
+
+Credits
+~~~~~~~
+
+Each destination has a credit counter that a core reset sets to the reset value
+of ``CREDIT_LIMIT`` (16). A flit is sent to a destination only while its
+counter is above zero. Credits are counted on the free-running clock, so they
+are never lost while the engine idles. ``CREDIT_LIMIT`` may be written only
+while no update is outstanding; the write sets every counter to the new value.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+in its own domain by two flip-flops, so the synchronized reset is low from the
+second rising edge at which the pin is low, and the registers take their reset
+values at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Takes effect
+     - Effect
+   * - ``rst_n``
+     - 24 ``clk`` cycles
+     - at the third rising edge of ``clk`` at which it is low
+     - Abandons every outstanding write and ownership request, clears trackers,
+       credits, pipelines and registers, drives every output valid and ready
+       low, then sweeps the cache
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - at the third rising edge of ``ring_clk`` at which it is low
+     - Resets the ring node alone; the core and its registers keep their
+       values
+
+A write or ownership request accepted at any edge up to and including the one
+at which the core reset takes effect is abandoned: it gets no completion and no response. A completion taken
+by ``cpl_ready`` at an edge up to and including that one counts as delivered. Flits and
+responses already driven stand.
+
+After ``rst_n`` rises the engine spends two cycles leaving reset and then
+sweeps the cache, writing an invalid entry into every row of every bank, one
+set per cycle, for 256 cycles. ``in_ready`` and ``own_req_ready`` rise after the
+sweep, no more than 264 cycles after ``rst_n`` rises. Every line is then absent,
+so the first write misses. Acknowledgments and credits that arrive during and
+after the reset for abandoned updates find every tracker free or every counter
+full, and are dropped and counted.
+
+A ring reset alone abandons the ring access in flight without an answer. A core
+reset during a ring access makes the node answer it with ``error`` set, and the
+node answers every access with ``error`` while the core is in reset or sweeping.
+
+Register ring
+-------------
+
+The ring carries bytes on ``ring_clk``. A byte with bit 7 low is idle and
+passes through. A frame is four consecutive bytes whose first byte has bit 7
+high. A node passes every byte with exactly one ``ring_clk`` cycle of delay,
+except the frames that it takes. The ring master sends one frame at a time and
+sends the next only after the previous one has come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 7
+     - ``start``
+     - 1
+   * - 0
+     - 6
+     - ``write``
+     - 1 write, 0 read
+   * - 0
+     - 5
+     - ``done``
+     - Set by the node that answered
+   * - 0
+     - 4
+     - ``error``
+     - Set with ``done`` when the access failed
+   * - 0
+     - 3:0
+     - ``hops``
+     - Nodes to pass before the addressed one
+   * - 1
+     - 7:0
+     - ``address``
+     - Register address
+   * - 2
+     - 7:0
+     - ``data_high``
+     - Register data, bits 15:8
+   * - 3
+     - 7:0
+     - ``data_low``
+     - Register data, bits 7:0
+
+A frame with ``done`` = 0 and ``hops`` not zero is passed with ``hops``
+decremented. A frame with ``done`` = 1 is passed unchanged. A frame with
+``done`` = 0 and ``hops`` = 0 is addressed to this node: the node replaces its
+four bytes by idle bytes, performs the access in the core through the
+handshake crossing, and then sends the answer frame, with ``done`` set and, for
+a read, the register's value in bytes 2 and 3. A frame that is addressed to the
+node while it is still answering an earlier one is passed at once with ``done``
+and ``error`` set and its data unchanged. An unmapped address answers with
+``error`` set; a read of it returns 0.
+
+Registers
+---------
+
+All registers are 16 bits wide, lie in the core domain and are reset by the
+core reset alone. Counters saturate at 0xFFFF, and a write of any value clears
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5745
+     - Block identifier
+   * - 0x01
+     - ``STATUS``
+     - R
+     - 0x0000
+     - Bit 0 sweep done, bits 7:1 trackers in use, bit 8 every tracker in use
+   * - 0x02
+     - ``CREDIT_LIMIT``
+     - RW
+     - 0x0010
+     - Bits 4:0, credits per destination, 1 to 31
+   * - 0x03
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - Bits 15:0, no function
+   * - 0x04
+     - ``DROPPED_ACKS``
+     - RC
+     - 0x0000
+     - Acknowledgments dropped
+   * - 0x05
+     - ``DROPPED_CREDITS``
+     - RC
+     - 0x0000
+     - Credits dropped
+   * - 0x06
+     - ``CORRECTED``
+     - RC
+     - 0x0000
+     - Single errors corrected, inbound words and cache ways
+   * - 0x07
+     - ``UNCORRECTABLE``
+     - RC
+     - 0x0000
+     - Double errors detected, inbound words and cache ways
+   * - 0x08
+     - ``INJECT``
+     - RW
+     - 0x0000
+     - Bit 0 flips data bit 0, bit 1 flips data bit 1, of the way that the next
+       ``SHARE`` writes; cleared when used
+   * - 0x09
+     - ``COMPLETED``
+     - RC
+     - 0x0000
+     - Completions taken
+
+``INJECT`` exists to test the entry code: the next ``SHARE`` that writes a way
+stores that way's code word with the selected data bits inverted, so bit 0
+alone makes the entry correctable and bits 0 and 1 make it uncorrectable. A
+``CREDIT_LIMIT`` write of 0 is stored as 1.
