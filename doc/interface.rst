@@ -543,8 +543,10 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each is synchronized
 in its own domain by two flip-flops, so the synchronized reset is low from the
-second rising edge at which the pin is low, and the registers take their reset
-values at the next edge.
+second rising edge at which the pin is low. In the core each unit registers it
+once more, so the core's registers take their reset values at the fourth rising
+edge at which ``rst_n`` is low. The ring node resets straight from its
+synchronizer, at the third rising edge at which ``ring_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +557,7 @@ values at the next edge.
      - Effect
    * - ``rst_n``
      - 24 ``clk`` cycles
-     - at the third rising edge of ``clk`` at which it is low
+     - at the fourth rising edge of ``clk`` at which it is low
      - Abandons every outstanding write and ownership request, clears trackers,
        credits, pipelines and registers, drives every output valid and ready
        low, then sweeps the cache
@@ -665,7 +667,8 @@ them.
      - ``STATUS``
      - R
      - 0x0000
-     - Bit 0 sweep done, bits 7:1 trackers in use, bit 8 every tracker in use
+     - Bit 0 sweep done, bits 7:1 trackers in use, bit 8 every tracker in use,
+       bit 9 engine idle (no request, tracker, flit or sweep in any unit)
    * - 0x02
      - ``CREDIT_LIMIT``
      - RW

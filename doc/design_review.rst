@@ -1,0 +1,226 @@
+Perthite-WUE design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second review read the
+specification of the ports and found R2-1 to R2-4. Every finding below came
+with a failing case and was fixed in the specification as stated. Runs are
+those of the testbench (``tb/runs.txt``). The message and pipeline models are
+``model/wue_messages.m`` and ``model/wue_pipeline.m``, and the fault named with
+a model is the one that it finds when planted, as described in the Perthite-WUE
+specification, section Protocol models.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The bank macros have one port. An ``OWN`` to bank 1 set 0x20 taken at
+       L1 in cycle 100 writes its row in cycle 107. A write to bank 1 set 0x33
+       taken at L1 in cycle 105 passes the set interlock and reads its row in
+       cycle 107 too, so one of the two accesses is lost.
+     - High
+     - Bank write slot: no request to a bank is taken at L1 in the cycle in
+       which an ownership operation to that bank is at L6.
+     - Pipeline model (``NO_BANK_SLOT``); run ``ownership``
+   * - DR-2
+     - A tracker is held from L1, not from L6, for about 113 cycles in all.
+       The 48 trackers of the first estimate then allow 425 lines per 1000
+       cycles, and even 54 stay below the 500 that the specification
+       requires.
+     - High
+     - Tracker held from its reservation at L1 until its completion is taken.
+       ``N_TRACKERS`` is chosen in 58 to 64.
+     - Run ``workload`` (``bench_lines_per_kcycle``)
+   * - DR-3
+     - After a reset every write misses. A miss freed its tracker at L6, so
+       with ``cpl_ready`` low the completion queue overflowed, and slots of
+       outcomes that push nothing were never freed.
+     - High
+     - Every tracker and its slot are held until the completion word is taken.
+       The completion queue holds tracker indices, so back-pressure lowers
+       ``in_ready``.
+     - Run ``backpressure``
+   * - DR-4
+     - S0 writes X, pushed to S1 and S2. S1 then writes Y to the same bytes.
+       X reaches S1 after S1 has written Y, so S1 keeps X while the other
+       copies and memory hold Y.
+     - High
+     - Replaced by the fix of R2-2: the writer is a destination of every
+       update that pushes.
+     - Message model (``WRITER_NEVER``); run ``sameline``
+   * - DR-5
+     - A staging slot was freed when its last flit was read, about 100 cycles
+       before the acknowledgments, while the line must be held until every
+       target has acknowledged.
+     - Medium
+     - The slot index is the tracker index, and the slot is freed with its
+       tracker.
+     - Run ``backpressure``
+   * - DR-6
+     - Unit clock gates opened only on work. A core reset after an idle period
+       reached no gated register, so the sweep never ran. The core side of the
+       ring handshake sat behind a closed gate, so every ring access hung.
+     - High
+     - The synchronized reset opens every gate whose registers reset. Both
+       synchronizers of the handshake run on the free clock, and the register
+       block's gate opens from the synchronized request.
+     - Runs ``reset`` and ``ring``
+   * - DR-7
+     - With ``cpl_ready`` registered, the output register cannot learn in time
+       that its word was taken, so a completion is shown twice or the
+       completion rate is halved.
+     - High
+     - ``cpl_ready`` loads the completion output register and pops the queue
+       in the cycle it is presented.
+     - Run ``backpressure``; placed timing of the ``cpl_ready`` path at SS
+   * - DR-8
+     - A unit gate near the clock root enabled by the raw ``in_valid`` gets
+       its enable about 539 ps after the mean clock edge, but needs it by
+       838 ps less the 300 to 480 ps of clock tree below the gate, a slack of
+       -1 to -181 ps at SS.
+     - High
+     - Leaf gates beside the pins for the port data registers, enabled by the
+       raw valid and the registered ready. Unit gates open one cycle later
+       from the valid registers.
+     - Placed timing at SS with clock-gating checks; run ``burst`` (first
+       write after a long idle period)
+   * - R2-1
+     - The entry of a line shared by S0 and S1 is replaced. A ``SHARE`` for S2
+       then misses and allocates an entry that names S2 alone, so later writes
+       complete ``DONE`` and never reach S0 and S1.
+     - High
+     - The ``sole`` flag: a ``SHARE`` allocates only when the home agent knows
+       no other sharer. A ``SHARE`` without it never allocates, and the line
+       stays absent, so its writes miss.
+     - Message model (``SHARE_ALLOCATES``); run ``ownership``
+   * - R2-2
+     - S1 writes X, pushed to S0. S0 writes Y, then X reaches S0 and is
+       acknowledged before Y is decided. Under the rule "push to the writer
+       only while an older tracker has it pending", Y is not pushed to S0,
+       which keeps X.
+     - High
+     - The writer is in the destination mask of every update that pushes, in
+       order behind every older update of the line.
+     - Message model (``WRITER_WHILE_PENDING``); run ``sameline``
+   * - R2-3
+     - A write to line A waits in the inbound port register or skid buffer
+       while an ``OWN`` of A overtakes it at the arbiter. No tracker holds A,
+       so the ``OWN`` is answered ``CLEAR``, and the write is pushed after
+       ownership was granted.
+     - High
+     - The ownership operation is compared against the writes in the port
+       register and the skid buffer when it is taken at L1, and a match is
+       answered ``CONFLICT``.
+     - Message model (``CONFLICT_TRACKERS_ONLY``); run ``ownership``
+   * - R2-4
+     - S1 writes X, pushed to S0 and S1, then writes Y. The entry is replaced
+       before Y is decided, so Y misses, and a miss pushed nothing. X reaches
+       S1 after Y was written and stays there. A hit with no remote sharer
+       fails the same way.
+     - High
+     - Every outcome but ``DATA_ERROR`` pushes to the writer (``MISS`` to the
+       writer alone). After ``DATA_ERROR`` the home agent invalidates every
+       copy, the writer's too.
+     - Message model (``WRITER_WITH_REMOTE_ONLY``); runs ``sameline`` and
+       ``ecc``
+
+Lesser items
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 28 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L5 is the deepest stage, about 980 ps in RVT for syndrome, correction,
+       tag compare and way select.
+     - Low
+     - The syndrome may be computed in L4 behind the macro read.
+     - Synthesis and placed timing at SS
+   * - The oldest-first egress pick into the staging read address is about
+       1.2 ns in RVT.
+     - Low
+     - The pick is registered ahead of the staging read address (E0).
+     - Placed timing at SS
+   * - Gated and free port registers see different clock latencies.
+     - Low
+     - Both must stay within the sign-off port-register skew of 5% of the
+       period.
+     - Sign-off port-register skew check
+   * - The 2,524 macro inputs need about 50 ps of hold each, so hold buffers
+       crowd the bank and staging channels.
+     - Low
+     - None in the plan. Hold is repaired in the channels and checked at FF.
+     - Placed hold at FF
+   * - A row rewrite could rewrite an uncorrectable way with a new code word
+       and hide the error.
+     - Low
+     - The untouched ways' code words are written back exactly as read.
+     - Run ``ecc``
+   * - ``in_ready`` stays high for two or three cycles after ``rst_n`` falls.
+     - Low
+     - The interface states what a transfer in those cycles becomes.
+     - Run ``reset``
+   * - The ring node's copy of the core reset could come out of reset before
+       the core.
+     - Low
+     - It resets to the in-reset value.
+     - Runs ``reset`` and ``ring``
+   * - A duplicated acknowledgment decremented a count twice, and two in one
+       cycle for one tracker counted once.
+     - Low
+     - The count is the mask of destinations still to acknowledge.
+     - Message model (``ONE_ACKNOWLEDGMENT_PER_CYCLE``); run ``random``
+   * - Acknowledgments and credits of abandoned updates arrive during the
+       256-cycle sweep.
+     - Low
+     - They find every tracker free or every counter full, and are dropped
+       and counted.
+     - Run ``reset``
+   * - Credits returned while egress is gated were lost.
+     - Low
+     - Credit counters run on the free clock.
+     - Run ``credits``
+   * - A chained tracker can point at an older tracker that is freed and
+       reused in its own L6 cycle.
+     - Low
+     - A pointer is dropped when its predecessor leaves the chain, also in
+       the decision cycle of the tracker that holds it.
+     - Pipeline model (``NO_FREED_CORRECTION``); run ``sameline``
+   * - Up to three trackers become ready to complete in one cycle.
+     - Low
+     - One enters the completion queue each cycle, and the others wait in
+       their entries.
+     - Run ``random``
+   * - Holds at L1 lengthen the lookup beyond six cycles.
+     - Low
+     - The lookup latency is reported for a request taken at once and under
+       load.
+     - Runs ``burst`` and ``workload``
+   * - Steady ownership traffic halves the inbound rate through alternation.
+     - Low
+     - The sustained window carries writes alone.
+     - Run ``workload``
+   * - The grid has no M7 straps, so M8 reaches M6 through stacked vias over
+       the 30 mW staging region.
+     - Low
+     - None in the plan. The static drop is checked against the 3% limit.
+     - Sign-off IR drop
+   * - Choosing ``N_TRACKERS`` by cell count could be read as logic added to
+       reach a size.
+     - Low
+     - None needed: the count stays in the range that the requirements
+       accept, and the rate sets its lower end.
+     -

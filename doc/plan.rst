@@ -1,0 +1,802 @@
+Perthite-WUE specification
+==========================
+
+Perthite-WUE is the write-update push engine of one address slice of the
+eight-socket coherence hub. When the home agent accepts a write to a line that
+other sockets hold shared, it hands the line to the engine. The engine looks up
+the line's sharers, pushes the new data to each of them and to the writer, and
+reports completion to the home agent once every destination has acknowledged.
+A line whose sharers the engine does not know is pushed to the writer alone and
+completed as a miss, and the home agent then invalidates the other copies.
+
+The block is built in ASAP7 for a core clock of 0.941 ns (1.0625 GHz). It has
+about 52,000 standard cells and 18 SRAM macros and is placed flat as one level,
+``wue``. What is seen at the ports and registers is specified in the
+Perthite-WUE interface, which this document does not repeat. This document
+gives the structure behind the ports, the pipeline, the sizes and margins, and
+the clocking, reset, scan and floorplan of the block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Ingress
+     - ``wue_ingress``
+     - Inbound and ownership port registers, each with a two-entry skid
+       buffer, SEC-DED check and correction of the eight data words, header
+       decode, arbitration at L1 with the set interlock and the bank write
+       slot, staging write
+   * - Sharer-vector cache
+     - ``wue_lookup``, ``wue_sharer_bank`` (four)
+     - Four banks of two 256x128 macros, 4,096 lines of tag, 8-bit sharer
+       vector, state and SEC-DED, entry correction, tag compare, row rewrite of
+       ownership operations, initialization sweep
+   * - Staging buffer
+     - ``wue_staging``
+     - Ten 64x64 two-clock macros holding the data, check bits and byte
+       enables of 64 lines, one slot for each tracker
+   * - Tracker
+     - ``wue_tracker``
+     - ``N_TRACKERS`` entries, address match, per-line order, acknowledgment
+       masks, ownership answers, completion queue and completion port
+   * - Egress
+     - ``wue_egress``
+     - Destination queues in decision order, credit counters, the pick, the
+       staging read and the outbound port register
+   * - Register ring
+     - ``wue_ring``, ``wue_regs``
+     - Ring node on ``ring_clk``, handshake crossing, configuration and status
+       registers on ``clk``
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``wue_sram_256x128``, ``wue_sram_64x64``, ``wue_clock_gate``, ``wue_sync`` and
+``wue_reset_sync``. The macros are the PDK's ``fakeram_256x128`` (single port)
+and ``fakeregfile_64x64`` (separate read and write clocks). They have a typical
+timing view only, so every timing and power figure that passes through them is
+an estimate.
+
+Operation
+---------
+
+A write is accepted into the inbound port register and waits, in the port
+register or the skid buffer, until the arbiter takes it at L1. There it
+reserves a tracker, whose index is also its staging slot, and its corrected
+line is written into that slot. The lookup reads the line's row, and at L6 the
+tracker decides the outcome and the destination mask (Perthite-WUE interface,
+section Writes). A decided tracker that pushes is appended to the queue of every
+destination in its mask.
+
+Every tracker entry holds the line, writer, home tag, generation bit and
+outcome, the mask of destinations not yet sent, the mask of destinations not
+yet acknowledged, a tail bit and a predecessor pointer. The tail bit marks the
+youngest decided tracker of a line. A write whose line has a tail is chained
+behind it, and its predecessor pointer names that tracker. The pointer is
+dropped when the predecessor enters the completion queue. Because the queue is
+in order, a chained tracker always completes after its predecessor.
+
+Egress keeps one queue of tracker indices for each destination, in decision
+order. Each cycle it picks, round-robin, one destination whose queue is not
+empty and whose credit counter is above zero, and sends the head tracker of
+that queue in one flit to every destination whose head is the same tracker and
+which has a credit. Each destination therefore receives the updates of a line
+in decision order, and a tracker whose destinations lack credits is sent in
+several flits. Each send clears those destinations from the tracker's unsent
+mask.
+
+Acknowledgments arrive in two slots per cycle. Each valid slot whose tracker is
+allocated, whose generation matches and whose source is still pending clears
+that source's bit, so two acknowledgments for one tracker in one cycle are both
+counted and a duplicate finds its bit already clear. Every other acknowledgment
+is dropped and counted.
+
+A tracker is ready to complete when it is decided, both of its masks are empty
+and it has no predecessor. One ready tracker enters the completion queue each
+cycle. The queue holds tracker indices, and its head is prefetched into the
+completion port register. ``cpl_ready`` is not registered. It loads the port
+register with the next word and pops the queue in the cycle it is presented,
+and the taken tracker and its staging slot are freed one cycle later. Trackers
+of every outcome are held until then, so a low ``cpl_ready`` uses up the
+trackers and lowers ``in_ready``.
+
+Ownership operations share the lookup with the writes and are decided at L6 in
+the same order. An operation that is answered ``CLEAR`` and changes its row
+writes the new row back at W8.
+
+Pipeline
+--------
+
+The stages below are counted in cycles. A request that the arbiter takes at
+once is in P0 in the cycle after its transfer and is decided six cycles later,
+at L6, which is the limit of the specification. No path in the pipeline is
+multicycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Work
+   * - P0
+     - West strip
+     - Inbound or ownership port register and skid buffers
+   * - L1
+     - West strip
+     - Arbitration between the two port heads, bank and set decode, set
+       interlock and bank write slot, tracker and staging slot reservation,
+       compare of an ownership operation against the writes in the inbound
+       port register and skid buffer, SEC-DED check and correction of the
+       inbound words
+   * - L2
+     - Bank channel
+     - Request registered beside its bank's macros, staging write issued
+   * - L3
+     - Bank macros
+     - Macros take the set address (the bank's one access in this cycle)
+   * - L4
+     - Bank channel
+     - Four ways (256 bits) registered, entry syndrome computed behind the
+       read
+   * - L5
+     - Bank channel and tracker
+     - Entry correction, tag compare, hit way and vector registered, new row
+       of an ownership operation formed. Address match against every decided
+       tracker registered.
+   * - L6
+     - Tracker
+     - Decision, corrected by the request decided in the previous cycle and by
+       the trackers that left the chain since L5
+   * - W7
+     - Tracker to bank
+     - Write enable and new row of an ownership operation on their way back
+   * - W8
+     - Bank macros
+     - Row written (the bank's one access in this cycle)
+   * - E0
+     - Egress
+     - Pick registered, staging macros take the read address
+   * - E1
+     - Staging columns to east strip
+     - Read data (640 bits) and the tracker's header reach the outbound port
+       register
+   * - E2
+     - East strip
+     - Flit at the outbound port
+   * - E3 to E5
+     - Staging channel and east strip
+     - Reserve for channel registers on the read path, which may move the
+       port register as late as E5
+
+The staging write issued at L2 is in the macros by L5, so a read at E0, which
+comes at least one cycle after L6, always finds the line. A decided tracker
+reaches the destination queues through two registers and can be picked in the
+third cycle after L6, so the decision reaches the outbound port six cycles
+after L6.
+
+Holds
+~~~~~
+
+The pipeline has four holds and one bypass, and no other stall.
+
+- The arbiter alternates between the inbound and ownership heads when both can
+  go.
+- A write waits at L1 while no tracker is free.
+- The set interlock holds a request whose bank and set match an ownership
+  operation in L2 to L5.
+- The bank write slot holds every request to a bank in the cycle in which an
+  ownership operation to that bank is at L6. The operation writes its row at
+  W8, two cycles later, which is the cycle in which a request taken now would
+  read at L3. Requests to the other banks are taken in that cycle.
+
+The interlock and the slot together are enough. A request taken while the
+operation is in W7 or W8 reads its row at least one cycle after the write, and
+the pipeline model checks that every decision reads a row that holds every
+earlier operation's effect. Inbound writes never change the cache, so they
+hold nothing behind them.
+
+L6 correction
+~~~~~~~~~~~~~
+
+The address match of L5 covers the trackers decided by the end of the
+previous cycle. The request decided at L6 in the same cycle is one stage ahead
+and is not in it, so L6 compares the request's line once against the request
+decided in the previous cycle. A write whose line matches is chained behind
+that tracker, and an ownership operation is answered ``CONFLICT``. L6 also
+corrects the match for trackers that changed since L5. For a write it ignores
+the trackers that have entered the completion queue, and a pointer to a
+tracker that enters the queue in the decision cycle itself is dropped before
+that tracker can be freed. A pointer therefore never names an entry that a
+younger write can take again. For an ownership operation it ignores the
+trackers that have been freed. This comparison and correction are the
+pipeline's only bypass.
+
+An ownership operation is answered ``CONFLICT`` when the compare at L1 found a
+write of its line in the inbound port register or skid buffer, when a decided
+tracker of its line is allocated, or when the previous decision was a write of
+its line. A write accepted after the operation was taken at L1 is decided after
+it and sees its effect.
+
+Tracker sizing
+--------------
+
+A tracker and its staging slot are held from the reservation at L1 until the
+completion word is taken. The hold time under the sustained workload is
+budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - L1 to the decision at L6
+     - 5
+   * - Decision to the outbound port (six in the RTL)
+     - 7
+   * - Fabric round trip from the outbound port to the acknowledgment port
+     - 96
+   * - Acknowledgment port to the mask
+     - 2
+   * - Completion queue, completion port and reuse of the entry
+     - 3
+   * - Total
+     - 113
+
+One line every two cycles therefore needs at least 113 / 2 = 56.5, that is 57
+trackers. ``N_TRACKERS`` is chosen in 58 to 64, where 58 gives 513 lines per
+1000 cycles and 64 gives 566. The value is the one whose cell count after
+synthesis comes nearest 52,000, subject to the scan capacity below. If no value
+comes near, the planned cell count is corrected here. The tracker index is six
+bits wide for every value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_TRACKERS``
+     - Cells
+     - Registers
+     - Sustained lines per 1000 cycles
+   * - 58
+     - 64,353
+     - 18,789
+     - 513
+   * - 62
+     - 65,976
+     - 19,325
+     - 548
+
+The cell and register counts are from trial syntheses of an early RTL, about
+400 cells and 134 registers for each tracker. Every value in the range is
+above the planned 52,000 cells, by about a quarter at 58.
+
+**Chosen value:** ``N_TRACKERS`` = *to be set from the trial synthesis.*
+
+Budgets and margins
+-------------------
+
+Throughput
+~~~~~~~~~~
+
+The engine takes one line per cycle at L1, which is 64 bytes at 1.0625 GHz or
+68 GB/s. The burst run measures this rate over 32 consecutive cycles. The
+sustained rate of one line every two cycles is set by the trackers, as derived
+above, and the other resources have room for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Capacity per cycle
+     - Load at one line every two cycles
+     - Use
+   * - Acknowledgment slots
+     - 2
+     - 1.5 (two remote sharers and the writer)
+     - 75%
+   * - Outbound flits
+     - 1
+     - 0.5 (one flit per line while credits last)
+     - 50%
+   * - Completions
+     - 1
+     - 0.5
+     - 50%
+   * - L1 takes
+     - 1
+     - 0.5 (writes alone)
+     - 50%
+
+Each destination can take at most ``CREDIT_LIMIT`` flits per credit return
+time. Spread evenly over eight sockets, the sustained workload sends 0.1875
+flits per cycle to each, so the reset value of 16 credits covers a credit
+return time of up to 85 cycles. If every line goes to the same three sockets,
+the load is 0.5 flits per cycle for each of them and 16 credits cover 32
+cycles.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Limit (cycles)
+     - Design (cycles)
+   * - Inbound port register to the decision at the farthest bank (P0 to L6)
+     - 6
+     - 6, plus any holds at L1
+   * - Staging read address to the outbound port (E0 to the port)
+     - 5
+     - 2
+   * - Decision to the outbound port
+     - 7 (budget of the tracker hold)
+     - 6
+
+Every bank has the same latency, so results return in issue order and the
+lookup latency is set by the farthest bank. The lookup latency is reported both
+for a request taken at once and under load, because holds at L1 add to it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is registered at the block edge and every output is driven from a
+flip-flop, so each port path has the period less the budget and the setup
+uncertainty of 28 ps. ``cpl_ready`` is the exception: it reaches the enable of
+the completion port register and the queue's read pointer in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget outside
+     - Left inside
+   * - Inbound, ownership, completion (home agent, adjacent)
+     - West
+     - 376 ps (40%)
+     - 537 ps
+   * - Outbound, credits, acknowledgment (fabric, across the slice)
+     - East
+     - 470 ps (50%)
+     - 443 ps
+   * - Register ring
+     - North
+     - 1.8 ns of 4.0 ns
+     - 2.17 ns
+   * - Every port in scan shift
+     - All
+     - 3 ns of 10 ns (30%)
+     - 6.97 ns
+
+The port data registers sit on leaf gates beside the pins, and gated and free
+port registers must stay within the sign-off port-register skew of 5% of the
+period (47 ps).
+
+Scan capacity
+~~~~~~~~~~~~~
+
+Full scan uses 48 chains of at most 400 flip-flops, with separate chains for
+each clock, so at most 19,200 flip-flops can be stitched. The ring domain has
+about 70 and takes one chain, which leaves 47 chains, or 18,800 flip-flops, for
+the core clock. Trial syntheses of two RTL revisions at ``N_TRACKERS`` =
+58 put between about 18,720 and 18,961 flip-flops on the core clock, at or
+above the limit. Each tracker adds about 134, so
+the flip-flop count, and not the cell count, bounds ``N_TRACKERS``. Above 58,
+registers must be saved elsewhere.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - Core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+   * - Register ring
+     - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+Both clocks have 28 ps of setup and 8 ps of hold uncertainty. Setup is timed
+at SS 0.63 V 100 C and hold at SS and FF, with a 5% derate on cells and wires.
+The macros have a typical view only, so their delays take a 10% derate.
+
+The ring node exchanges each access with the register block through a
+four-phase request and acknowledge handshake. The request and the acknowledge
+each pass a two-flop synchronizer (``wue_sync``), and the address and data are
+held stable while the request is high. The crossing is bounded in both
+directions with ``set_max_delay`` of one core period and
+``-ignore_clock_latency``, which is shorter than either synchronizer's delay,
+and has no hold check (``set_false_path -hold``). The clocks are not declared
+as groups, so that the bound is timed.
+
+Clock gating and idle
+---------------------
+
+The hub idles for long periods, so with all ports quiet most of the clock
+network stops. The following run on the free clock: the idle detector, the
+port valid and ready registers, the credit counters, the reset synchronizers,
+both synchronizers of the ring handshake and the ring pass-through register.
+
+The port data registers have leaf gates beside the pins, enabled by the raw
+valid and, at the inbound and ownership ports, the registered ready. A gate
+near the root enabled from a port would miss the 376 ps budget. Each unit has
+one gate near the clock root, enabled from registered valids (in time for L1)
+while the unit has work, and while its local reset is asserted, so that a reset
+reaches its gated registers. The register block's gate opens from the
+synchronized ring request. Finer gates serve each pipeline stage's data
+registers, each tracker entry, each bank and each staging port. Macro enables
+are low when a macro is not accessed.
+
+With all ports quiet and no tracker outstanding, only the free part and the
+clock pins of the unit gates toggle. The specification's limit is 15% of the
+standard-cell power of the sustained workload. It is measured by the project's
+own script from two windows of the workload run, and the macros are left out
+because their power is an estimate.
+
+Resets
+------
+
+Both resets are active low and are synchronized in their own domain by plain
+flip-flops, so every register is scannable. Each unit registers the core reset
+once more and resets its control registers synchronously from that register.
+Datapath registers have no reset. Both clocks must run while either reset is
+asserted. When each reset takes effect, and what becomes of the transfers in
+flight, is given in the Perthite-WUE interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 24 ``clk`` cycles (22.6 ns)
+     - The ring node must see the core reset through its own synchronizer to
+       abandon an access in flight. Two core edges and three ``ring_clk``
+       edges take at most 13.9 ns, which leaves two ring periods of margin.
+       The core itself needs four edges.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (16 ns)
+     - The ring node resets at the third ring edge. The fourth cycle holds the
+       reset for a full period, and in it the core side of the handshake sees
+       the request fall through its two-flop synchronizer (1.9 ns).
+
+A core reset alone abandons every outstanding write and ownership request,
+clears trackers, credits, pipelines and registers, and keeps ``in_ready`` and
+``own_req_ready`` low through the 256-cycle initialization sweep. The ring node
+keeps running. It answers the access in flight, and every access while the
+core is in reset or sweeping, with ``error`` set. Its copy of the core reset
+resets to the in-reset value. Acknowledgments and credits of abandoned updates
+that arrive during the sweep find every tracker free or every counter full,
+and are dropped and counted, which the 96-cycle round trip allows.
+
+A ring reset alone resets the ring node and leaves the core and its registers
+as they are. The access in flight gets no answer. A write that had reached the
+core before the reset may have been performed, so the ring master reads back
+after a ring reset.
+
+Scan
+----
+
+Mode ``shift`` holds ``scan_en`` at 1 and both resets inactive. Full scan uses
+48 chains of at most 400 flip-flops, with separate chains for each clock, and
+the core clock takes the lower chain numbers. The flip-flops are replaced by
+scan flip-flops after the floorplan and stitched by location after a first
+global placement. No chain ends on the first stage of a synchronizer. The test
+enable of every clock gate is ``scan_en``. The tester's budget is 3 ns in and
+out on every port.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times taller than wide at 53% starting
+utilization, counting cells and macros, and is fixed at RTL freeze from the
+synthesized area. The macro area is fixed by the PDK's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Count
+     - Area
+   * - ``fakeram_256x128``
+     - 16.72 by 84.0 um
+     - 8
+     - 11,235.8 um2
+   * - ``fakeregfile_64x64``
+     - 8.36 by 28.0 um
+     - 10
+     - 2,340.8 um2
+   * - Total
+     -
+     - 18
+     - 13,576.6 um2
+
+The core must hold the cell and macro area at 0.53. The die is the smallest
+rectangle of width a multiple of 0.54 um and height 1.5 times the width whose
+core, 2.16 um inside each edge, is that large.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area
+     - Core area needed
+     - Die
+     - Core
+   * - 8,000 um2 (planning estimate)
+     - 40,711 um2
+     - 168.48 by 252.72 um
+     - 164.16 by 248.40 um
+   * - 10,112 um2 (trial synthesis at ``N_TRACKERS`` = 58)
+     - 44,696 um2
+     - 176.58 by 264.87 um
+     - 172.26 by 260.55 um
+
+Placement follows the data flow from west to east. Ingress occupies a strip
+along the west edge behind the home agent pins. The banks lie in two rows,
+banks 0 and 1 along the south edge and banks 2 and 3 along the north edge. The
+macro pins are on M4 at the west edge of each macro, so each bank is a pair of
+macros, the western one mirrored, facing a shared channel of 15.12 um that
+holds the bank's port registers. A bank pair is 48.56 um wide. The lookup
+arbiter, tracker and ring registers fill the centre band between the rows,
+about 80 um high in the planning outline, so the farthest bank is about 90 um
+from the decision logic. The staging buffer is two columns of five macros,
+mirrored the same way around a 15.12 um channel, 31.84 um wide and 140.4 um
+high, centred in the east half. Egress occupies the strip along the east edge.
+The width left beside the two bank pairs and the staging columns (35.2 um in
+the planning outline, 43.3 um at the trial synthesis) is shared out as 25% to
+the ingress strip, 15% between the banks, 20% between the banks and the
+staging columns and the rest to the egress strip.
+
+The wide write data crosses the centre band from ingress to the staging
+channel, and the read data crosses one macro column to the egress strip. The
+four-bank lookup crossbar crosses the bank channels. Signals route on M1 to M7
+and cross the macros on M5 to M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Slots at 0.24 um (planning outline)
+     - Use
+   * - West
+     - Inbound (690), ownership (83), completion (34)
+     - 807
+     - 1,053
+     - 77%
+   * - East
+     - Outbound and credits (705), acknowledgment (32)
+     - 737
+     - 1,053
+     - 70%
+   * - North
+     - Clocks and resets (4), ring (16), scan (97)
+     - 117
+     - 702
+     - 17%
+
+The pin widths are those of the Perthite-WUE interface, section Ports. West and
+east pins are on M4 and north pins on M5, at least five tracks (0.24 um)
+apart, and each bus is kept in bit order. The west edge is the fullest, and
+its 807 pins take 194 um of the 253 um edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails, M5 and M6 straps with a macro grid on M5, and M8
+and M9 straps for power alone, with the block's supply pins on M9. The static
+drop limit is 3% of the supply on each rail. At full rate the eight bank macros
+are estimated at 6 mW each (48 mW) and the ten staging macros at 3 mW each
+(30 mW). The staging columns draw their 30 mW in about 4,500 um2, so the grid
+is densest there. The grid has no M7 straps, so M8 reaches M6 through stacked
+vias over that region. These power figures are estimates.
+
+Protocol models
+---------------
+
+The protocol was model-checked with two Murphi models before the RTL was
+written, at the smallest size at which requests collide. ``make model`` builds
+and runs them, and ``make model-faults`` runs them again with each planted
+fault and requires a counterexample from each. Neither runs in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (4 threads)
+   * - ``model/wue_messages.m``
+     - One line, 3 sockets, 2 trackers, a one-entry inbound buffer, a
+       two-entry request buffer
+     - 10,934,640
+     - 108 s
+   * - ``model/wue_pipeline.m``
+     - 2 trackers, 4 lines in two banks, one way per set, bursts of up to 4
+       requests from reset
+     - 3,829,166
+     - 63 s
+
+Message model
+~~~~~~~~~~~~~
+
+The message model holds the home agent, the engine, one ordered channel to
+each socket, the acknowledgments back and each socket's copy. Sockets write,
+and the home agent sends ``OWN``, ``SHARE`` (with ``sole``) and ``EVICT``; the
+owner may release the line. The engine decides writes and requests one at a
+time, in any order between the two ports, and its sharer entry can be lost at
+any time, which stands for replacement by another line or an uncorrectable
+entry. A write may carry an uncorrectable word. A message that the receiving
+state does not expect is an error: a flit to the owner, a flit that overtakes
+an older update to its destination, a second flit of one tracker to one
+socket, and an acknowledgment for a free tracker or from a socket that was not
+sent the update. The model checks the following.
+
+- Ownership: at most one owner, and an owned line has no write in the engine
+  and no entry.
+- Sharers: a valid entry names every socket that holds a copy.
+- Data: once every write has completed, every copy holds the data of the last
+  write.
+- Order: flits reach each socket in decision order, and a tracker completes
+  only after the older trackers of its line.
+- Deadlock: once the sockets stop, every state drains to idle.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model runs L1 to W8 cycle by cycle with the port heads, the
+alternation, the tracker table with tail bits and predecessor pointers, the L5
+match, the L6 correction, the set interlock, the bank write slot and
+single-ported banks, and no other stall or bypass. A reference cache takes each
+ownership operation at its decision. The model checks the following.
+
+- No bank is read and written in one cycle.
+- Every decision reads a row equal to the reference cache at that moment.
+- A write is chained behind exactly the youngest older tracker of its line,
+  and a tracker completes only after the older trackers of its line.
+- An ownership operation is answered ``CONFLICT`` when a write decided before
+  it holds its line or was waiting in the inbound port when it was taken, and
+  only when some write of its line is outstanding.
+- Deadlock: every burst drains to idle.
+
+Decisions made to write the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Data is kept as the number of writes accepted since, so that states do not
+  differ by data values. Ages saturate at 3, above any write still
+  outstanding.
+- The home agent accepts a write to the line only while no ``OWN`` of it is
+  outstanding, and sends an ``OWN`` only when no other request of the line is
+  outstanding. It sets ``sole`` only when no other socket holds the line or
+  has a ``SHARE`` of it outstanding. It takes each response in the step in
+  which the engine sends it, and the copy granted after a ``SHARE`` is
+  installed then. After ``CONFLICT`` it may ask again. It does not repeat an
+  ``EVICT`` answered ``CONFLICT``, which leaves a bit that makes later pushes
+  reach a socket without a copy.
+- A socket that holds the line overwrites its copy with every flit, and a
+  socket without a copy drops the flit. Both acknowledge.
+- A flit to several destinations is modelled as one send to each, which the
+  independent channels make equivalent.
+- In the pipeline model a tracker leaves the chain and is freed in one step,
+  which stands for entering the completion queue and having its word taken.
+  Acknowledgments and egress are left to that step's free timing.
+- The fixed operations of the pipeline model are ``OWN``, ``SHARE`` with
+  ``sole`` for socket 0, ``SHARE`` for socket 1 and ``EVICT`` for socket 0,
+  on a sharer vector of two sockets.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first versions ran past five minutes and were cut down. The message model
+has one entry in the inbound buffer instead of three, so at most three writes
+are outstanding. The pipeline model starts every burst from reset, so it sees
+only the cache contents that four requests can build, and it has one way per
+set, so the allocation order, the round-robin pointer and the rewrite of
+untouched ways are not checked. Neither model has the skid buffers, credits,
+generation bits, resets, the sweep, SEC-DED beyond an uncorrectable word or
+entry, the register ring, or more than one line in the message model. These
+are left to the testbench.
+
+Findings
+~~~~~~~~
+
+Both models pass. Writing and running them settled the following.
+
+- The set interlock needs to cover an ownership operation only in L2 to L5,
+  because the bank write slot holds the bank while it is at L6 and a request
+  taken afterwards reads after W8. The first plan held it until W8.
+- A write also waits at L1 for a free tracker, which the first plan did not
+  list among the holds.
+- An ownership operation compares only against writes accepted before it was
+  taken at L1. A write accepted later can be decided after it, which is safe
+  because the home agent holds writes while an ``OWN`` is outstanding.
+- A predecessor pointer must be dropped when its tracker leaves the chain even
+  in the cycle in which the successor is decided. Otherwise the pointer can
+  name an entry that a younger write of the line takes again, and the two wait
+  for each other.
+- ``sole`` must count an outstanding ``SHARE`` as a sharer. Otherwise two
+  ``SHARE`` requests that both carry it leave the first socket out of the
+  vector.
+- Two acknowledgments for one tracker in one cycle must both be counted, or
+  the tracker never completes.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault is selected by the constant ``FAULT`` at the top of its model. Each
+counterexample is a case of the testbench run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and fault
+     - Counterexample
+     - Run
+   * - Messages, ``WRITER_WHILE_PENDING``
+     - S1 writes X, pushed to S0. S0 writes Y. X reaches S0 and is
+       acknowledged, the entry is lost and Y misses. Y is not pushed to S0,
+       which keeps X (14 steps).
+     - ``sameline``
+   * - Messages, ``WRITER_WITH_REMOTE_ONLY``
+     - S1 writes X, pushed to S0 and S1, then writes Y. The entry is lost and
+       Y misses without a push. X reaches S1 after Y and stays (16 steps).
+     - ``sameline``
+   * - Messages, ``SHARE_ALLOCATES``
+     - S1 shares with ``sole``, S0 asks to share, the entry is lost, and the
+       ``SHARE`` of S0 allocates an entry without S1 (5 steps).
+     - ``ownership``
+   * - Messages, ``CONFLICT_TRACKERS_ONLY``
+     - S1 holds the line and writes it. Before the write is decided an
+       ``OWN`` for S2 is answered ``CLEAR``, with the write still in the
+       inbound buffer (5 steps).
+     - ``ownership``
+   * - Messages, ``WRITER_NEVER``
+     - As for ``WRITER_WHILE_PENDING``, with the writer never a destination
+       (14 steps).
+     - ``sameline``
+   * - Messages, ``SOLE_FROM_COPIES``
+     - ``SHARE`` for S1 and S0 both carry ``sole``, and the second sets the
+       vector to S0 alone (4 steps).
+     - ``ownership``
+   * - Messages, ``ONE_ACKNOWLEDGMENT_PER_CYCLE``
+     - Both acknowledgments of a tracker arrive in one cycle and one is
+       counted, so the tracker never completes (deadlock).
+     - ``random``
+   * - Pipeline, ``NO_BANK_SLOT``
+     - ``OWN`` to bank 0 set 0 taken in cycle 2, another to bank 0 set 1 taken
+       in cycle 7 while the first is at L6. Both access bank 0 in cycle 9.
+     - ``ownership``
+   * - Pipeline, ``NO_SET_INTERLOCK``
+     - ``SHARE`` with ``sole`` to a line, then a write to the same set the
+       next cycle. The write reads the row before the ``SHARE`` has written
+       it and is decided on the old row.
+     - ``ownership``
+   * - Pipeline, ``NO_PREVIOUS_DECISION``
+     - Two writes to one line, then an ``OWN`` of the line one cycle behind
+       the second. The ``OWN`` is answered ``CLEAR`` because the write
+       decided in the previous cycle is not yet in the match.
+     - ``sameline``
+   * - Pipeline, ``NO_FREED_CORRECTION``
+     - Two writes to one line on consecutive cycles. The first completes in
+       the second's decision cycle, and the second is chained behind it.
+     - ``sameline``
+   * - Pipeline, ``NO_RELEASE_OF_SUCCESSOR``
+     - Two writes to one line. The first completes, its successor keeps the
+       pointer and never completes (deadlock).
+     - ``sameline``
