@@ -1,0 +1,18 @@
+# synthesis, place and route and equivalence
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+FLOW_HOOKS := tools/hooks
+export FLOW_HOOKS
+
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+PNR = $(LAYPNR) -exit
+
+# reference, netlist and job of the equivalence check, in the folder given
+EQ_LIBS = $(addprefix --lib ,$(LIBERTY_RVT) $(LIBERTY_LVT) $(LIBERTY_SLVT) $(LIBERTY_MACROS))
+EQ_JOB = tools/eqcheck/job.yaml
+eq_reference = $(GATESYN) ref --top wue -G N_TRACKERS=$(N_TRACKERS) $(EQ_LIBS) --remove-port scan_out \
+  --findings $(1)/findings.txt -o $(1)/ref.v $(RTL)
+eq_netlist = EQ_NETLIST=$(1)/net.v $(LAYPNR) -exit tools/eqcheck/netlist.tcl
+eq_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
