@@ -416,7 +416,8 @@ corrected. The outcome is decided by the lookup and the words' errors:
      - none
      - ``DATA_ERROR``
    * - The line hits a valid, correctable entry
-     - the entry's vector and the writer
+     - the entry's vector and the writer (the writer alone when the vector is
+       empty)
      - ``DONE``
    * - The line misses, or its entry is uncorrectable
      - the writer alone
@@ -452,9 +453,12 @@ The lookup decides writes and ownership operations in one order. When both
 ports have a request, the arbiter alternates between them.
 
 An ownership operation is answered ``CONFLICT``, and changes nothing, when its
-line matches any write that the engine has accepted and not yet completed,
-including writes still in the inbound port register or its skid buffer.
-Otherwise the answer is ``CLEAR`` (``REJECT`` for ``op`` 3, which changes
+line matches a write that was accepted at the same edge as the operation or
+earlier and whose completion has not been taken when the operation is decided.
+This includes writes still waiting in the inbound port register or its skid
+buffer. A write to the line accepted after the operation may also make it
+``CONFLICT``; if it does not, the write is decided after the operation and sees
+its effect. Otherwise the answer is ``CLEAR`` (``REJECT`` for ``op`` 3, which changes
 nothing) and the cache changes as follows.
 
 .. list-table::
@@ -505,16 +509,15 @@ Requests that meet
    * - Two writes from two sharers to one line
      - As above; each writer also receives both lines in decision order and
        ends with the younger one
-   * - Write and any ownership operation to one line, write accepted first
+   * - Write and any ownership operation to one line, write accepted at the
+       same edge or earlier
      - The operation is answered ``CONFLICT`` until the write's completion is
        taken
    * - Ownership operation accepted before a write to its line
-     - The operation is decided first and the write sees its effect
+     - Either the operation is answered ``CONFLICT``, or it is decided first
+       and the write sees its effect; which one depends on timing
    * - Two ownership operations to one line or one set
      - Decided in acceptance order, the second sees the first's effect
-   * - Write and ownership operation presented in one cycle
-     - The arbiter alternates; the order is free, and each sees the other's
-       effect as above
    * - Two acknowledgments for one tracker in one cycle, two sources
      - Both counted
    * - Two acknowledgments for one tracker in one cycle, one source
@@ -528,6 +531,25 @@ Requests that meet
      - One enters the completion queue each cycle; the others wait
    * - Completion word presented while ``cpl_ready`` is low
      - Held, the queue behind it keeps its order
+
+Home agent and sockets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine relies on the home agent and the sockets for the following.
+
+- ``sole`` is set only when no other socket holds the line or has a ``SHARE``
+  of it outstanding.
+- The home agent sends an ``OWN`` only when no other ownership request of the
+  line is outstanding, and accepts no write to the line until the ``OWN`` is
+  answered. After ``CLEAR`` it invalidates every other copy before it grants
+  ownership.
+- After ``CONFLICT`` the home agent repeats the request later. An ``EVICT``
+  answered ``CONFLICT`` need not be repeated.
+- The copy granted after a ``SHARE`` answered ``CLEAR`` reaches the socket
+  before any later flit of the line.
+- A socket that holds the line writes the enabled bytes of every flit into its
+  copy in arrival order. A socket that does not hold it drops the flit. Every
+  socket acknowledges every flit exactly once.
 
 Credits
 ~~~~~~~

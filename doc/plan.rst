@@ -12,9 +12,7 @@ completed as a miss, and the home agent then invalidates the other copies.
 The block is built in ASAP7 for a core clock of 0.941 ns (1.0625 GHz). It has
 about 52,000 standard cells and 18 SRAM macros and is placed flat as one level,
 ``wue``. What is seen at the ports and registers is specified in the
-Perthite-WUE interface, which this document does not repeat. This document
-gives the structure behind the ports, the pipeline, the sizes and margins, and
-the clocking, reset, scan and floorplan of the block.
+Perthite-WUE interface, which this document does not repeat.
 
 Units
 -----
@@ -110,63 +108,81 @@ writes the new row back at W8.
 Pipeline
 --------
 
-The stages below are counted in cycles. A request that the arbiter takes at
-once is in P0 in the cycle after its transfer and is decided six cycles later,
-at L6, which is the limit of the specification. No path in the pipeline is
+Cycles are counted from the one in which a request is taken at L1. A request
+that finds nothing in its way is taken in the cycle in which it is in the port
+register, so P0 and L1 share that cycle. A held request stays in its port's
+entries and repeats L1 in each later cycle. The port register takes the request
+at one clock edge and the decision is registered at the sixth edge after it,
+which meets the specification's limit of six cycles from the inbound port
+register to a decision at the farthest bank. No path in the pipeline is
 multicycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Cycle
      - Place
      - Work
    * - P0
+     - 0
      - West strip
      - Inbound or ownership port register and skid buffers
    * - L1
+     - 0
      - West strip
-     - Arbitration between the two port heads, bank and set decode, set
-       interlock and bank write slot, tracker and staging slot reservation,
-       compare of an ownership operation against the writes in the inbound
-       port register and skid buffer, SEC-DED check and correction of the
-       inbound words
+     - Arbitration between the heads of the two ports, bank and set decode,
+       set interlock and bank write slot, tracker and staging slot
+       reservation, compare of an ownership operation against the writes in
+       the inbound port register and skid buffer, SEC-DED check and correction
+       of the inbound words
    * - L2
+     - 1
      - Bank channel
      - Request registered beside its bank's macros, staging write issued
    * - L3
+     - 2
      - Bank macros
-     - Macros take the set address (the bank's one access in this cycle)
+     - The bank's one access of the cycle, the read of the set's row
    * - L4
+     - 3
      - Bank channel
      - Four ways (256 bits) registered, entry syndrome computed behind the
        read
    * - L5
+     - 4
      - Bank channel and tracker
      - Entry correction, tag compare, hit way and vector registered, new row
        of an ownership operation formed. Address match against every decided
        tracker registered.
    * - L6
+     - 5
      - Tracker
      - Decision, corrected by the request decided in the previous cycle and by
-       the trackers that left the chain since L5
+       the trackers that changed since L5, registered at the end of the cycle
    * - W7
+     - 6
      - Tracker to bank
      - Write enable and new row of an ownership operation on their way back
    * - W8
+     - 7
      - Bank macros
-     - Row written (the bank's one access in this cycle)
+     - The bank's one access of the cycle, the write of the new row
    * - E0
+     -
      - Egress
      - Pick registered, staging macros take the read address
    * - E1
+     -
      - Staging columns to east strip
      - Read data (640 bits) and the tracker's header reach the outbound port
        register
    * - E2
+     -
      - East strip
      - Flit at the outbound port
    * - E3 to E5
+     -
      - Staging channel and east strip
      - Reserve for channel registers on the read path, which may move the
        port register as late as E5
@@ -202,9 +218,9 @@ L6 correction
 ~~~~~~~~~~~~~
 
 The address match of L5 covers the trackers decided by the end of the
-previous cycle. The request decided at L6 in the same cycle is one stage ahead
-and is not in it, so L6 compares the request's line once against the request
-decided in the previous cycle. A write whose line matches is chained behind
+previous cycle. The request that is at L6 in the same cycle is decided only at
+its end and is missing from the match, so at L6 the request's line is compared
+once more, against the request decided in the previous cycle. A write whose line matches is chained behind
 that tracker, and an ownership operation is answered ``CONFLICT``. L6 also
 corrects the match for trackers that changed since L5. For a write it ignores
 the trackers that have entered the completion queue, and a pointer to a
@@ -215,9 +231,9 @@ trackers that have been freed. This comparison and correction are the
 pipeline's only bypass.
 
 An ownership operation is answered ``CONFLICT`` when the compare at L1 found a
-write of its line in the inbound port register or skid buffer, when a decided
-tracker of its line is allocated, or when the previous decision was a write of
-its line. A write accepted after the operation was taken at L1 is decided after
+write of its line in the inbound port register or skid buffer, when a tracker
+of its line that was decided before it is still allocated, or when the
+previous decision was a write of its line. A write accepted after the operation was taken at L1 is decided after
 it and sees its effect.
 
 Tracker sizing
@@ -304,7 +320,7 @@ above, and the other resources have room for it.
      - 1
      - 0.5
      - 50%
-   * - L1 takes
+   * - Lookup requests at L1
      - 1
      - 0.5 (writes alone)
      - 50%
@@ -344,8 +360,9 @@ Port budgets
 
 Every input is registered at the block edge and every output is driven from a
 flip-flop, so each port path has the period less the budget and the setup
-uncertainty of 28 ps. ``cpl_ready`` is the exception: it reaches the enable of
-the completion port register and the queue's read pointer in the same cycle.
+uncertainty of 28 ps. ``cpl_ready`` is the exception, because it reaches the
+enable of the completion port register and the queue's read pointer in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +398,11 @@ Scan capacity
 Full scan uses 48 chains of at most 400 flip-flops, with separate chains for
 each clock, so at most 19,200 flip-flops can be stitched. The ring domain has
 about 70 and takes one chain, which leaves 47 chains, or 18,800 flip-flops, for
-the core clock. Trial syntheses of two RTL revisions at ``N_TRACKERS`` =
-58 put between about 18,720 and 18,961 flip-flops on the core clock, at or
-above the limit. Each tracker adds about 134, so
-the flip-flop count, and not the cell count, bounds ``N_TRACKERS``. Above 58,
-registers must be saved elsewhere.
+the core clock. Trial syntheses of two RTL revisions at ``N_TRACKERS`` = 58
+put between about 18,720 and 18,961 flip-flops on the core clock, at or above
+the limit. Each tracker adds about 134, so the flip-flop count, and not the
+cell count, bounds ``N_TRACKERS``, and any value above 58 needs registers saved
+elsewhere.
 
 Clocks
 ------
@@ -610,10 +627,10 @@ vias over that region. These power figures are estimates.
 Protocol models
 ---------------
 
-The protocol was model-checked with two Murphi models before the RTL was
-written, at the smallest size at which requests collide. ``make model`` builds
-and runs them, and ``make model-faults`` runs them again with each planted
-fault and requires a counterexample from each. Neither runs in CI.
+The protocol is model-checked with two Murphi models at the smallest size at
+which requests collide. ``make model`` builds and runs them, and
+``make model-faults`` runs them again with each planted fault and requires a
+counterexample from each. Neither runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +648,7 @@ fault and requires a counterexample from each. Neither runs in CI.
      - 2 trackers, 4 lines in two banks, one way per set, bursts of up to 4
        requests from reset
      - 3,829,166
-     - 63 s
+     - 61 s
 
 Message model
 ~~~~~~~~~~~~~
@@ -728,8 +745,8 @@ Both models pass. Writing and running them settled the following.
   because the home agent holds writes while an ``OWN`` is outstanding.
 - A predecessor pointer must be dropped when its tracker leaves the chain even
   in the cycle in which the successor is decided. Otherwise the pointer can
-  name an entry that a younger write of the line takes again, and the two wait
-  for each other.
+  name an entry that a younger write of the line takes again, and the
+  successor then waits for a younger tracker.
 - ``sole`` must count an outstanding ``SHARE`` as a sharer. Otherwise two
   ``SHARE`` requests that both carry it leave the first socket out of the
   vector.
@@ -739,8 +756,13 @@ Both models pass. Writing and running them settled the following.
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault is selected by the constant ``FAULT`` at the top of its model. Each
-counterexample is a case of the testbench run named in the last column.
+Each fault is selected by the constant ``FAULT`` at the top of its model, and
+``make model-faults`` finds all twelve in 83 s. The counterexamples below are
+the shortest ones, from runs on one thread. With four threads the checker may
+report another counterexample of the same fault first. For
+``NO_PREVIOUS_DECISION`` that is an ``OWN`` one cycle behind a write of its
+line, answered ``CLEAR``. Each counterexample is a case of the testbench run
+named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -749,21 +771,22 @@ counterexample is a case of the testbench run named in the last column.
      - Counterexample
      - Run
    * - Messages, ``WRITER_WHILE_PENDING``
-     - S1 writes X, pushed to S0. S0 writes Y. X reaches S0 and is
-       acknowledged, the entry is lost and Y misses. Y is not pushed to S0,
-       which keeps X (14 steps).
+     - S1 writes X, which is pushed to S0. S0 writes Y, and the entry is lost.
+       X reaches S0 and is acknowledged, and then Y is decided as a miss and
+       not pushed to S0, which keeps X (14 steps).
      - ``sameline``
    * - Messages, ``WRITER_WITH_REMOTE_ONLY``
-     - S1 writes X, pushed to S0 and S1, then writes Y. The entry is lost and
-       Y misses without a push. X reaches S1 after Y and stays (16 steps).
+     - S1 writes X, which is pushed to S0 and S1, and then writes Y. The entry
+       is lost and Y misses without a push. X reaches S1 after Y and stays
+       (16 steps).
      - ``sameline``
    * - Messages, ``SHARE_ALLOCATES``
-     - S1 shares with ``sole``, S0 asks to share, the entry is lost, and the
-       ``SHARE`` of S0 allocates an entry without S1 (5 steps).
+     - S1 shares with ``sole`` and S0 asks to share. The entry is lost, and
+       the ``SHARE`` of S0 allocates an entry without S1 (5 steps).
      - ``ownership``
    * - Messages, ``CONFLICT_TRACKERS_ONLY``
-     - S1 holds the line and writes it. Before the write is decided an
-       ``OWN`` for S2 is answered ``CLEAR``, with the write still in the
+     - S1 holds the line and writes it. Before the write is decided, an
+       ``OWN`` for S2 is answered ``CLEAR`` with the write still in the
        inbound buffer (5 steps).
      - ``ownership``
    * - Messages, ``WRITER_NEVER``
@@ -771,32 +794,37 @@ counterexample is a case of the testbench run named in the last column.
        (14 steps).
      - ``sameline``
    * - Messages, ``SOLE_FROM_COPIES``
-     - ``SHARE`` for S1 and S0 both carry ``sole``, and the second sets the
-       vector to S0 alone (4 steps).
+     - The ``SHARE`` requests for S1 and S0 both carry ``sole``, and the
+       second sets the vector to S0 alone (4 steps).
      - ``ownership``
    * - Messages, ``ONE_ACKNOWLEDGMENT_PER_CYCLE``
      - Both acknowledgments of a tracker arrive in one cycle and one is
-       counted, so the tracker never completes (deadlock).
+       counted, so the tracker never completes (deadlock, 13 steps).
      - ``random``
    * - Pipeline, ``NO_BANK_SLOT``
-     - ``OWN`` to bank 0 set 0 taken in cycle 2, another to bank 0 set 1 taken
-       in cycle 7 while the first is at L6. Both access bank 0 in cycle 9.
+     - An ``OWN`` to bank 0 set 0 is taken at L1 in cycle c and holds a write
+       to the same set until it leaves L5. The write is taken in cycle c + 5,
+       while the ``OWN`` is at L6, and reads bank 0 in cycle c + 7, when the
+       ``OWN`` writes it.
      - ``ownership``
    * - Pipeline, ``NO_SET_INTERLOCK``
-     - ``SHARE`` with ``sole`` to a line, then a write to the same set the
-       next cycle. The write reads the row before the ``SHARE`` has written
-       it and is decided on the old row.
+     - A ``SHARE`` with ``sole`` is taken in cycle c and a write to another
+       line of the same set in cycle c + 1. The write reads the row in cycle
+       c + 3, four cycles before the ``SHARE`` writes it, and is decided on
+       the old row.
      - ``ownership``
    * - Pipeline, ``NO_PREVIOUS_DECISION``
-     - Two writes to one line, then an ``OWN`` of the line one cycle behind
-       the second. The ``OWN`` is answered ``CLEAR`` because the write
-       decided in the previous cycle is not yet in the match.
+     - Two writes to one line are taken in consecutive cycles. The first is
+       decided in the cycle of the second's L5 match and is missing from it,
+       so the second is not chained.
      - ``sameline``
    * - Pipeline, ``NO_FREED_CORRECTION``
-     - Two writes to one line on consecutive cycles. The first completes in
-       the second's decision cycle, and the second is chained behind it.
+     - Two writes to one line are taken in consecutive cycles, and a third
+       waits.
+       The first completes in the second's decision cycle, and the second is
+       chained behind the freed entry, which the waiting write takes next.
      - ``sameline``
    * - Pipeline, ``NO_RELEASE_OF_SUCCESSOR``
-     - Two writes to one line. The first completes, its successor keeps the
-       pointer and never completes (deadlock).
+     - Two writes to one line. The first completes, and the second keeps its
+       pointer and never completes (deadlock after 11 cycles).
      - ``sameline``

@@ -3,7 +3,7 @@ const
   LINES: 4;
   OPERATIONS: 4;
 
-  -- requests from one reset
+  -- requests in one burst from reset
   BURST: 4;
 
   -- planted faults, 0 checks the specification
@@ -204,8 +204,9 @@ begin
   return n;
 end;
 
--- the set interlock and the bank write slot; an operation in L6 holds its
--- whole bank, and one taken later reads its row after the W8 write
+-- set interlock and bank write slot
+-- the interlock ends at L5, because an operation at L6 holds its whole bank
+-- and a request taken later reads its row after the W8 write
 function held(l: Line): boolean;
 var h: boolean;
 begin
