@@ -353,7 +353,8 @@ module wue_egress #(
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  // on the free clock, since the unit gate closes in the cycle in which the work ends
+  always_ff @(posedge clk) begin
     if (!rst_q) begin
       busy_egress <= 1'b0;
     end else begin
