@@ -1,5 +1,5 @@
 BUILD := build/wue
-N_TRACKERS ?= 58
+N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
 PLACE_THREADS ?= 8
@@ -20,7 +20,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture eqcheck check-floorplan check-floorplan-bad early ci-flow clean FORCE
+.PHONY: all synth floorplan global-place place picture eqcheck check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
 
 all: place
 
@@ -106,6 +106,15 @@ ci-flow:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early CHECK_STAGE=global_place
 	$(MAKE) eqcheck EQ_STAGE=global_place
+
+# function checks of sign-off on the RTL: lock, design, bench and mutants
+SIGNOFF_JOBS ?= 6
+ci-function:
+	signoff run signoff/wue.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# the test command: function checks beside the layout flow through global placement
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
 clean:
 	rm -rf $(BUILD)

@@ -172,8 +172,8 @@ module wue_ingress
     end
   end
 
-  // ownership operations between L1 and L5, for the set interlock and the bank write slot; every
-  // entry is checked in parallel and the head's result is picked last, to keep the grant shallow
+  // set interlock and bank write slot, checked for every entry and picked by the read pointer last
+  // to keep the grant shallow
   logic       own_stage_valid [2:5];
   logic [9:0] own_stage_key [2:5];
   logic [2:0] in_entry_blocked;

@@ -5,7 +5,7 @@ module wue_lookup (
 
   input  logic        l1_valid,
   input  logic        l1_own,
-  // the bank takes line bits 36:2; bits 1:0 only matter to the tracker
+  // line bits 1:0 matter only to the tracker
   // verilator lint_off UNUSEDSIGNAL
   input  logic [36:0] l1_line,
   // verilator lint_on UNUSEDSIGNAL

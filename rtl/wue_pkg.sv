@@ -39,8 +39,8 @@ package wue_pkg;
     return check;
   endfunction
 
-  // check bit 7 counts each data bit once, plus once per check bit that covers it, so it reduces
-  // to the data bits whose position has an even number of ones; one tree instead of a cascade
+  // Check bit 7 is built directly from the data bits whose position has an even number of ones.
+  // That equals the XOR over data and check bits 0 to 6, but gives one tree instead of a cascade.
   function automatic logic [7:0] secded64_encode(logic [63:0] data);
     logic overall;
     int   ones;

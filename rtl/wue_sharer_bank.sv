@@ -255,8 +255,9 @@ module wue_sharer_bank
     l5_sole <= l4_sole;
   end
 
-  // L6: new row of an ownership operation; an allocated way is encoded from the request alone, and an
-  // edited way carries its changed bits to L7, where the linear code turns them into a check-bit update
+  // L6: new row of an ownership operation
+  // An allocated way is encoded from the request alone. An edited way takes its changed bits to L7,
+  // where they give the check-bit update because the code is linear.
   logic [7:0]  socket_bit;
   logic        share_alloc;
   logic [55:0] alloc_data;

@@ -185,13 +185,30 @@ module wue_tracker
   assign cpl_valid = cpl_valid_q;
   assign cpl_data = {19'd0, cpl_word_q};
 
-  logic ack0_valid;
-  logic ack1_valid;
-  assign ack0_valid = ack_q[0];
-  assign ack1_valid = ack_q[16];
+  // acknowledgments registered again beside the table, since they cross from the east edge
+  logic        ack0_valid;
+  logic        ack1_valid;
+  logic [9:0]  ack0_fields;
+  logic [9:0]  ack1_fields;
+
+  always_ff @(posedge clk) begin
+    if (unit_reset) begin
+      ack0_valid <= 1'b0;
+      ack1_valid <= 1'b0;
+    end else begin
+      ack0_valid <= ack_q[0];
+      ack1_valid <= ack_q[16];
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    ack0_fields <= ack_q[10:1];
+    ack1_fields <= ack_q[26:17];
+  end
 
   assign unit_enable = unit_reset | busy_ingress | l1_valid | l2_valid | l3_valid | l4_valid
-                     | l5_valid | (used_count != 7'd0) | free_valid_q | ack0_valid | ack1_valid;
+                     | l5_valid | (used_count != 7'd0) | free_valid_q | ack_q[0] | ack_q[16]
+                     | ack0_valid | ack1_valid;
 
   // stage clocks
   logic l2_clk;
@@ -275,7 +292,8 @@ module wue_tracker
     l5_tail <= match_now & tail & ~queued;
   end
 
-  // completion push, one tracker a cycle, groups taken in turn; a ready tracker stays ready until pushed
+  // completion push, one tracker a cycle, groups of eight taken in turn
+  // ready_q is loaded from the entries' next state. A ready tracker stays ready until it is pushed.
   logic [PADDED-1:0] ready;
   logic [PADDED-1:0] ready_q;
   logic [7:0]        group_ready;
@@ -286,7 +304,10 @@ module wue_tracker
   logic [3:0]        push_member;
   logic              push_valid;
   logic [IW-1:0]     push_idx;
+  // bits above N_TRACKERS pad the last group of eight
+  // verilator lint_off UNUSEDSIGNAL
   logic [PADDED-1:0] push_onehot;
+  // verilator lint_on UNUSEDSIGNAL
   logic              push_valid_q;
   logic [IW-1:0]     push_idx_q;
 
@@ -317,12 +338,8 @@ module wue_tracker
     push_idx = IW'({push_group, push_member[2:0]});
   end
 
-  always_comb begin
-    ready = '0;
-    for (int i = 0; i < N; i++) begin
-      ready[i] = allocated[i] && decided[i] && !queued[i] && !pred_valid[i]
-              && (pending[i] == 8'd0) && (unsent[i] == 8'd0) && !push_onehot[i];
-    end
+  if (PADDED > N) begin : g_ready_pad
+    assign ready[PADDED-1:N] = '0;
   end
 
   // the queue and the predecessors take the push one cycle later, from registers
@@ -410,19 +427,19 @@ module wue_tracker
   logic          ack_duplicate;
   logic [1:0]    ack_dropped;
 
-  assign ack0_idx = ack_q[6:1];
-  assign ack1_idx = ack_q[22:17];
-  assign ack0_source = ack_q[10:8];
-  assign ack1_source = ack_q[26:24];
+  assign ack0_idx = ack0_fields[5:0];
+  assign ack1_idx = ack1_fields[5:0];
+  assign ack0_source = ack0_fields[9:7];
+  assign ack1_source = ack1_fields[9:7];
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      ack0_hit[i] = ack0_valid && ack0_idx == IW'(i) && allocated[i] && generation[i] == ack_q[7]
+      ack0_hit[i] = ack0_valid && ack0_idx == IW'(i) && allocated[i] && generation[i] == ack0_fields[6]
                  && pending[i][ack0_source];
-      ack1_hit[i] = ack1_valid && ack1_idx == IW'(i) && allocated[i] && generation[i] == ack_q[23]
+      ack1_hit[i] = ack1_valid && ack1_idx == IW'(i) && allocated[i] && generation[i] == ack1_fields[6]
                  && pending[i][ack1_source];
     end
-    ack_duplicate = ack0_valid && ack_q[10:1] == ack_q[26:17];
+    ack_duplicate = ack0_valid && ack0_fields == ack1_fields;
     ack_dropped = 2'(ack0_valid && !(|ack0_hit)) + 2'(ack1_valid && (!(|ack1_hit) || ack_duplicate));
   end
 
@@ -463,6 +480,44 @@ module wue_tracker
     assign writer[i] = entry_writer;
     assign home_tag[i] = entry_home_tag;
 
+    logic       allocated_next;
+    logic       decided_next;
+    logic       queued_next;
+    logic       tail_next;
+    logic       pred_valid_next;
+    logic [7:0] pending_next;
+    logic [7:0] unsent_next;
+
+    always_comb begin
+      allocated_next = allocated[i];
+      decided_next = decided[i];
+      queued_next = queued[i] || push_onehot[i];
+      tail_next = tail[i];
+      pred_valid_next = pred_valid[i] && !(push_valid_q && pred_idx[i] == push_idx_q);
+      pending_next = pending[i] & ~ack_clear;
+      unsent_next = unsent[i] & ~send_clear;
+      if (entry_write) begin
+        allocated_next = 1'b1;
+      end else if (free_valid_q && free_idx_q == IW'(i)) begin
+        allocated_next = 1'b0;
+        decided_next = 1'b0;
+      end
+      if (entry_decide) begin
+        decided_next = 1'b1;
+        queued_next = 1'b0;
+        tail_next = 1'b1;
+        pred_valid_next = pred_new_valid;
+        pending_next = push_mask;
+        unsent_next = push_mask;
+      end else if (write_decide && (l5_tail[i] || (l5_same_prev && last_write_idx == IW'(i)))) begin
+        tail_next = 1'b0;
+      end
+      // a tracker decided now has empty masks exactly on a data error, which keeps the lookup result
+      // off this path, and every send comes long before the last acknowledgment
+      ready[i] = allocated_next && decided_next && !queued_next && !pred_valid_next
+              && (entry_decide ? l5_data_error : (pending_next == 8'd0 && unsent[i] == 8'd0));
+    end
+
     always_ff @(posedge unit_clk) begin
       if (unit_reset) begin
         allocated[i] <= 1'b0;
@@ -472,28 +527,13 @@ module wue_tracker
         tail[i] <= 1'b0;
         pred_valid[i] <= 1'b0;
       end else begin
+        allocated[i] <= allocated_next;
+        decided[i] <= decided_next;
+        queued[i] <= queued_next;
+        tail[i] <= tail_next;
+        pred_valid[i] <= pred_valid_next;
         if (entry_write) begin
-          allocated[i] <= 1'b1;
           generation[i] <= ~generation[i];
-        end else if (free_valid_q && free_idx_q == IW'(i)) begin
-          allocated[i] <= 1'b0;
-          decided[i] <= 1'b0;
-        end
-        if (entry_decide) begin
-          decided[i] <= 1'b1;
-          queued[i] <= 1'b0;
-          tail[i] <= 1'b1;
-          pred_valid[i] <= pred_new_valid;
-        end else begin
-          if (write_decide && (l5_tail[i] || (l5_same_prev && last_write_idx == IW'(i)))) begin
-            tail[i] <= 1'b0;
-          end
-          if (push_valid_q && pred_idx[i] == push_idx_q) begin
-            pred_valid[i] <= 1'b0;
-          end
-          if (push_onehot[i]) begin
-            queued[i] <= 1'b1;
-          end
         end
       end
     end
@@ -502,16 +542,13 @@ module wue_tracker
       if (entry_decide) begin
         pred_idx[i] <= pred_new_idx;
         status[i] <= write_status;
-        pending[i] <= push_mask;
-        unsent[i] <= push_mask;
-      end else begin
-        pending[i] <= pending[i] & ~ack_clear;
-        unsent[i] <= unsent[i] & ~send_clear;
       end
+      pending[i] <= pending_next;
+      unsent[i] <= unsent_next;
     end
   end
 
-  // allocation prefetch; the index in L1 is not yet marked allocated
+  // allocation prefetch, which must skip the index in L1 because it is marked allocated one edge later
   logic [PADDED-1:0] alloc_onehot_q;
   logic [PADDED-1:0] l1_onehot;
   logic [PADDED-1:0] free_other;
@@ -524,7 +561,7 @@ module wue_tracker
   always_comb begin
     free_other = '0;
     for (int i = 0; i < N; i++) begin
-      free_other[i] = !allocated[i];
+      free_other[i] = !allocated[i] || (free_valid_q && free_idx_q == IW'(i));
     end
     l1_onehot = '0;
     l1_onehot[l1_idx] = l1_write;
@@ -571,13 +608,16 @@ module wue_tracker
     end
   end
 
-  // completion queue, its head index and two words behind the port register, all prefetched;
-  // cpl_ready moves only the port register and the read side of the word buffer
+  // completion queue, head index and two-word buffer, all ahead of the port register
+  // cpl_ready moves only the port register and the read side of the word buffer. A push into an empty
+  // queue goes straight to the head.
   logic          queue_nonempty;
   logic          queue_pop;
   logic          head_valid_q;
   logic [IW-1:0] head_idx_q;
   logic          head_fill;
+  logic          queue_bypass;
+  logic          queue_push;
   logic [IW:0]   queue_count_up;
   logic [IW:0]   queue_count_down;
   logic [18:0]   word_buffer [2];
@@ -592,6 +632,8 @@ module wue_tracker
   assign word_push = head_valid_q && word_count != 2'd2;
   assign head_fill = !head_valid_q || word_push;
   assign queue_pop = head_fill && queue_nonempty;
+  assign queue_bypass = head_fill && !queue_nonempty && push_valid_q;
+  assign queue_push = push_valid_q && !queue_bypass;
   assign queue_count_up = queue_count + 1'b1;
   assign queue_count_down = queue_count - 1'b1;
   assign cpl_advance = !cpl_valid_q || cpl_ready;
@@ -611,19 +653,19 @@ module wue_tracker
       if (push_valid) begin
         push_group_pointer <= push_group + 1'b1;
       end
-      if (push_valid_q) begin
+      if (queue_push) begin
         queue_wr <= next_slot(queue_wr);
       end
       if (queue_pop) begin
         queue_rd <= next_slot(queue_rd);
       end
-      if (push_valid_q && !queue_pop) begin
+      if (queue_push && !queue_pop) begin
         queue_count <= queue_count_up;
-      end else if (!push_valid_q && queue_pop) begin
+      end else if (!queue_push && queue_pop) begin
         queue_count <= queue_count_down;
       end
       if (head_fill) begin
-        head_valid_q <= queue_nonempty;
+        head_valid_q <= queue_nonempty || push_valid_q;
       end
       if (word_push) begin
         word_wr <= ~word_wr;
@@ -636,11 +678,13 @@ module wue_tracker
   end
 
   always_ff @(posedge unit_clk) begin
-    if (push_valid_q) begin
+    if (queue_push) begin
       queue_slot[queue_wr] <= push_idx_q;
     end
     if (queue_pop) begin
       head_idx_q <= queue_slot[queue_rd];
+    end else if (queue_bypass) begin
+      head_idx_q <= push_idx_q;
     end
     if (word_push) begin
       word_buffer[word_wr] <= {head_idx_q, writer[head_idx_q], status[head_idx_q], home_tag[head_idx_q]};
