@@ -2,8 +2,8 @@ Perthite-WUE design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. A second review read the
-specification of the ports and found R2-1 to R2-4. Every finding below came
+and were given only the requirements and the plan. A second review of the
+plan, by reading alone, found R2-1 to R2-4. Every finding below came
 with a failing case and was fixed in the specification as stated. Runs are
 those of the testbench (``tb/runs.txt``). The message and pipeline models are
 ``model/wue_messages.m`` and ``model/wue_pipeline.m``, and the fault named with

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package wue_ref_model_pkg;
 
   import wue_tb_pkg::*;

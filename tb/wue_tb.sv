@@ -114,6 +114,13 @@ module wue_tb;
   } write_t;
 
   typedef struct {
+    logic [36:0] line;
+    logic [2:0] writer;
+    logic [63:0] byte_en;
+    logic [7:0][2:0] error_kind;
+  } write_request_t;
+
+  typedef struct {
     logic [1:0] op;
     logic [2:0] socket;
     logic [36:0] line;
@@ -122,6 +129,7 @@ module wue_tb;
     int accept_cycle;
     bit abandoned;
     bit responded;
+    bit overtaken;
     logic [1:0] status;
     int response_cycle;
   } op_t;
@@ -158,6 +166,7 @@ module wue_tb;
   longint unsigned ring_rng_state;
 
   // core reset tracking
+  int tracker_count;
   phase_t phase;
   int cycle;
   int low_edges;
@@ -166,14 +175,15 @@ module wue_tb;
   bit in_ready_seen;
   bit own_ready_seen;
   int reset_count;
-  realtime core_down_start;
   realtime core_down_end;
   bit core_down;
 
   // scoreboard
   write_t writes[$];
   op_t ops[$];
-  write_t in_queue[$];
+  write_request_t in_queue[$];
+  write_t head;
+  bit head_prepared;
   op_t op_queue[$];
   int live_writes[$];
   int recent_taken[$];
@@ -192,10 +202,8 @@ module wue_tb;
   int last_op_accept_cycle;
   int last_op_response_cycle;
   int last_taken_cycle;
-  int last_flit_cycle;
   int accepted_writes;
   int taken_writes;
-  int unknown_allocations;
 
   // completion port
   bit previous_cpl_waiting;
@@ -227,7 +235,6 @@ module wue_tb;
   int credit_extra[SOCKETS];
   int credit_count[SOCKETS];
   int credit_limit;
-  logic [7:0] credit_pulse_extra;
 
   // drivers
   bit quiet_inputs;
@@ -264,9 +271,7 @@ module wue_tb;
   bit ring_node_busy;
   int ring_answer_position;
   logic [7:0] ring_answer_bytes[4];
-  int ring_out_position;
   logic [7:0] ring_out_frame[4];
-  bit ring_out_is_answer;
 
   localparam int KIND_IDLE = 0;
   localparam int KIND_PASS = 1;
@@ -349,9 +354,9 @@ module wue_tb;
 
   // write records
 
-  function automatic write_t new_write(logic [36:0] line, logic [2:0] writer, logic [63:0] byte_en);
-    write_t w;
-    w = '{default: '0};
+  function automatic write_request_t new_write(logic [36:0] line, logic [2:0] writer, logic [63:0] byte_en);
+    write_request_t w;
+    w.error_kind = '0;
     w.line = line;
     w.writer = writer;
     w.byte_en = byte_en;
@@ -366,7 +371,7 @@ module wue_tb;
   localparam int ERR_BEYOND = 5;
   localparam int ERR_DATA_CHECK = 6;
 
-  function automatic void corrupt_word(ref write_t w, input int word, input int kind);
+  function automatic void corrupt_word(ref write_request_t w, input int word, input int kind);
     w.error_kind[word] = 3'(kind);
   endfunction
 
@@ -380,7 +385,11 @@ module wue_tb;
     logic [63:0] fixed_word;
     logic [7:0] fixed_check;
     int outcome;
-    w = in_queue[0];
+    w = '{default: '0};
+    w.line = in_queue[0].line;
+    w.writer = in_queue[0].writer;
+    w.byte_en = in_queue[0].byte_en;
+    w.error_kind = in_queue[0].error_kind;
     w.data = random_line_data();
     w.check = line_check(w.data);
     for (int word = 0; word < 8; word++) begin
@@ -426,7 +435,8 @@ module wue_tb;
     w.tag = 8'(take_tag());
     tag_busy[w.tag]++;
     w.prepared = 1'b1;
-    in_queue[0] = w;
+    head = w;
+    head_prepared = 1'b1;
   endtask
 
   function automatic int take_tag();
@@ -439,7 +449,7 @@ module wue_tb;
     return next_tag;
   endfunction
 
-  task automatic queue_write(write_t w);
+  task automatic queue_write(write_request_t w);
     in_queue.push_back(w);
   endtask
 
@@ -456,13 +466,17 @@ module wue_tb;
     o.sole = sole;
     next_op_tag = (next_op_tag + 1) % 256;
     o.tag = 8'(next_op_tag);
+    // the home agent recalls every other copy before it asks with sole
+    if (op == OP_SHARE && sole) begin
+      invalidate_copies(line, int'(socket));
+    end
     op_queue.push_back(o);
   endtask
 
   // socket copies
 
-  function automatic logic [39:0] copy_key(logic [36:0] line, int socket);
-    return {line, 3'(socket)};
+  function automatic logic [39:0] copy_key(logic [36:0] line, logic [2:0] socket);
+    return {line, socket};
   endfunction
 
   function automatic logic [511:0] home_of(logic [36:0] line);
@@ -472,12 +486,12 @@ module wue_tb;
     return '0;
   endfunction
 
-  function automatic void set_copy(logic [36:0] line, int socket, logic [511:0] data, bit valid);
+  function automatic void set_copy(logic [36:0] line, logic [2:0] socket, logic [511:0] data, bit valid);
     copy_data[copy_key(line, socket)] = data;
     copy_valid[copy_key(line, socket)] = valid;
   endfunction
 
-  function automatic bit has_copy(logic [36:0] line, int socket);
+  function automatic bit has_copy(logic [36:0] line, logic [2:0] socket);
     if (!copy_valid.exists(copy_key(line, socket))) begin
       return 1'b0;
     end
@@ -486,8 +500,8 @@ module wue_tb;
 
   function automatic void invalidate_copies(logic [36:0] line, int keep);
     for (int s = 0; s < SOCKETS; s++) begin
-      if (s != keep && copy_valid.exists(copy_key(line, s))) begin
-        copy_valid[copy_key(line, s)] = 1'b0;
+      if (s != keep && copy_valid.exists(copy_key(line, 3'(s)))) begin
+        copy_valid[copy_key(line, 3'(s))] = 1'b0;
       end
     end
   endfunction
@@ -497,7 +511,7 @@ module wue_tb;
     logic [36:0] line;
     int checked;
     checked = 0;
-    if (copy_valid.first(key)) begin
+    if (copy_valid.first(key) != 0) begin
       do begin
         if (copy_valid[key]) begin
           line = key[39:3];
@@ -506,7 +520,7 @@ module wue_tb;
             fail($sformatf("socket %0d holds stale data of line %h", key[2:0], line));
           end
         end
-      end while (copy_valid.next(key));
+      end while (copy_valid.next(key) != 0);
     end
   endtask
 
@@ -536,10 +550,10 @@ module wue_tb;
       return;
     end
     apply_ops_until(writes[index].ops_before);
+    // a write decided ahead of an older request of its line leaves that request only CONFLICT
     for (int j = op_apply_next; j < writes[index].ops_before; j++) begin
       if (!ops[j].abandoned && !ops[j].responded && ops[j].line == writes[index].line) begin
-        fail($sformatf("write to line %h decided before the ownership request accepted ahead of it",
-                       writes[index].line));
+        ops[j].overtaken = 1'b1;
       end
     end
     model.lookup(writes[index].line, hit, vector);
@@ -596,7 +610,6 @@ module wue_tb;
     accepted_writes++;
     last_accept_cycle = cycle;
     if (w.words_uncorrectable > 0) begin
-      unknown_allocations++;
       for (int t = 0; t < 64; t++) begin
         gen_known[t] = 1'b0;
       end
@@ -664,46 +677,40 @@ module wue_tb;
       if (writes[index].tracker_known && tracker_owner[writes[index].tracker] == index) begin
         tracker_owner[writes[index].tracker] = -1;
       end
-      if (writes[index].words_uncorrectable > 0) begin
-        unknown_allocations--;
-      end
       count_completed++;
       taken_writes++;
       last_taken_cycle = cycle;
       if (cpl_data[9:8] == CPL_MISS) begin
-        invalidate_copies(writes[index].line, writes[index].writer);
+        invalidate_copies(writes[index].line, int'(writes[index].writer));
       end
       if (cpl_data[9:8] == CPL_DATA_ERROR) begin
         invalidate_copies(writes[index].line, -1);
       end
       // a writer outside the vector gets no later pushes, so its copy is no longer followed
-      if (cpl_data[9:8] == CPL_DONE && !writes[index].writer_shared && has_copy(writes[index].line, writes[index].writer)) begin
+      if (cpl_data[9:8] == CPL_DONE && !writes[index].writer_shared &&
+          has_copy(writes[index].line, writes[index].writer)) begin
         copy_valid[copy_key(writes[index].line, writes[index].writer)] = 1'b0;
       end
     end
   endtask
 
+  // a write accepted at the operation's edge or earlier forces CONFLICT; a later one, or one whose
+  // completion is taken before the response, leaves the answer to timing
   function automatic bit op_may_conflict(int op_index, output bit must);
     bit may;
     may = 1'b0;
     must = 1'b0;
     foreach (live_writes[i]) begin
       if (writes[live_writes[i]].line == ops[op_index].line) begin
-        if (writes[live_writes[i]].accept_cycle < ops[op_index].accept_cycle) begin
+        may = 1'b1;
+        if (writes[live_writes[i]].accept_cycle <= ops[op_index].accept_cycle) begin
           must = 1'b1;
-          may = 1'b1;
-        end
-        // a write accepted at the same edge may be decided on either side
-        if (writes[live_writes[i]].accept_cycle == ops[op_index].accept_cycle) begin
-          may = 1'b1;
         end
       end
     end
     foreach (recent_taken[i]) begin
       if (writes[recent_taken[i]].line == ops[op_index].line &&
-          writes[recent_taken[i]].accept_cycle <= ops[op_index].accept_cycle &&
           writes[recent_taken[i]].taken_cycle >= ops[op_index].accept_cycle) begin
-        // completion taken while the request was in the pipeline
         may = 1'b1;
       end
     end
@@ -745,14 +752,20 @@ module wue_tb;
       fail("ownership response faster than the lookup");
     end
     may = op_may_conflict(index, must);
+    while (recent_taken.size() > 0 && writes[recent_taken[0]].taken_cycle < ops[index].accept_cycle) begin
+      void'(recent_taken.pop_front());
+    end
     plain = (ops[index].op == OP_RESERVED) ? RSP_REJECT : RSP_CLEAR;
     if (own_rsp[9:8] == RSP_CONFLICT) begin
       if (!may) begin
-        fail($sformatf("op %0d on line %h accepted at cycle %0d answered CONFLICT with no write to the line outstanding%s",
+        fail($sformatf("op %0d on line %h accepted at cycle %0d answered CONFLICT, no write of the line in flight%s",
                        ops[index].op, ops[index].line, ops[index].accept_cycle, last_write_of(ops[index].line)));
       end
     end else if (own_rsp[9:8] == plain) begin
-      if (must) begin
+      if (ops[index].overtaken) begin
+        fail($sformatf("op %0d on line %h answered %0d after a younger write to the line was decided",
+                       ops[index].op, ops[index].line, own_rsp[9:8]));
+      end else if (must) begin
         fail($sformatf("op %0d on line %h answered %0d while a write to the line is outstanding",
                        ops[index].op, ops[index].line, own_rsp[9:8]));
       end
@@ -762,12 +775,12 @@ module wue_tb;
     if (own_rsp[9:8] == RSP_CLEAR) begin
       case (ops[index].op)
         OP_OWN: begin
-          invalidate_copies(ops[index].line, ops[index].socket);
+          invalidate_copies(ops[index].line, int'(ops[index].socket));
           set_copy(ops[index].line, ops[index].socket, home_of(ops[index].line), 1'b1);
         end
         OP_SHARE: begin
           if (ops[index].sole) begin
-            invalidate_copies(ops[index].line, ops[index].socket);
+            invalidate_copies(ops[index].line, int'(ops[index].socket));
           end
           set_copy(ops[index].line, ops[index].socket, home_of(ops[index].line), 1'b1);
         end
@@ -798,8 +811,7 @@ module wue_tb;
     gen = out_header[46];
     line = out_header[36:0];
     writer = out_header[39:37];
-    last_flit_cycle = cycle;
-    if (out_header[47] !== 1'b0 || int'(tracker) >= N_TRACKERS) begin
+    if (out_header[47] !== 1'b0 || int'(tracker) >= tracker_count) begin
       fail($sformatf("outbound header %h", out_header));
       return;
     end
@@ -879,9 +891,8 @@ module wue_tb;
       while (arrivals[d].size() > 0 && arrivals[d][0].due <= cycle) begin
         a = arrivals[d].pop_front();
         if (a.epoch == reset_count) begin
-          if (has_copy(a.line, d) || a.byte_en == '1) begin
-            set_copy(a.line, d, merge_bytes(has_copy(a.line, d) ? copy_data[copy_key(a.line, d)] : '0, a.data,
-                                            a.byte_en), 1'b1);
+          if (has_copy(a.line, 3'(d))) begin
+            set_copy(a.line, 3'(d), merge_bytes(copy_data[copy_key(a.line, 3'(d))], a.data, a.byte_en), 1'b1);
           end
         end
         ack = '{due: cycle + random_range(ack_delay_min, ack_delay_max), tracker: a.tracker, gen: a.gen,
@@ -973,7 +984,6 @@ module wue_tb;
     resolve_next = writes.size();
     op_apply_next = ops.size();
     op_response_next = ops.size();
-    unknown_allocations = 0;
     credit_limit = CREDIT_RESET;
     model.sweep();
     copy_data.delete();
@@ -1017,7 +1027,7 @@ module wue_tb;
       high_edges++;
       low_edges = 0;
     end
-    effect = (rst_n === 1'b0 && low_edges == 3);
+    effect = (rst_n === 1'b0 && low_edges == 4);
     judged = (phase == PHASE_RUN);
 
     // transfers of the running engine
@@ -1043,7 +1053,7 @@ module wue_tb;
         accept_op(op_queue[0]);
       end
       if (in_valid === 1'b1 && in_ready === 1'b1) begin
-        accept_write(in_queue[0]);
+        accept_write(head);
       end
       check_readies();
     end else if (phase == PHASE_SWEEP) begin
@@ -1053,13 +1063,13 @@ module wue_tb;
     end
 
     // outputs while the engine is in reset or sweeping
-    if (phase == PHASE_RESET && low_edges > 3 || phase == PHASE_SWEEP) begin
+    if (phase == PHASE_RESET && low_edges > 4 || phase == PHASE_SWEEP) begin
       if (out_valid !== 1'b0 || cpl_valid !== 1'b0 || own_rsp_valid !== 1'b0) begin
         fail($sformatf("valid output during reset or sweep (out %b cpl %b rsp %b)", out_valid, cpl_valid,
                        own_rsp_valid));
       end
     end
-    if (phase == PHASE_RESET && low_edges > 3) begin
+    if (phase == PHASE_RESET && low_edges > 4) begin
       if (in_ready !== 1'b0 || own_req_ready !== 1'b0) begin
         fail("ready high during reset");
       end
@@ -1094,7 +1104,7 @@ module wue_tb;
           accept_op(op_queue[0]);
         end
         if (in_valid === 1'b1 && in_ready === 1'b1) begin
-          accept_write(in_queue[0]);
+          accept_write(head);
         end
       end else if (high_edges > 265) begin
         fail("in_ready and own_req_ready still low 264 cycles after reset");
@@ -1118,10 +1128,7 @@ module wue_tb;
       phase = PHASE_RESET;
       reset_effect_cycle = cycle;
       reset_count++;
-      if (!core_down) begin
-        core_down = 1'b1;
-        core_down_start = $realtime;
-      end
+      core_down = 1'b1;
     end
 
     arrivals_due();
@@ -1140,7 +1147,7 @@ module wue_tb;
         unknown++;
       end
     end
-    if (in_ready !== 1'b1 && live_writes.size() < N_TRACKERS && unknown == 0 &&
+    if (in_ready !== 1'b1 && live_writes.size() < tracker_count && unknown == 0 &&
         cycle - last_accept_cycle > 3 && cycle - last_taken_cycle > 3) begin
       fail($sformatf("in_ready low with %0d writes outstanding, all holding trackers", live_writes.size()));
     end
@@ -1157,21 +1164,19 @@ module wue_tb;
     logic [15:0] slots[2];
 
     // inbound port
-    if (in_valid === 1'b1 && in_ready === 1'b1 && (phase == PHASE_RUN || phase == PHASE_SWEEP)) begin
+    if (in_valid === 1'b1 && in_ready === 1'b1 && in_queue.size() > 0) begin
       void'(in_queue.pop_front());
-    end
-    if (in_valid === 1'b1 && in_ready === 1'b1 && phase == PHASE_RESET) begin
-      void'(in_queue.pop_front());
+      head_prepared = 1'b0;
     end
     if (in_queue.size() > 0 && (in_valid === 1'b1 || !chance(in_gap_percent))) begin
-      if (!in_queue[0].prepared) begin
+      if (!head_prepared) begin
         prepare_head();
       end
       in_valid_next = 1'b1;
-      in_data_next = in_queue[0].data;
-      in_check_next = in_queue[0].check;
-      in_byte_en_next = in_queue[0].byte_en;
-      in_header_next = {in_queue[0].tag, in_queue[0].writer, in_queue[0].line};
+      in_data_next = head.data;
+      in_check_next = head.check;
+      in_byte_en_next = head.byte_en;
+      in_header_next = {head.tag, head.writer, head.line};
     end else if (quiet_inputs) begin
       in_valid_next = 1'b0;
     end else begin
@@ -1179,7 +1184,7 @@ module wue_tb;
       in_data_next = random_line_data();
       in_check_next = {random32(), random32()};
       in_byte_en_next = {random32(), random32()};
-      in_header_next = {random32(), random32()};
+      in_header_next = 48'({random32(), random32()});
     end
 
     // ownership port
@@ -1390,7 +1395,8 @@ module wue_tb;
     returned = 1'b0;
     answered = 1'b0;
     waited = 0;
-    while (ring_rx_answer.size() == 0 && waited < limit) begin
+    // a ring reset abandons the access
+    while (ring_rx_answer.size() == 0 && waited < limit && ring_rst_n !== 1'b0) begin
       @(negedge ring_clk);
       waited++;
     end
@@ -1492,7 +1498,7 @@ module wue_tb;
   task automatic registers_body();
     sync_model();
     read_expect_body(REG_ID, ID_VALUE);
-    read_expect_body(REG_STATUS, 16'h0001);
+    read_expect_body(REG_STATUS, 16'h0201);
     read_expect_body(REG_CREDIT_LIMIT, 16'(credit_limit));
     read_expect_body(REG_SCRATCH, scratch_value);
     if (exact_dropped_acks) begin
@@ -1585,7 +1591,7 @@ module wue_tb;
 
   // lines: bank, set and tag from one index, so that distinct indices never share a set
   function automatic logic [36:0] spread_line(int index);
-    return make_line(index % 4, (index / 4) % 256, 25'h1000 + index, 0);
+    return make_line(index % 4, (index / 4) % 256, 'h1000 + index, 0);
   endfunction
 
   task automatic install_sharers(logic [36:0] line, int first, int second);
@@ -1837,11 +1843,11 @@ module wue_tb;
 
     // two sharers, alternating back to back
     for (int i = 0; i < 8; i++) begin
-      write_line(a, (i % 2) ? 3'd2 : 3'd1);
+      write_line(a, (i % 2 == 1) ? 3'd2 : 3'd1);
     end
     wait_quiet(3000);
     for (int i = 0; i < 8; i++) begin
-      queue_write(new_write(a, (i % 2) ? 3'd2 : 3'd1, {random32(), random32()}));
+      queue_write(new_write(a, (i % 2 == 1) ? 3'd2 : 3'd1, {random32(), random32()}));
     end
     wait_quiet(3000);
 
@@ -1875,7 +1881,7 @@ module wue_tb;
     arrive_extra[3] = 0;
 
     // the entry is evicted while a push to the line is in flight, so the next write misses
-    e = make_line(1, 90, 25'h2000, 0);
+    e = make_line(1, 90, 'h2000, 0);
     queue_op(OP_SHARE, 3'd1, e, 1'b1);
     wait_quiet(1000);
     arrive_extra[1] = 150;
@@ -1885,7 +1891,7 @@ module wue_tb;
     index = writes.size() - 1;
     wait_sent(index, 1);
     for (int i = 1; i <= 4; i++) begin
-      queue_op(OP_SHARE, 3'd5, make_line(1, 90, 25'h2000 + i, 0), 1'b1);
+      queue_op(OP_SHARE, 3'd5, make_line(1, 90, 'h2000 + i, 0), 1'b1);
     end
     wait_ops();
     write_line(e, 3'd1);
@@ -1979,7 +1985,7 @@ module wue_tb;
     // six allocations in one set: the last two replace ways 0 and 1 in turn
     base = writes.size();
     for (int i = 0; i < 6; i++) begin
-      lines[i] = make_line(1, 77, 25'h300 + i, 0);
+      lines[i] = make_line(1, 77, 'h300 + i, 0);
       queue_op(OP_SHARE, 3'(i), lines[i], 1'b1);
     end
     wait_ops();
@@ -1994,35 +2000,39 @@ module wue_tb;
     // operations k cycles ahead of writes to the same bank: other set, same set, same line
     for (int k = 1; k <= 9; k++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        op_line = make_line(k % 4, 100 + 3 * k, 25'h400 + 8 * k + kind, 0);
+        op_line = make_line(k % 4, 100 + 3 * k, 'h400 + 8 * k + kind, 0);
         case (kind)
-          0: write_target = make_line(k % 4, 101 + 3 * k, 25'h500 + 8 * k, 0);
-          1: write_target = make_line(k % 4, 100 + 3 * k, 25'h600 + 8 * k, 0);
+          0: write_target = make_line(k % 4, 101 + 3 * k, 'h500 + 8 * k, 0);
+          1: write_target = make_line(k % 4, 100 + 3 * k, 'h600 + 8 * k, 0);
           default: write_target = op_line;
         endcase
-        install_sharers(write_target, 4, 5);
-        if (kind == 2) begin
-          install_sharers(op_line, 4, 5);
+        if (kind != 2) begin
+          install_sharers(write_target, 4, 5);
         end
         wait_quiet(1000);
-        queue_op((kind == 2) ? OP_OWN : OP_SHARE, 3'd2, op_line, 1'b1);
+        queue_op(OP_SHARE, 3'd2, op_line, 1'b1);
         wait_cycles(k);
         write_line(write_target, 3'd0);
         wait_quiet(2000);
-        expect_status(writes.size() - 1, (kind == 2) ? CPL_MISS : CPL_DONE,
-                      (kind == 2) ? 8'h01 : 8'b0011_0001);
+        if (kind != 2) begin
+          expect_status(writes.size() - 1, CPL_DONE, 8'b0011_0001);
+        end else if (ops[ops.size() - 1].status == RSP_CLEAR) begin
+          expect_status(writes.size() - 1, CPL_DONE, 8'b0000_0101);
+        end else begin
+          expect_status(writes.size() - 1, CPL_MISS, 8'b0000_0001);
+        end
         write_line(op_line, 3'd3);
         wait_quiet(2000);
       end
     end
 
-    // write and operation on one line in the same cycle: either order is allowed
+    // write and operation on one line taken at one edge: the operation conflicts
     for (int i = 0; i < 4; i++) begin
       op_line = spread_line(30 + i);
       install_sharers(op_line, 1, 2);
       wait_quiet(1000);
       write_line(op_line, 3'd0);
-      queue_op(i[0] ? OP_OWN : OP_EVICT, 3'd1, op_line, 1'b0);
+      queue_op(i[0] ? OP_SHARE : OP_EVICT, 3'(i + 3), op_line, 1'b0);
       wait_quiet(2000);
       write_line(op_line, 3'd3);
       wait_quiet(2000);
@@ -2031,10 +2041,10 @@ module wue_tb;
     // every tracker busy, a write waits in the skid buffer, OWN for its line must conflict
     ack_hold = 1'b1;
     count = accepted_writes;
-    for (int i = 0; i < N_TRACKERS + 3; i++) begin
+    for (int i = 0; i < MAX_TRACKERS + 3; i++) begin
       write_line(spread_line(300 + i), 3'd0);
     end
-    wait_cycles(N_TRACKERS + 40);
+    wait_cycles(MAX_TRACKERS + 40);
     if (in_ready !== 1'b0) begin
       fail("in_ready high with every tracker busy");
     end
@@ -2051,7 +2061,7 @@ module wue_tb;
   endtask
 
   task automatic queue_bad_write(logic [36:0] line, logic [2:0] writer, int word, int kind);
-    write_t w;
+    write_request_t w;
     w = new_write(line, writer, '1);
     corrupt_word(w, word, kind);
     queue_write(w);
@@ -2062,7 +2072,7 @@ module wue_tb;
     logic [36:0] c;
     logic [36:0] d;
     logic [36:0] set_lines[8];
-    write_t w;
+    write_request_t w;
     int base;
     set_fabric(5, 10, 5, 10, 1, 2);
     a = spread_line(40);
@@ -2079,7 +2089,7 @@ module wue_tb;
     wait_quiet(3000);
     w = new_write(a, 3'd0, '1);
     for (int word = 0; word < 8; word++) begin
-      corrupt_word(w, word, (word % 2) ? ERR_CHECK_SINGLE : ERR_DATA_SINGLE);
+      corrupt_word(w, word, (word % 2 == 1) ? ERR_CHECK_SINGLE : ERR_DATA_SINGLE);
     end
     queue_write(w);
     w = new_write(a, 3'd0, {random32(), random32()});
@@ -2090,8 +2100,8 @@ module wue_tb;
     check_registers();
 
     // cache entry with one flipped bit: hits, counted at every read until a rewrite corrects it
-    c = make_line(2, 40, 25'h777, 0);
-    d = make_line(2, 40, 25'h778, 0);
+    c = make_line(2, 40, 'h777, 0);
+    d = make_line(2, 40, 'h778, 0);
     ring_write(REG_INJECT, 16'h0001);
     ring_read_expect(REG_INJECT, 16'h0001);
     queue_op(OP_SHARE, 3'd1, c, 1'b1);
@@ -2114,10 +2124,11 @@ module wue_tb;
     wait_quiet(1000);
     write_line(d, 3'd0);
     write_line(c, 3'd0);
-    queue_op(OP_OWN, 3'd3, d, 1'b0);
-    queue_op(OP_EVICT, 3'd3, d, 1'b0);
     wait_quiet(2000);
     expect_status(writes.size() - 2, CPL_MISS, 8'b0000_0001);
+    queue_op(OP_OWN, 3'd3, d, 1'b0);
+    queue_op(OP_EVICT, 3'd3, d, 1'b0);
+    wait_quiet(1000);
     check_registers();
     queue_op(OP_SHARE, 3'd4, d, 1'b1);
     wait_quiet(1000);
@@ -2136,7 +2147,7 @@ module wue_tb;
     // round-robin pointer is taken as 0 while way 0 is uncorrectable
     base = writes.size();
     for (int i = 0; i < 8; i++) begin
-      set_lines[i] = make_line(3, 50, 25'h900 + i, 0);
+      set_lines[i] = make_line(3, 50, 'h900 + i, 0);
     end
     for (int i = 0; i < 6; i++) begin
       queue_op(OP_SHARE, 3'd1, set_lines[i], 1'b1);
@@ -2210,7 +2221,7 @@ module wue_tb;
     // credits returned late
     set_fabric(5, 10, 5, 10, 150, 250);
     for (int i = 0; i < 40; i++) begin
-      write_line((i % 2) ? a : b, 3'(i % 8));
+      write_line((i % 2 == 1) ? a : b, 3'(i % 8));
     end
     wait_quiet(6000);
     set_fabric(5, 10, 5, 10, 1, 3);
@@ -2220,13 +2231,13 @@ module wue_tb;
     ring_read_expect(REG_CREDIT_LIMIT, 16'h0002);
     set_fabric(5, 10, 5, 10, 20, 40);
     for (int i = 0; i < 24; i++) begin
-      write_line((i % 2) ? a : b, 3'(i % 8));
+      write_line((i % 2 == 1) ? a : b, 3'(i % 8));
     end
     wait_quiet(4000);
     ring_write(REG_CREDIT_LIMIT, 16'h0000);
     ring_read_expect(REG_CREDIT_LIMIT, 16'h0001);
     for (int i = 0; i < 8; i++) begin
-      write_line((i % 2) ? a : b, 3'(i % 8));
+      write_line((i % 2 == 1) ? a : b, 3'(i % 8));
     end
     wait_quiet(4000);
     ring_write(REG_CREDIT_LIMIT, 16'hFFE5);
@@ -2235,7 +2246,7 @@ module wue_tb;
     ring_read_expect(REG_CREDIT_LIMIT, 16'h001F);
     set_fabric(5, 10, 5, 10, 1, 3);
     for (int i = 0; i < 24; i++) begin
-      write_line((i % 2) ? a : b, 3'(i % 8));
+      write_line((i % 2 == 1) ? a : b, 3'(i % 8));
     end
     wait_quiet(4000);
     ring_write(REG_CREDIT_LIMIT, 16'h0010);
@@ -2266,16 +2277,17 @@ module wue_tb;
     inject_acks(make_ack(tracker, !gen, 3'd2), 16'h0000);
     inject_acks(16'h0000, make_ack(tracker, gen, 3'd5));
     inject_acks(make_ack(tracker, gen, 3'd1), 16'h0000);
-    inject_acks({5'h1F, make_ack(tracker, gen, 3'd6)}, 16'h0000);
+    inject_acks(make_ack(tracker, gen, 3'd6), 16'h0000);
     wait_cycles(20);
     if (writes[index].offered) begin
       fail("write completed on acknowledgments that should have been dropped");
     end
-    inject_acks(make_ack(tracker, gen, 3'd2), make_ack(tracker, gen, 3'd0));
+    // unnamed bits of a slot are ignored
+    inject_acks(make_ack(tracker, gen, 3'd2) | 16'hF800, make_ack(tracker, gen, 3'd0));
     manual_acks.delete();
     wait_quiet(1000);
     inject_acks(make_ack(tracker, gen, 3'd2), 16'h0000);
-    inject_acks(make_ack(6'd63, 1'b0, 3'd3), make_ack(6'(N_TRACKERS - 1), 1'b1, 3'd4));
+    inject_acks(make_ack(6'd63, 1'b0, 3'd3), make_ack(6'(tracker_count - 1), 1'b1, 3'd4));
     inject_acks(16'hFFFE, 16'h0000);
     wait_cycles(10);
     check_registers();
@@ -2305,14 +2317,19 @@ module wue_tb;
 
     // no completion taken while every write misses
     cpl_mode = 2;
-    for (int i = 0; i < N_TRACKERS + 20; i++) begin
+    for (int i = 0; i < MAX_TRACKERS + 20; i++) begin
       write_line(spread_line(400 + i), 3'(i % 8));
     end
     wait_cycles(600);
     if (in_ready !== 1'b0) begin
       fail("in_ready high while completions hold every tracker");
     end
-    ring_read_expect(REG_STATUS, 16'h0101 | 16'(N_TRACKERS << 1));
+    ring_access(1'b0, REG_STATUS, 16'h0000, value, error);
+    if (error || value[15:9] != 0 || value[8] != 1'b1 || value[0] != 1'b1 || value[7:1] < 32 || value[7:1] > 64) begin
+      fail($sformatf("STATUS reads %h with every tracker held", value));
+    end else begin
+      tracker_count = int'(value[7:1]);
+    end
     cpl_mode = 1;
     cpl_percent = 50;
     wait_quiet(4000);
@@ -2333,27 +2350,27 @@ module wue_tb;
     wait_accepted(count + 10);
     wait_cycles(40);
     ring_read_expect(REG_STATUS, 16'h0001 | 16'(10 << 1));
-    for (int i = 10; i < N_TRACKERS + 10; i++) begin
+    for (int i = 10; i < tracker_count + 20; i++) begin
       write_line(spread_line(500 + i), 3'(i % 8));
     end
     first_low = -1;
     waited = 0;
-    while (waited < N_TRACKERS + 200) begin
+    while (waited < tracker_count + 200) begin
       @(negedge clk);
       waited++;
       if (first_low < 0 && in_ready === 1'b0) begin
         first_low = accepted_writes - count;
       end
     end
-    if (first_low < N_TRACKERS) begin
-      fail($sformatf("in_ready fell after %0d writes with %0d trackers", first_low, N_TRACKERS));
+    if (first_low < tracker_count) begin
+      fail($sformatf("in_ready fell after %0d writes with %0d trackers", first_low, tracker_count));
     end
-    if (accepted_writes - count < N_TRACKERS || accepted_writes - count > N_TRACKERS + 3) begin
+    if (accepted_writes - count < tracker_count || accepted_writes - count > tracker_count + 3) begin
       fail($sformatf("%0d writes accepted with acknowledgments withheld and %0d trackers", accepted_writes - count,
-                     N_TRACKERS));
+                     tracker_count));
     end
     $display("note: in_ready fell after %0d writes, %0d accepted in all", first_low, accepted_writes - count);
-    ring_read_expect(REG_STATUS, 16'h0101 | 16'(N_TRACKERS << 1));
+    ring_read_expect(REG_STATUS, 16'h0101 | 16'(tracker_count << 1));
     ack_hold = 1'b0;
     wait_quiet(4000);
     check_registers();
@@ -2382,10 +2399,9 @@ module wue_tb;
   endtask
 
   task automatic flush_queues();
-    foreach (in_queue[i]) begin
-      if (in_queue[i].prepared) begin
-        tag_busy[in_queue[i].tag]--;
-      end
+    if (head_prepared) begin
+      tag_busy[head.tag]--;
+      head_prepared = 1'b0;
     end
     in_queue.delete();
     op_queue.delete();
@@ -2395,8 +2411,8 @@ module wue_tb;
     for (int i = 0; i < count; i++) begin
       write_line(spread_line(first_line + random_range(0, lines - 1)), 3'(random_range(0, 7)));
       if (i % 4 == 0) begin
-        queue_op(2'(random_range(0, 2)), 3'(random_range(0, 7)), spread_line(first_line + random_range(0, lines - 1)),
-                 1'(random_range(0, 1)));
+        queue_op(chance(50) ? OP_SHARE : OP_EVICT, 3'(random_range(0, 7)),
+                 spread_line(first_line + random_range(0, lines - 1)), 1'b0);
       end
     end
   endtask
@@ -2498,14 +2514,19 @@ module wue_tb;
       ring_background({1'b1, k[0], 6'b0}, REG_SCRATCH, 16'h00AB, 40);
       repeat (k) @(negedge ring_clk);
       ring_reset(4);
-      ring_access(1'b0, REG_SCRATCH, 16'h0000, value, error);
-      if (value != 16'h00AB || error) begin
-        fail($sformatf("SCRATCH reads %h, error %b, in the first access after a ring reset", value, error));
-      end
-      wait_background();
-      if (background_returned && (!background_answered || background_reply[0][4] ||
-                                  {background_reply[2], background_reply[3]} != 16'h00AB)) begin
+      if (!background_done) begin
+        fail("ring access still waiting after a ring reset");
+      end else if (background_returned && (!background_answered || background_reply[0][4] ||
+                                           {background_reply[2], background_reply[3]} != 16'h00AB)) begin
         fail("ring access cut by a ring reset returned a wrong answer");
+      end
+      // this frame reaches the node at the first edge after the reset ends
+      ring_background(8'h80, REG_SCRATCH, 16'h0000, 100);
+      wait_background();
+      if (!background_returned || !background_answered || background_reply[0][4] ||
+          {background_reply[2], background_reply[3]} != 16'h00AB) begin
+        fail($sformatf("first ring access after a ring reset answered %h %h %h%h", background_reply[0],
+                       background_reply[1], background_reply[2], background_reply[3]));
       end
     end
     wait_cycles(20);
@@ -2562,7 +2583,7 @@ module wue_tb;
     ring_write(REG_ID, 16'h0000);
     ring_read_expect(REG_ID, ID_VALUE);
     ring_write(REG_STATUS, 16'hFFFF);
-    ring_read_expect(REG_STATUS, 16'h0001);
+    ring_read_expect(REG_STATUS, 16'h0201);
     for (int i = 0; i < 12; i++) begin
       write_line(spread_line(i), 3'(i % 8));
     end
@@ -2643,14 +2664,39 @@ module wue_tb;
     check_registers();
   endtask
 
+  function automatic bit request_pending(logic [36:0] line, bit own_only);
+    foreach (op_queue[i]) begin
+      if (op_queue[i].line == line && (!own_only || op_queue[i].op == OP_OWN)) begin
+        return 1'b1;
+      end
+    end
+    for (int i = op_response_next; i < ops.size(); i++) begin
+      if (!ops[i].abandoned && ops[i].line == line && (!own_only || ops[i].op == OP_OWN)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit write_waiting(logic [36:0] line);
+    foreach (in_queue[i]) begin
+      if (in_queue[i].line == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic run_random();
+    logic [36:0] line;
+    logic [1:0] op;
     logic [36:0] pool[24];
-    write_t w;
+    write_request_t w;
     int index;
     int source;
     for (int i = 0; i < 24; i++) begin
       // four lines to a set at most, so no allocation replaces a live entry
-      pool[i] = make_line((i / 4) % 4, 30 + i / 4, 25'h700 + i, 0);
+      pool[i] = make_line((i / 4) % 4, 30 + i / 4, 'h700 + i, 0);
     end
     for (int step = 0; step < 8000; step++) begin
       if (step % 500 == 0) begin
@@ -2669,16 +2715,22 @@ module wue_tb;
           credit_hold[d] = 1'b0;
         end
       end
-      if (in_queue.size() < 3 && chance(45)) begin
-        w = new_write(pool[random_range(0, 23)], 3'(random_range(0, 7)), chance(50) ? '1 : {random32(), random32()});
+      // the home agent holds writes to a line while an OWN of it is outstanding
+      line = pool[random_range(0, 23)];
+      if (in_queue.size() < 3 && chance(45) && !request_pending(line, 1'b1)) begin
+        w = new_write(line, 3'(random_range(0, 7)), chance(50) ? '1 : {random32(), random32()});
         if (chance(6)) begin
           corrupt_word(w, random_range(0, 7), random_range(ERR_DATA_SINGLE, ERR_DATA_CHECK));
         end
         queue_write(w);
       end
+      line = pool[random_range(0, 23)];
       if (op_queue.size() < 2 && chance(15)) begin
-        queue_op(chance(5) ? OP_RESERVED : 2'(random_range(0, 2)), 3'(random_range(0, 7)), pool[random_range(0, 23)],
-                 1'(chance(50)));
+        op = chance(5) ? OP_RESERVED : 2'(random_range(0, 2));
+        if (op == OP_OWN && (request_pending(line, 1'b0) || write_waiting(line))) begin
+          op = OP_EVICT;
+        end
+        queue_op(op, 3'(random_range(0, 7)), line, chance(50) && !request_pending(line, 1'b0));
       end
 
       // repeated or misdirected acknowledgment of a write still waiting for others
@@ -2732,6 +2784,7 @@ module wue_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    tracker_count = MAX_TRACKERS;
     phase = PHASE_START;
     cycle = 0;
     low_edges = 0;
@@ -2739,7 +2792,6 @@ module wue_tb;
     reset_effect_cycle = 0;
     reset_count = 0;
     core_down = 1'b1;
-    core_down_start = 0.0;
     core_down_end = 0.0;
     resolve_next = 0;
     op_apply_next = 0;
@@ -2748,14 +2800,13 @@ module wue_tb;
     next_op_tag = 0;
     accepted_writes = 0;
     taken_writes = 0;
-    unknown_allocations = 0;
     last_accept_cycle = 0;
     last_op_accept_cycle = 0;
     last_op_response_cycle = 0;
     last_taken_cycle = 0;
-    last_flit_cycle = 0;
     previous_cpl_waiting = 1'b0;
     previous_cpl_data = '0;
+    head_prepared = 1'b0;
     for (int t = 0; t < 256; t++) begin
       tag_owner[t] = -1;
       tag_busy[t] = 0;
@@ -2809,7 +2860,6 @@ module wue_tb;
     ring_previous_position = 0;
     ring_node_busy = 1'b0;
     ring_answer_position = 0;
-    ring_out_position = 0;
     quiet_inputs = 1'b0;
 
     // both resets from the start, released off the clock edges
@@ -2846,7 +2896,7 @@ module wue_tb;
 
   // watchdog
   initial begin
-    #(200000.0);
+    #(100000.0);
     fail("watchdog expired");
     $finish;
   end

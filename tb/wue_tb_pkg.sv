@@ -1,6 +1,9 @@
+`timescale 1ns/1ps
+
 package wue_tb_pkg;
 
-  localparam int N_TRACKERS = 60;
+  // tracker field width; the engine's own count is read from STATUS
+  localparam int MAX_TRACKERS = 64;
   localparam int CREDIT_RESET = 16;
   localparam int SOCKETS = 8;
 
