@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/common.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

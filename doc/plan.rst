@@ -10,7 +10,7 @@ A line whose sharers the engine does not know is pushed to the writer alone and
 completed as a miss, and the home agent then invalidates the other copies.
 
 The block is built in ASAP7 for a core clock of 0.941 ns (1.0625 GHz). It has
-about 52,000 standard cells and 18 SRAM macros and is placed flat as one level,
+about 63,000 standard cells and 18 SRAM macros and is placed flat as one level,
 ``wue``. What is seen at the ports and registers is specified in the
 Perthite-WUE interface, which this document does not repeat.
 
@@ -171,17 +171,13 @@ multicycle.
    * - E0
      -
      - Egress
-     - Pick registered, staging macros take the read address
+     - Staging macros take the read address from the registered pick
    * - E1
      -
      - Staging columns to east strip
-     - Read data (640 bits) and the tracker's header reach the outbound port
-       register
-   * - E2
-     -
-     - East strip
-     - Flit at the outbound port
-   * - E3 to E5
+     - Read data (640 bits) and the tracker's header are loaded into the
+       outbound port register, and the flit is at the port
+   * - E2 to E5
      -
      - Staging channel and east strip
      - Reserve for channel registers on the read path, which may move the
@@ -190,8 +186,8 @@ multicycle.
 The staging write issued at L2 is in the macros by L5, so a read at E0, which
 comes at least one cycle after L6, always finds the line. A decided tracker
 reaches the destination queues through two registers and can be picked in the
-third cycle after L6, so the decision reaches the outbound port six cycles
-after L6.
+third cycle after L6, so the decision reaches the outbound port register five
+cycles after L6.
 
 Holds
 ~~~~~
@@ -250,7 +246,7 @@ budgeted as follows.
      - Cycles
    * - L1 to the decision at L6
      - 5
-   * - Decision to the outbound port (six in the RTL)
+   * - Decision to the outbound port (five in the RTL)
      - 7
    * - Fabric round trip from the outbound port to the acknowledgment port
      - 96
@@ -262,33 +258,41 @@ budgeted as follows.
      - 113
 
 One line every two cycles therefore needs at least 113 / 2 = 56.5, that is 57
-trackers. ``N_TRACKERS`` is chosen in 58 to 64, where 58 gives 513 lines per
-1000 cycles and 64 gives 566. The value is the one whose cell count after
-synthesis comes nearest 52,000, subject to the scan capacity below. If no value
-comes near, the planned cell count is corrected here. The tracker index is six
-bits wide for every value.
+trackers. ``N_TRACKERS`` is chosen in 58 to 64, as the value whose cell count
+after synthesis comes nearest 52,000 while the sustained workload meets its
+goal and the flip-flops fit the scan plan. The tracker index is six bits wide
+for every value.
+
+The RTL holds a tracker about 117 cycles, four more than the budget, because
+the completion path registers the ready trackers, picks one in groups of eight
+and prefetches the queue head before the port register, so that ``cpl_ready``
+loads a register alone. The testbench's workload run, with its 96-cycle round
+trip and three destinations a line, gives the figures below, each from a build
+of the RTL of the same commit with the parameter's default set to the value.
 
 .. list-table::
    :header-rows: 1
 
    * - ``N_TRACKERS``
-     - Cells
-     - Registers
+     - Cells after synthesis
+     - Flip-flops
      - Sustained lines per 1000 cycles
    * - 58
-     - 64,353
-     - 18,789
+     - 61,869
+     - 17,701
+     - 496
+   * - 60
+     - 63,259
+     - 17,993
      - 513
-   * - 62
-     - 65,976
-     - 19,325
-     - 548
 
-The cell and register counts are from trial syntheses of an early RTL, about
-400 cells and 134 registers for each tracker. Every value in the range is
-above the planned 52,000 cells, by about a quarter at 58.
+Every value in the range lies about a fifth above the planned 52,000 cells.
+About 10,200 of the 13,600 inverters follow a flip-flop, because every
+flip-flop of the kit that has a scan twin drives only an inverted output. 58
+comes nearest the planned size but misses the throughput goal, so the planned
+size is corrected to about 63,000 cells.
 
-**Chosen value:** ``N_TRACKERS`` = *to be set from the trial synthesis.*
+**Chosen value:** ``N_TRACKERS`` = 60.
 
 Budgets and margins
 -------------------
@@ -346,10 +350,10 @@ Latency
      - 6, plus any holds at L1
    * - Staging read address to the outbound port (E0 to the port)
      - 5
-     - 2
+     - 1
    * - Decision to the outbound port
      - 7 (budget of the tracker hold)
-     - 6
+     - 5
 
 Every bank has the same latency, so results return in issue order and the
 lookup latency is set by the farthest bank. The lookup latency is reported both
@@ -397,12 +401,11 @@ Scan capacity
 
 Full scan uses 48 chains of at most 400 flip-flops, with separate chains for
 each clock, so at most 19,200 flip-flops can be stitched. The ring domain has
-about 70 and takes one chain, which leaves 47 chains, or 18,800 flip-flops, for
-the core clock. Trial syntheses of two RTL revisions at ``N_TRACKERS`` = 58
-put between about 18,720 and 18,961 flip-flops on the core clock, at or above
-the limit. Each tracker adds about 134, so the flip-flop count, and not the
-cell count, bounds ``N_TRACKERS``, and any value above 58 needs registers saved
-elsewhere.
+66 and takes one chain, which leaves 47 chains, or 18,800 flip-flops, for the
+core clock. At 60 trackers the core clock has 17,927, stitched as 47 chains of
+at most 382. Each tracker adds about 135, so 64 trackers would still fit. An
+earlier RTL revision registered the staging buffer's write and read data a
+second time and had 18,961 core flip-flops at 58 trackers, over the limit.
 
 Clocks
 ------

@@ -56,3 +56,24 @@ All four values fit the scan plan. The ring clock takes one chain for its 66
 registers, which leaves 47 chains of at most 400, or 18,800 registers, to the
 core clock. An earlier state of the RTL had 18,961 core clock registers at 58
 trackers, and the chain stitching stopped there.
+
+Choice
+------
+
+The sustained workload decides between the two lowest values. Each row is the
+testbench's workload run on a build whose parameter default was set to the
+value, with a 96-cycle round trip and three destinations a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_TRACKERS``
+     - ``FIGURE lines_per_kcycle``
+   * - 58
+     - 496
+   * - 60
+     - 513
+
+58 misses the goal of 500, so the build uses 60, the nearest value to the
+planned size that meets it. The final RTL at 60 synthesizes to 63,259 cells
+with 17,993 flip-flops (``make synth``, the trial placement's run).

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is at SS with 5%
+derates and 28 ps of setup uncertainty, with ideal clocks until the clock tree
+is built. Area is standard-cell area after the stage, without the macros'
+13,577 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial netlist, 60 trackers
+     - COMMIT_PLACEHOLDER
+     - detailed placement
+     - +49.8
+     - 0
+     - not timed
+     - 0.098 (global placement density)
+     - not run
+     - 11,915
+     - trial_placement.rst
+   * - Tracker sweep, 58 to 64
+     - 203048b
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 10,114 to 10,424
+     - ntrackers.rst
