@@ -20,7 +20,7 @@ is built. Area is standard-cell area after the stage, without the macros'
      - Area (um2)
      - Record
    * - Trial netlist, 60 trackers
-     - COMMIT_PLACEHOLDER
+     - 3b13100
      - detailed placement
      - +49.8
      - 0

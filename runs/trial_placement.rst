@@ -3,7 +3,7 @@ Trial netlist placed at 60 trackers
 
 The first synthesis of the complete RTL was taken through the floorplan, the
 power grid, the scan swap, global placement, scan stitching and detailed
-placement at the real clock, with ``make place`` on commit COMMIT_PLACEHOLDER.
+placement at the real clock, with ``make place`` on commit 3b13100.
 
 Synthesis gave 63,259 cells, 17,993 of them flip-flops, in 9,825 um2 of cells
 beside the macros (13,577 um2 in their outlines). The outline of 175.50 by 263.25 um holds them at
