@@ -1,3 +1,5 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
 BUILD := build/wue
 N_TRACKERS ?= 60
 THREADS ?= 4
