@@ -22,7 +22,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture eqcheck check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
+.PHONY: all synth floorplan global-place place picture equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
 
 all: place
 
@@ -75,7 +75,7 @@ $(BUILD)/pictures/place.png: $(BUILD)/place.odb flow/picture.tcl
 EQ_STAGE ?= place
 EQ_DIR := $(BUILD)/equivalence/$(EQ_STAGE)
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 	rm -rf $(EQ_DIR)
@@ -107,7 +107,7 @@ ci-flow:
 	$(MAKE) check-floorplan CHECK_STAGE=global_place
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early CHECK_STAGE=global_place
-	$(MAKE) eqcheck EQ_STAGE=global_place
+	$(MAKE) equivalence EQ_STAGE=global_place
 
 # function checks of sign-off on the RTL: lock, design, bench and mutants
 SIGNOFF_JOBS ?= 6

@@ -118,6 +118,8 @@ module wue_tb;
     logic [2:0] writer;
     logic [63:0] byte_en;
     logic [7:0][2:0] error_kind;
+    logic [7:0][6:0] error_bit;
+    logic [7:0] error_value;
   } write_request_t;
 
   typedef struct {
@@ -357,6 +359,8 @@ module wue_tb;
   function automatic write_request_t new_write(logic [36:0] line, logic [2:0] writer, logic [63:0] byte_en);
     write_request_t w;
     w.error_kind = '0;
+    w.error_bit = '0;
+    w.error_value = '0;
     w.line = line;
     w.writer = writer;
     w.byte_en = byte_en;
@@ -370,9 +374,17 @@ module wue_tb;
   localparam int ERR_DOUBLE = 4;
   localparam int ERR_BEYOND = 5;
   localparam int ERR_DATA_CHECK = 6;
+  localparam int ERR_PLACED = 7;
 
   function automatic void corrupt_word(ref write_request_t w, input int word, input int kind);
     w.error_kind[word] = 3'(kind);
+  endfunction
+
+  // bits 0 to 63 are data bits, 64 to 71 check bits; the bit holds value before it is flipped
+  function automatic void place_error(ref write_request_t w, input int word, input int position, input bit value);
+    w.error_kind[word] = 3'(ERR_PLACED);
+    w.error_bit[word] = 7'(position);
+    w.error_value[word] = value;
   endfunction
 
   // data, check bits, errors and the decoded line are made when the write first reaches the port
@@ -385,13 +397,36 @@ module wue_tb;
     logic [63:0] fixed_word;
     logic [7:0] fixed_check;
     int outcome;
+    logic [7:0][6:0] error_bit;
+    logic [7:0] error_value;
     w = '{default: '0};
     w.line = in_queue[0].line;
     w.writer = in_queue[0].writer;
     w.byte_en = in_queue[0].byte_en;
     w.error_kind = in_queue[0].error_kind;
+    error_bit = in_queue[0].error_bit;
+    error_value = in_queue[0].error_value;
     w.data = random_line_data();
+    for (int word = 0; word < 8; word++) begin
+      if (int'(w.error_kind[word]) == ERR_PLACED && error_bit[word] < 64) begin
+        w.data[64*word + int'(error_bit[word])] = error_value[word];
+      end
+    end
     w.check = line_check(w.data);
+    for (int word = 0; word < 8; word++) begin
+      // a check bit is given its value through the lowest data bit that changes it
+      for (int j = 0; j < 64; j++) begin
+        if (int'(w.error_kind[word]) == ERR_PLACED && error_bit[word] >= 64 &&
+            w.check[8*word + int'(error_bit[word]) - 64] != error_value[word]) begin
+          w.data[64*word + j] = ~w.data[64*word + j];
+          w.check[8*word +: 8] = ecc_encode(w.data[64*word +: 64]);
+          if (w.check[8*word + int'(error_bit[word]) - 64] != error_value[word]) begin
+            w.data[64*word + j] = ~w.data[64*word + j];
+            w.check[8*word +: 8] = ecc_encode(w.data[64*word +: 64]);
+          end
+        end
+      end
+    end
     for (int word = 0; word < 8; word++) begin
       first = random_range(0, 63);
       second = (first + random_range(1, 63)) % 64;
@@ -414,6 +449,13 @@ module wue_tb;
         ERR_DATA_CHECK: begin
           w.data[64*word + first] = ~w.data[64*word + first];
           w.check[8*word + any_bit] ^= 1'b1;
+        end
+        ERR_PLACED: begin
+          if (error_bit[word] < 64) begin
+            w.data[64*word + int'(error_bit[word])] ^= 1'b1;
+          end else begin
+            w.check[8*word + int'(error_bit[word]) - 64] ^= 1'b1;
+          end
         end
         default: begin
         end
@@ -1589,9 +1631,15 @@ module wue_tb;
     credit_delay_max = credit_high;
   endtask
 
-  // lines: bank, set and tag from one index, so that distinct indices never share a set
+  // lines: bank, set and tag from one index, so that distinct indices never share a set; every
+  // other group of four sets the upper tag bits, so each bank stores tags with high bits
   function automatic logic [36:0] spread_line(int index);
-    return make_line(index % 4, (index / 4) % 256, 'h1000 + index, 0);
+    int tag;
+    tag = 'h1000 + index;
+    if ((index / 4) % 2 == 1) begin
+      tag = tag ^ 'h1FF_E000;
+    end
+    return make_line(index % 4, (index / 4) % 256, tag, 0);
   endfunction
 
   task automatic install_sharers(logic [36:0] line, int first, int second);
@@ -2067,13 +2115,22 @@ module wue_tb;
     queue_write(w);
   endtask
 
+  task automatic check_error_counters();
+    sync_model();
+    ring_read_expect(REG_CORRECTED, saturate(count_in_corrected + model.corrected));
+    ring_read_expect(REG_UNCORRECTABLE, saturate(count_in_uncorrectable + model.uncorrectable));
+  endtask
+
   task automatic run_ecc();
     logic [36:0] a;
     logic [36:0] c;
     logic [36:0] d;
     logic [36:0] set_lines[8];
+    logic [36:0] way_lines[4];
     write_request_t w;
     int base;
+    int set;
+    int tag;
     set_fabric(5, 10, 5, 10, 1, 2);
     a = spread_line(40);
     install_sharers(a, 1, 2);
@@ -2097,6 +2154,54 @@ module wue_tb;
     corrupt_word(w, 5, ERR_DOUBLE);
     queue_write(w);
     wait_quiet(2000);
+    check_registers();
+
+    // every data and check bit of every word, holding 0 in one write and 1 in the other
+    for (int position = 0; position < 72; position++) begin
+      for (int value = 0; value < 2; value++) begin
+        w = new_write(spread_line(42), 3'(position % 8), '1);
+        for (int word = 0; word < 8; word++) begin
+          place_error(w, word, position, 1'(value + word));
+        end
+        queue_write(w);
+      end
+    end
+    wait_quiet(4000);
+    check_error_counters();
+
+    // one single error at a random bit of each word in turn
+    for (int word = 0; word < 8; word++) begin
+      w = new_write(a, 3'(word), {random32(), random32()});
+      place_error(w, word, random_range(0, 71), 1'(random32()));
+      queue_write(w);
+    end
+    wait_quiet(2000);
+    check_error_counters();
+
+    // a full set in every bank, then an injected error in each way position in turn; each way is
+    // looked up, also through a line that misses, and the counters are read per position
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int kind = 1; kind <= 3; kind++) begin
+          set = 120 + 3 * way + kind;
+          for (int v = 0; v < 4; v++) begin
+            tag = (v == 0) ? 'h1FF_FFFF : int'(random32() | 32'h0080_0000);
+            way_lines[v] = make_line(bank, set, tag, v);
+            queue_op(OP_SHARE, 3'(v), way_lines[v], 1'b1);
+          end
+          wait_ops();
+          ring_write(REG_INJECT, 16'(kind));
+          queue_op(OP_SHARE, 3'(way + 4), way_lines[way], 1'b0);
+          wait_ops();
+          for (int v = 0; v < 4; v++) begin
+            write_line(way_lines[v], 3'(7 - v));
+          end
+          write_line(make_line(bank, set, 'h155_5555, 0), 3'd6);
+          wait_quiet(2000);
+        end
+        check_error_counters();
+      end
+    end
     check_registers();
 
     // cache entry with one flipped bit: hits, counted at every read until a rewrite corrects it
@@ -2181,6 +2286,7 @@ module wue_tb;
   task automatic run_credits();
     logic [36:0] a;
     logic [36:0] b;
+    logic [36:0] common;
     int index;
     int count;
     int waited;
@@ -2225,6 +2331,28 @@ module wue_tb;
     end
     wait_quiet(6000);
     set_fabric(5, 10, 5, 10, 1, 3);
+
+    // every destination without credits while trackers pile up, three times, so that the stored
+    // writes walk each outbound queue through all of its entries
+    common = spread_line(52);
+    queue_op(OP_SHARE, 3'd0, common, 1'b1);
+    for (int socket = 1; socket < SOCKETS; socket++) begin
+      queue_op(OP_SHARE, 3'(socket), common, 1'b0);
+    end
+    wait_quiet(1000);
+    for (int round = 0; round < 3; round++) begin
+      for (int socket = 0; socket < SOCKETS; socket++) begin
+        credit_hold[socket] = 1'b1;
+      end
+      for (int i = 0; i < 48; i++) begin
+        write_line(common, 3'(i % 8));
+      end
+      wait_cycles(300);
+      for (int socket = 0; socket < SOCKETS; socket++) begin
+        credit_hold[socket] = 1'b0;
+      end
+      wait_quiet(4000);
+    end
 
     // credit limit changes while idle
     ring_write(REG_CREDIT_LIMIT, 16'h0002);
