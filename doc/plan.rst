@@ -521,7 +521,9 @@ Floorplan
 
 The outline is a rectangle 1.5 times taller than wide at 53% starting
 utilization, counting cells and macros, and is fixed at RTL freeze from the
-synthesized area. The macro area is fixed by the PDK's views.
+synthesized area. The macro area is fixed by the PDK's views. ``wue`` is one
+flat level with no hardened partition, so timing across a hierarchy does not
+apply to it and the block's IR-drop limit is its own.
 
 .. list-table::
    :header-rows: 1
