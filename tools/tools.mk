@@ -16,3 +16,8 @@ eq_reference = $(GATESYN) ref --top wue -G N_TRACKERS=$(N_TRACKERS) $(EQ_LIBS) -
   --findings $(1)/findings.txt -o $(1)/ref.v $(RTL)
 eq_netlist = EQ_NETLIST=$(1)/net.v $(LAYPNR) -exit tools/eqcheck/netlist.tcl
 eq_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# simulation: file list, top, seed and include folder, in four states
+POPPY ?= poppy
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(if $(4),+incdir+$(4))
+simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4)) -nospecify
