@@ -120,3 +120,63 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# four-state simulation of the control outputs from reset on
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_SEED ?= 1
+
+.PHONY: check-reset-x check-reset-x-bad check-scan check-scan-bad
+
+check-reset-x:
+	mkdir -p $(RESET_X_DIR)
+	{ sed '/^tb\//d' tb/sim.f; echo tests/reset_x/wue_reset_x_tb.sv; } > $(RESET_X_DIR)/sim.f
+	$(call simulate,$(RESET_X_DIR)/sim.f,wue_reset_x_tb,$(RESET_X_SEED)) 2>&1 | tee $(RESET_X_DIR)/sim.log
+
+# the same on a copy of the RTL whose in_ready has no reset, which it must reject
+check-reset-x-bad:
+	rm -rf $(RESET_X_DIR)/bad
+	mkdir -p $(RESET_X_DIR)/bad
+	cp -r rtl $(RESET_X_DIR)/bad/
+	patch -s -p1 -d $(RESET_X_DIR)/bad < tests/cases/reset_x_bad/in_ready_no_reset.patch
+	{ sed -e '/^tb\//d' -e 's|^rtl/|$(RESET_X_DIR)/bad/rtl/|' tb/sim.f; echo tests/reset_x/wue_reset_x_tb.sv; } > $(RESET_X_DIR)/bad/sim.f
+	! $(call simulate,$(RESET_X_DIR)/bad/sim.f,wue_reset_x_tb,$(RESET_X_SEED)) > $(RESET_X_DIR)/bad/sim.log 2>&1
+	grep '^reset-x: in_ready unknown' $(RESET_X_DIR)/bad/sim.log
+
+# scan shift through every chain of the placed netlist
+SCAN_STAGE ?= place
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_SEED ?= 1
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+scan_files = printf '%s\n' $(SCAN_DIR)/cells.v $(PLATFORM)/verilog/stdcell/empty.v models/fakeram_256x128.sv \
+  models/fakeregfile_64x64.sv $(1) tests/scan/wue_scan_tb.sv
+
+# The kit has models of the RVT cells alone, so the LVT and SLVT ones are renamed copies. Scan flops get 50 ps
+# on QN, so that a flop behind a clock gate cannot take its neighbour's new value in the same time step.
+$(SCAN_DIR)/cells.v: $(CELL_MODELS)
+	$(if $(CELL_MODELS),,$(error no cell models in $(PLATFORM)/verilog/stdcell))
+	mkdir -p $(SCAN_DIR)
+	for vt in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	    -e '/^module SDFH/,/^endmodule/s/buf (QN, int_fwire_IQN);/buf #0.05 (QN, int_fwire_IQN);/' $(CELL_MODELS); \
+	done > $@
+
+check-scan: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_DIR)/cells.v
+	python3 scripts/scan_chains.py --netlist $(BUILD)/$(SCAN_STAGE).v --include $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/chains.txt
+	$(call scan_files,$(BUILD)/$(SCAN_STAGE).v) > $(SCAN_DIR)/sim.f
+	$(call simulate_netlist,$(SCAN_DIR)/sim.f,wue_scan_tb,$(SCAN_SEED),$(SCAN_DIR)) 2>&1 | tee $(SCAN_DIR)/sim.log
+
+# the same on two broken copies of the netlist, which it must reject: one chain passes a flop by, which the trace
+# finds, and the first flop of another shifts with its scan enable tied low, which the simulation finds
+check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_DIR)/cells.v
+	rm -rf $(SCAN_DIR)/bad
+	mkdir -p $(SCAN_DIR)/bad
+	python3 tests/scan/break_chain.py --netlist $(BUILD)/$(SCAN_STAGE).v --chain 5 --fault skip --out $(SCAN_DIR)/bad/skip.v
+	! python3 scripts/scan_chains.py --netlist $(SCAN_DIR)/bad/skip.v > $(SCAN_DIR)/bad/skip.txt
+	grep '^scan-chains: chain 5 branches' $(SCAN_DIR)/bad/skip.txt
+	python3 tests/scan/break_chain.py --netlist $(BUILD)/$(SCAN_STAGE).v --chain 9 --fault scan-enable \
+	  --out $(SCAN_DIR)/bad/scan_enable.v
+	python3 scripts/scan_chains.py --netlist $(SCAN_DIR)/bad/scan_enable.v --include $(SCAN_DIR)/bad/chains.svh \
+	  > $(SCAN_DIR)/bad/scan_enable.txt
+	$(call scan_files,$(SCAN_DIR)/bad/scan_enable.v) > $(SCAN_DIR)/bad/sim.f
+	! $(call simulate_netlist,$(SCAN_DIR)/bad/sim.f,wue_scan_tb,$(SCAN_SEED),$(SCAN_DIR)/bad) > $(SCAN_DIR)/bad/sim.log 2>&1
+	grep '^scan-shift: chain 9, .*FAIL' $(SCAN_DIR)/bad/sim.log

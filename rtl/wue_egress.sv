@@ -253,16 +253,21 @@ module wue_egress #(
   // one leaf gate per 64-bit lane and one for the header, each beside its pins
   logic clk_port_header;
 
+  // the mask is a control output, so it is reset with the valid and its gate opens for the reset
   wue_clock_gate u_gate_port_header (
     .clk         (clk),
-    .enable      (e1_valid_q),
+    .enable      (e1_valid_q | !rst_q),
     .test_enable (scan_en),
     .gated_clk   (clk_port_header)
   );
 
   always_ff @(posedge clk_port_header) begin
-    out_dest_mask <= e1_mask_q;
-    out_header    <= {1'b0, hdr_rd_gen, e1_idx_q, hdr_rd_writer, hdr_rd_line};
+    if (!rst_q) begin
+      out_dest_mask <= '0;
+    end else begin
+      out_dest_mask <= e1_mask_q;
+    end
+    out_header <= {1'b0, hdr_rd_gen, e1_idx_q, hdr_rd_writer, hdr_rd_line};
   end
 
   logic [639:0] port_word;
