@@ -380,7 +380,7 @@ module wue_tb;
     w.error_kind[word] = 3'(kind);
   endfunction
 
-  // bits 0 to 63 are data bits, 64 to 71 check bits; the bit holds value before it is flipped
+  // positions 0 to 63 are data bits and 64 to 71 check bits, and the bit holds value before the flip
   function automatic void place_error(ref write_request_t w, input int word, input int position, input bit value);
     w.error_kind[word] = 3'(ERR_PLACED);
     w.error_bit[word] = 7'(position);
@@ -413,8 +413,8 @@ module wue_tb;
       end
     end
     w.check = line_check(w.data);
+    // a check bit gets its value through the lowest data bit that changes it
     for (int word = 0; word < 8; word++) begin
-      // a check bit is given its value through the lowest data bit that changes it
       for (int j = 0; j < 64; j++) begin
         if (int'(w.error_kind[word]) == ERR_PLACED && error_bit[word] >= 64 &&
             w.check[8*word + int'(error_bit[word]) - 64] != error_value[word]) begin
@@ -1631,8 +1631,8 @@ module wue_tb;
     credit_delay_max = credit_high;
   endtask
 
-  // lines: bank, set and tag from one index, so that distinct indices never share a set; every
-  // other group of four sets the upper tag bits, so each bank stores tags with high bits
+  // lines: bank, set and tag from one index, so that distinct indices never share a set. Every
+  // other group of four also sets the upper tag bits, which puts high tags into each bank.
   function automatic logic [36:0] spread_line(int index);
     int tag;
     tag = 'h1000 + index;
@@ -2178,8 +2178,7 @@ module wue_tb;
     wait_quiet(2000);
     check_error_counters();
 
-    // a full set in every bank, then an injected error in each way position in turn; each way is
-    // looked up, also through a line that misses, and the counters are read per position
+    // injected errors in each way of a full set, in every bank
     for (int bank = 0; bank < 4; bank++) begin
       for (int way = 0; way < 4; way++) begin
         for (int kind = 1; kind <= 3; kind++) begin
@@ -2189,16 +2188,18 @@ module wue_tb;
             way_lines[v] = make_line(bank, set, tag, v);
             queue_op(OP_SHARE, 3'(v), way_lines[v], 1'b1);
           end
-          wait_ops();
+          // the model applies operations lazily, so the fill must be settled before INJECT is written
+          wait_quiet(1000);
           ring_write(REG_INJECT, 16'(kind));
           queue_op(OP_SHARE, 3'(way + 4), way_lines[way], 1'b0);
-          wait_ops();
+          wait_quiet(1000);
           for (int v = 0; v < 4; v++) begin
             write_line(way_lines[v], 3'(7 - v));
           end
           write_line(make_line(bank, set, 'h155_5555, 0), 3'd6);
           wait_quiet(2000);
         end
+        // read per way position, so that errors of two positions cannot cancel in the counters
         check_error_counters();
       end
     end
