@@ -282,7 +282,7 @@ of the RTL of the same commit with the parameter's default set to the value.
      - 17,701
      - 496
    * - 60
-     - 63,259
+     - 63,029
      - 17,993
      - 513
 

@@ -75,5 +75,5 @@ value, with a 96-cycle round trip and three destinations a line:
      - 513
 
 58 misses the goal of 500, so the build uses 60, the nearest value to the
-planned size that meets it. The final RTL at 60 synthesizes to 63,259 cells
-with 17,993 flip-flops (``make synth``, the trial placement's run).
+planned size that meets it. The RTL of commit a670f80 at 60 synthesizes to 63,029 cells
+with 17,993 flip-flops (``make synth``).

@@ -19,6 +19,16 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Trial netlist, 60 trackers, mask reset
+     - a670f80
+     - detailed placement
+     - +74.1
+     - 0
+     - not timed
+     - 0.099 (global placement density)
+     - not run
+     - 11,966
+     - trial_placement.rst
    * - Trial netlist, 60 trackers
      - 3b13100
      - detailed placement

@@ -3,13 +3,15 @@ Trial netlist placed at 60 trackers
 
 The first synthesis of the complete RTL was taken through the floorplan, the
 power grid, the scan swap, global placement, scan stitching and detailed
-placement at the real clock, with ``make place`` on commit 3b13100.
+placement at the real clock, with ``make place`` on commit 3b13100, and again
+on commit a670f80 after the outbound mask gained its reset.
 
-Synthesis gave 63,259 cells, 17,993 of them flip-flops, in 9,825 um2 of cells
-beside the macros (13,577 um2 in their outlines). The outline of 175.50 by 263.25 um holds them at
-52.8% of the core. After placement and repair the cells fill 58% of the core
-with the macros, and the worst setup slack at SS with ideal clocks is +49.8 ps
-with no failing endpoint.
+On a670f80 synthesis gave 63,029 cells, 17,993 of them flip-flops, in 9,818
+um2 of cells beside the macros (13,577 um2 in their outlines). The outline of
+175.50 by 263.25 um holds them at 52.8% of the core. After placement and repair
+the cells and macros fill 57.6% of the core, and the worst setup slack at SS
+with ideal clocks is +74.1 ps with no failing endpoint. On 3b13100 it was
++49.8 ps, with the path below.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +19,17 @@ with no failing endpoint.
    * - Figure
      - Value
    * - Worst setup slack, SS, ideal clocks
-     - +49.8 ps
+     - +74.1 ps (a670f80), +49.8 ps (3b13100)
    * - Total negative slack
      - 0
    * - Global placement overflow
-     - 0.098
+     - 0.099
    * - Scan chains
      - 47 of 382 flops on ``clk``, 1 of 66 on ``ring_clk``
    * - SLVT share of placed cells
      - 4.2%
 
-The worst path runs from the acknowledgment slot register in the tracker to
+On 3b13100 the worst path ran from the acknowledgment slot register in the tracker to
 the dropped-acknowledgment count, through the generation and pending-mask
 tests of both slots (830 ps of 880 ps):
 
@@ -39,8 +41,9 @@ tests of both slots (830 ps of 880 ps):
                                 880.3   data required time
                                  49.8   slack (MET)
 
-The next paths are the inbound skid read into the SEC-DED syndrome and the L5
-to L6 row rebuild in the banks. None of them needs an RTL change at this stage.
+On a670f80 the worst path runs from the L1 valid register in ingress to the
+tracker's allocation index, and the next ones are the inbound skid read into the
+SEC-DED syndrome and the L5 to L6 row rebuild in the banks. None of them needs an RTL change at this stage.
 Hold was not timed, since the clock tree is not built. The slack leaves about
 50 ps for the clock tree's skew, which the next pass must hold.
 
