@@ -108,6 +108,10 @@ ci-flow:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early CHECK_STAGE=global_place
 	$(MAKE) equivalence EQ_STAGE=global_place
+	$(MAKE) check-reset-x
+	$(MAKE) check-reset-x-bad
+	$(MAKE) check-scan SCAN_STAGE=global_place
+	$(MAKE) check-scan-bad SCAN_STAGE=global_place
 
 # function checks of sign-off on the RTL: lock, design, bench and mutants
 SIGNOFF_JOBS ?= 6
@@ -120,6 +124,35 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# clock trees, routing and the finished layout
+CTS_THREADS ?= 8
+ROUTE_THREADS ?= 8
+FLOW_LATE := flow/common.tcl flow/corners.tcl constraints/func.sdc
+
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_LATE) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)))
+$(eval $(call stamp,final,$(BUILD)/route.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))
+
+.PHONY: cts route final
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final/wue.gds
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(CTS_THREADS) $(PNR) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+$(BUILD)/final/wue.def: $(STAMPS)/final
+	mkdir -p $(BUILD)/final
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
+
+$(BUILD)/final/wue.gds: $(BUILD)/final/wue.def flow/gds.py
+	klayout -zz -rd design=$(BUILD)/final/wue.def -rd platform=$(PLATFORM) -rd output=$@ -r flow/gds.py 2>&1 \
+	  | tee $(BUILD)/final/gds.log
 
 # four-state simulation of the control outputs from reset on
 RESET_X_DIR := $(BUILD)/reset_x
