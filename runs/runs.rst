@@ -19,6 +19,16 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - First routed pass
+     - 3f8fa8e
+     - GDS, no sign-off
+     - +36.1
+     - 0
+     - +5.3 at FF
+     - none over capacity
+     - 0 (router)
+     - 12,722
+     - first_route.rst
    * - Trial netlist, 60 trackers, mask reset
      - a670f80
      - detailed placement
