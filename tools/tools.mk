@@ -21,3 +21,7 @@ eq_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 POPPY ?= poppy
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(if $(4),+incdir+$(4))
 simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4)) -nospecify
+
+# activity of one scope from a start time in simulator ticks, written as SAIF: the arguments of
+# simulate_netlist, then the file, the scope and the start
+simulate_activity = $(call simulate_netlist,$(1),$(2),$(3),$(4)) --activity $(5) --activity-scope $(6) --activity-from $(7)
