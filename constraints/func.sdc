@@ -79,7 +79,13 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The scan outputs carry no data in functional mode, so they keep the tester's 30% share as false paths. Shift
-# mode times them.
-set_output_delay {*}$core -max 282 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# mode times them. Chain 47 ends on a ring clock flop, so its output counts from that clock.
+set core_scan_outputs {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 282 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring -max 1200 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
 set_false_path -to [get_ports scan_out*]

@@ -88,7 +88,8 @@ proc check_macros {} {
       lappend faults "$name lies outside the core"
     }
     if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-      lappend faults "$name is off the placement grid"
+      lappend faults [format "%s is off the placement grid at (%.3f, %.3f) um" $name [expr {[$box xMin] / 1000.0}] \
+        [expr {[$box yMin] / 1000.0}]]
     }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]

@@ -56,15 +56,17 @@ proc snap {value grid origin} {
 }
 
 # The pins of both macro kinds lie on their west edge. The western macro of a pair is mirrored (MY) so that both
-# face a shared channel, which holds that pair's port registers.
+# face a shared channel, which holds that pair's port registers. The clock, enable and address pins of a bank
+# macro lie at its north end, so the northern banks are also flipped (MX) to face those pins to the centre band.
 set channel 15.12
 set bank_pair [snap [expr {$ram_width + $channel}] $x_grid 0]
 set bank_span [expr {$bank_pair + $ram_width}]
 set staging_pair [snap [expr {$regfile_width + $channel}] $x_grid 0]
 set staging_span [expr {$staging_pair + $regfile_width}]
-proc place_pair {west east x y offset} {
-  place_macro -macro_name $west -location [list $x $y] -orientation MY
-  place_macro -macro_name $east -location [list [expr {$x + $offset}] $y] -orientation R0
+proc place_pair {west east x y offset {flipped 0}} {
+  set orientations [expr {$flipped ? {R180 MX} : {MY R0}}]
+  place_macro -macro_name $west -location [list $x $y] -orientation [lindex $orientations 0]
+  place_macro -macro_name $east -location [list [expr {$x + $offset}] $y] -orientation [lindex $orientations 1]
 }
 
 # The width left beside two banks and the staging columns goes to the ingress strip, the gap between the banks,
@@ -79,7 +81,8 @@ set staging_step [snap [expr {$bank_span + 0.20 * $spare}] $x_grid 0]
 
 # sharer banks: 0 and 1 along the south edge, 2 and 3 along the north edge
 set south_y $core_bottom
-set north_y [snap [expr {$core_top - $ram_height}] $y_grid $core_bottom]
+# Flipped, a bank macro's pins meet the M4 tracks only 1.08 um off the 2.16 um grid, so the northern row sits there.
+set north_y [expr {[snap [expr {$core_top - $ram_height - 1.08}] $y_grid $core_bottom] + 1.08}]
 foreach bank {0 1 2 3} {
   set macros [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *u_bank*] {
     if {![regexp "g_bank\\\[$bank\\\]" [get_full_name $cell]]} continue
@@ -90,7 +93,7 @@ foreach bank {0 1 2 3} {
   }
   set x [expr {$core_left + $ingress_strip + ($bank % 2) * $bank_step}]
   set y [expr {$bank < 2 ? $south_y : $north_y}]
-  place_pair {*}$macros $x $y $bank_pair
+  place_pair {*}$macros $x $y $bank_pair [expr {$bank >= 2}]
 }
 
 # staging buffer: lanes 0 to 4 in the western column and 5 to 9 in the eastern one, from the south, centred

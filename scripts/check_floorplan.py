@@ -194,7 +194,8 @@ class Checker:
             self.fault(f"utilization: {utilization:.3f} of the core from the synthesized cells and macros, "
                        f"not {UTILIZATION}")
         placed_area = sum((part["box"][2] - part["box"][0]) * (part["box"][3] - part["box"][1])
-                          for part in self.design.components.values())
+                          for part in self.design.components.values()
+                          if not part["master"].startswith(("FILLER", "DECAP")))
         self.notes.append(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, starting utilization {utilization:.3f}, "
                           f"placed {placed_area / core_area:.3f}")
 
@@ -226,7 +227,8 @@ class Checker:
         for bank, pair in sorted(banks.items()):
             if len(pair) != 2:
                 continue
-            self.facing_pair(f"bank {bank}", pair)
+            # the northern banks are flipped, so that their clock and address pins face the centre band
+            self.facing_pair(f"bank {bank}", pair, ("FN", "N") if bank < 2 else ("S", "FS"))
             bottom = min(part["box"][1] for part in pair)
             top = max(part["box"][3] for part in pair)
             if bank < 2 and bottom - self.core[1] > 2.2:
@@ -247,10 +249,11 @@ class Checker:
         for west_part, east_part in zip(sorted(west, key=lambda p: p["box"][1]), sorted(east, key=lambda p: p["box"][1])):
             self.facing_pair("staging", [west_part, east_part])
 
-    def facing_pair(self, label, pair):
+    def facing_pair(self, label, pair, orients=("FN", "N")):
         west, east = sorted(pair, key=lambda part: part["box"][0])
-        if (west["orient"], east["orient"]) != ("FN", "N"):
-            self.fault(f"orientation: {label} is {west['orient']} and {east['orient']}, not FN and N facing")
+        if (west["orient"], east["orient"]) != orients:
+            self.fault(f"orientation: {label} is {west['orient']} and {east['orient']}, not {orients[0]} and "
+                       f"{orients[1]} facing")
             return
         channel = east["box"][0] - west["box"][2]
         if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
@@ -315,7 +318,7 @@ class Checker:
         return master.startswith("SDF") and self.clock_of(source[0]) != clock
 
     def reached(self, net):
-        # The repair puts buffers and inverters into the scan paths too, so loads are followed through both.
+        # The repair puts buffers, inverters and hold delay cells into the scan paths too, so loads are followed through them.
         found = []
         pending = [net]
         seen = set()
@@ -327,7 +330,7 @@ class Checker:
             for term in self.design.nets.get(net, []):
                 if term == self.driver.get(net):
                     continue
-                if term[0] != "PIN" and self.design.components[term[0]]["master"].startswith(("BUF", "INV")):
+                if term[0] != "PIN" and self.design.components[term[0]]["master"].startswith(("BUF", "INV", "HB")):
                     pending.append(self.net_of.get((term[0], "Y")))
                 else:
                     found.append(term)
@@ -396,6 +399,8 @@ class Checker:
     def thresholds(self):
         counts = defaultdict(int)
         for part in self.design.components.values():
+            if part["master"].startswith(("FILLER", "TAPCELL", "DECAP")):
+                continue
             match = re.search(r"_ASAP7_75t_(R|L|SL)$", part["master"])
             if match:
                 counts[match.group(1)] += 1
