@@ -89,8 +89,9 @@ $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 
 # floorplan and scan targets of the placed design
 CHECK_STAGE ?= place
+CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/final/wue.def,$(BUILD)/$(CHECK_STAGE).def)
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE).def --netlist $(BUILD)/synth/wue.v --flow flow
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(BUILD)/synth/wue.v --flow flow
 
 # the same check on a floorplan that breaks every target, which it must reject
 check-floorplan-bad:
@@ -112,11 +113,15 @@ ci-flow:
 	$(MAKE) check-reset-x-bad
 	$(MAKE) check-scan SCAN_STAGE=global_place
 	$(MAKE) check-scan-bad SCAN_STAGE=global_place
+	$(MAKE) check-latency
+	$(MAKE) check-latency-bad
+	$(MAKE) idle-ratio-bad
+	$(MAKE) check-views-bad
 
-# function checks of sign-off on the RTL: lock, design, bench and mutants
+# function checks of sign-off on the RTL: lock, design, bench, mutants and, from RTL freeze on, coverage
 SIGNOFF_JOBS ?= 6
 ci-function:
-	signoff run signoff/wue.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/wue.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 # the test command: function checks beside the layout flow through global placement
 ci:
@@ -153,6 +158,10 @@ $(BUILD)/final/wue.def: $(STAMPS)/final
 $(BUILD)/final/wue.gds: $(BUILD)/final/wue.def flow/gds.py
 	klayout -zz -rd design=$(BUILD)/final/wue.def -rd platform=$(PLATFORM) -rd output=$@ -r flow/gds.py 2>&1 \
 	  | tee $(BUILD)/final/gds.log
+
+# The routed netlist for simulation loses its fill and tap cells, which have no models.
+$(BUILD)/final/wue_logic.v: $(BUILD)/final/wue.def
+	sed -E '/^ (FILLER|TAPCELL|DECAP)\w* \S+ \(\);$$/d' $(BUILD)/final/wue.v > $@
 
 # four-state simulation of the control outputs from reset on
 RESET_X_DIR := $(BUILD)/reset_x
@@ -193,23 +202,179 @@ $(SCAN_DIR)/cells.v: $(CELL_MODELS)
 	    -e '/^module SDFH/,/^endmodule/s/buf (QN, int_fwire_IQN);/buf #0.05 (QN, int_fwire_IQN);/' $(CELL_MODELS); \
 	done > $@
 
-check-scan: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_DIR)/cells.v
-	python3 scripts/scan_chains.py --netlist $(BUILD)/$(SCAN_STAGE).v --include $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/chains.txt
-	$(call scan_files,$(BUILD)/$(SCAN_STAGE).v) > $(SCAN_DIR)/sim.f
+SCAN_NETLIST = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/final/wue_logic.v,$(BUILD)/$(SCAN_STAGE).v)
+
+check-scan: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --include $(SCAN_DIR)/chains.svh | tee $(SCAN_DIR)/chains.txt
+	$(call scan_files,$(SCAN_NETLIST)) > $(SCAN_DIR)/sim.f
 	$(call simulate_netlist,$(SCAN_DIR)/sim.f,wue_scan_tb,$(SCAN_SEED),$(SCAN_DIR)) 2>&1 | tee $(SCAN_DIR)/sim.log
 
 # the same on two broken copies of the netlist, which it must reject: one chain passes a flop by, which the trace
 # finds, and the first flop of another shifts with its scan enable tied low, which the simulation finds
-check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_DIR)/cells.v
+check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	rm -rf $(SCAN_DIR)/bad
 	mkdir -p $(SCAN_DIR)/bad
-	python3 tests/scan/break_chain.py --netlist $(BUILD)/$(SCAN_STAGE).v --chain 5 --fault skip --out $(SCAN_DIR)/bad/skip.v
+	python3 tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --chain 5 --fault skip --out $(SCAN_DIR)/bad/skip.v
 	! python3 scripts/scan_chains.py --netlist $(SCAN_DIR)/bad/skip.v > $(SCAN_DIR)/bad/skip.txt
 	grep '^scan-chains: chain 5 branches' $(SCAN_DIR)/bad/skip.txt
-	python3 tests/scan/break_chain.py --netlist $(BUILD)/$(SCAN_STAGE).v --chain 9 --fault scan-enable \
+	python3 tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --chain 9 --fault scan-enable \
 	  --out $(SCAN_DIR)/bad/scan_enable.v
 	python3 scripts/scan_chains.py --netlist $(SCAN_DIR)/bad/scan_enable.v --include $(SCAN_DIR)/bad/chains.svh \
 	  > $(SCAN_DIR)/bad/scan_enable.txt
 	$(call scan_files,$(SCAN_DIR)/bad/scan_enable.v) > $(SCAN_DIR)/bad/sim.f
 	! $(call simulate_netlist,$(SCAN_DIR)/bad/sim.f,wue_scan_tb,$(SCAN_SEED),$(SCAN_DIR)/bad) > $(SCAN_DIR)/bad/sim.log 2>&1
 	grep '^scan-shift: chain 9, .*FAIL' $(SCAN_DIR)/bad/sim.log
+
+# hand-off views of the routed block
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,wue.lef wue_ss.lib wue_ff.lib wue.v wue.spef wue.sdc wue_shift.sdc wue.gds wue_pins.csv)
+
+.PHONY: views check-views-bad
+
+views: $(VIEW_FILES)
+	LIBERTY_SS=$(VIEWS)/wue_ss.lib LIBERTY_FF=$(VIEWS)/wue_ff.lib CHECK_DIR=$(BUILD)/model \
+	  sta -no_splash -exit scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/views_check.log
+
+# written by the finishing stage together with its DEF
+$(BUILD)/final.odb $(BUILD)/final/wue.v $(BUILD)/final/wue.spef: $(BUILD)/final/wue.def ;
+
+$(VIEWS)/wue.lef: $(BUILD)/final.odb flow/common.tcl flow/views.tcl
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) WUE_VIEW=abstract $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_abstract.log
+
+# The timing models are written from the functional constraints without their driving cell.
+$(BUILD)/model/func.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^\s*set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/wue_%.lib: $(BUILD)/final.odb $(BUILD)/final/wue.spef $(BUILD)/model/func.sdc flow/common.tcl flow/views.tcl
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) WUE_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+
+$(VIEWS)/wue.v $(VIEWS)/wue.spef $(VIEWS)/wue.gds: $(VIEWS)/%: $(BUILD)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wue.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wue_shift.sdc: constraints/shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wue_pins.csv: $(BUILD)/final/wue.def $(BUILD)/final/wue.v scripts/pin_order.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $(BUILD)/final/wue.def --netlist $(BUILD)/final/wue.v --out $@
+
+# the pin order and the model check on broken inputs, which they must reject
+VIEWS_BAD := $(BUILD)/views_bad
+check-views-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	! python3 scripts/pin_order.py --def tests/cases/views_bad/wue.def --netlist tests/cases/views_bad/wue.v \
+	  --out $(VIEWS_BAD)/wue_pins.csv > $(VIEWS_BAD)/pins.log
+	grep '^pin-order: out_valid touches no edge' $(VIEWS_BAD)/pins.log
+	grep '^pin-order: ack_data\[0\] of the netlist has no pin' $(VIEWS_BAD)/pins.log
+	! LIBERTY_SS=tests/cases/views_bad/wue_ss.lib LIBERTY_FF=tests/cases/views_bad/wue_ff.lib CHECK_DIR=$(VIEWS_BAD) \
+	  sta -no_splash -exit scripts/check_liberty.tcl > $(VIEWS_BAD)/liberty.log 2>&1
+	grep '^check-liberty: in_data\[0\] has no hold check at ff' $(VIEWS_BAD)/liberty.log
+	grep '^check-liberty: out_data\[1\] is no faster at ff' $(VIEWS_BAD)/liberty.log
+
+# idle power ratio from the workload's two windows on the routed netlist
+POWER_DIR := $(BUILD)/power
+POWER_THREADS ?= 2
+BENCH_FILES := $(shell sed -n '/^tb\//p' tb/sim.f)
+workload_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" {print $$3}' $(1))
+
+.PHONY: idle-ratio idle-ratio-bad
+.PRECIOUS: $(POWER_DIR)/%.saif
+
+idle-ratio: $(POWER_DIR)/sustained.rpt $(POWER_DIR)/idle.rpt
+	python3 scripts/idle_ratio.py --sustained $(POWER_DIR)/sustained.rpt --idle $(POWER_DIR)/idle.rpt \
+	  | tee $(POWER_DIR)/idle_ratio.txt
+
+# the same on a report whose clock tree keeps running while idle, and on a cut report, which it must reject
+idle-ratio-bad:
+	mkdir -p $(POWER_DIR)/bad
+	! python3 scripts/idle_ratio.py --sustained tests/cases/idle_ratio_bad/sustained.rpt \
+	  --idle tests/cases/idle_ratio_bad/idle_free_clock.rpt > $(POWER_DIR)/bad/free_clock.txt
+	grep '^idle-ratio: FAIL, idle standard-cell power' $(POWER_DIR)/bad/free_clock.txt
+	! python3 scripts/idle_ratio.py --sustained tests/cases/idle_ratio_bad/sustained.rpt \
+	  --idle tests/cases/idle_ratio_bad/idle_truncated.rpt > $(POWER_DIR)/bad/truncated.txt
+	grep '^idle-ratio: FAIL, .* has no Macro, Pad, Total power' $(POWER_DIR)/bad/truncated.txt
+
+# window times from the workload run on the RTL
+$(POWER_DIR)/workload.log: $(RTL) $(BENCH_FILES)
+	mkdir -p $(POWER_DIR)
+	$(call simulate,tb/sim.f,wue_tb,1) +test=workload > $@
+
+$(POWER_DIR)/sim.f: $(BUILD)/final/wue_logic.v $(SCAN_DIR)/cells.v tb/sim.f
+	{ printf '%s\n' $(SCAN_DIR)/cells.v $(PLATFORM)/verilog/stdcell/empty.v models/fakeram_256x128.sv \
+	  models/fakeregfile_64x64.sv $(BUILD)/final/wue_logic.v $(BENCH_FILES) tb/wue_activity.sv; } > $@
+
+# Activity of the netlist over one window, net by net from the simulator, then pin by pin. The window's
+# times must be the RTL run's, which the netlist run repeats where it prints them.
+$(POWER_DIR)/%.saif: THREADS := $(POWER_THREADS)
+$(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log $(POWER_DIR)/sim.f tb/wue_activity.sv scripts/saif_pins.py
+	start=$(call workload_figure,$<,$*_start_ns) && end=$(call workload_figure,$<,$*_end_ns) \
+	  && test -n "$$start" -a -n "$$end" \
+	  && $(call simulate_activity,$(POWER_DIR)/sim.f,wue_tb,1,,$(POWER_DIR)/$*.nets.saif,wue_tb.dut,$${start}000) \
+	    +test=workload +activity_end_ns=$$end > $(POWER_DIR)/$*.log \
+	  && ! grep '^FIGURE' $(POWER_DIR)/$*.log | grep -v -x -F -f <(grep '^FIGURE' $<) \
+	  && python3 scripts/saif_pins.py --netlist $(BUILD)/final/wue_logic.v --saif $(POWER_DIR)/$*.nets.saif --scope wue_tb/dut \
+	    --window-ns $$start $$end --output $@
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif flow/power.tcl flow/common.tcl constraints/func.sdc $(BUILD)/final/wue.def
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(POWER_THREADS) POWER_ACTIVITY=$< POWER_REPORT=$@ $(PNR) flow/power.tcl 2>&1 \
+	  | tee $(POWER_DIR)/$*.power.log
+
+# lookup and staging read latency, from a monitor bound into the engine, on the workload and a loaded run
+# The monitor reads internal signals, so it stays out of the sign-off testbench, which drives the ports alone.
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_SEED ?= 1
+
+.PHONY: check-latency check-latency-bad
+
+check-latency:
+	mkdir -p $(LATENCY_DIR)
+	{ cat tb/sim.f; echo tb/wue_latency_monitor.sv; } > $(LATENCY_DIR)/sim.f
+	$(call simulate,$(LATENCY_DIR)/sim.f,wue_tb,$(LATENCY_SEED)) +test=workload 2>&1 | tee $(LATENCY_DIR)/workload.log
+	$(call simulate,$(LATENCY_DIR)/sim.f,wue_tb,$(LATENCY_SEED)) +test=random +seed=1 2>&1 | tee $(LATENCY_DIR)/random.log
+	python3 scripts/latency.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/random.log | tee $(LATENCY_DIR)/latency.txt
+
+# the same script on logs with a slow lookup, a missing figure and an unreadable figure, which it must reject
+check-latency-bad:
+	mkdir -p $(LATENCY_DIR)/bad
+	! python3 scripts/latency.py tests/cases/latency_bad/lookup_seven_cycles.log > $(LATENCY_DIR)/bad/seven.txt
+	grep '^latency: .*lookup_latency_cycles 7 over the limit of 6' $(LATENCY_DIR)/bad/seven.txt
+	! python3 scripts/latency.py tests/cases/latency_bad/staging_missing.log > $(LATENCY_DIR)/bad/missing.txt
+	grep '^latency: .*staging_read_latency_cycles missing' $(LATENCY_DIR)/bad/missing.txt
+	! python3 scripts/latency.py tests/cases/latency_bad/figure_garbled.log > $(LATENCY_DIR)/bad/garbled.txt
+	grep '^latency: .*FIGURE line not understood' $(LATENCY_DIR)/bad/garbled.txt
+
+# sign-off: the layout from synthesis to GDS and the views, the whole sign-off run in both modes, and the
+# project's own checks, which all run even when an earlier one fails
+SIGNOFF_FULL_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff/wue
+
+.PHONY: signoff signoff-run own-checks
+
+signoff:
+	$(MAKE) final views
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/wue.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+.PHONY: own-floorplan own-scan
+own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio
+
+own-floorplan:
+	$(MAKE) check-floorplan CHECK_STAGE=final
+
+own-scan:
+	$(MAKE) check-scan SCAN_STAGE=final

@@ -2685,6 +2685,63 @@ module wue_tb;
     end
   endtask
 
+  // A frame that reaches the node just as its answer is due holds the answer back until it has passed. The
+  // read is first timed alone, then repeated with a second frame placed at each of the last cycles before the
+  // answer would start, so that it never runs into the answer itself.
+  task automatic ring_frame_before_answer();
+    int sent;
+    int answer_cycles;
+    int returned;
+    logic [7:0] first;
+    logic [7:0] frames[$];
+    bit answers[$];
+    for (int offset = -1; offset <= 4; offset++) begin
+      first = offset[0] ? 8'h82 : 8'h80;
+      @(negedge ring_clk);
+      ring_rx.delete();
+      ring_rx_answer.delete();
+      ring_tx.push_back(8'h80);
+      ring_tx.push_back(REG_SCRATCH);
+      ring_tx.push_back(8'h00);
+      ring_tx.push_back(8'h00);
+      sent = ring_cycle;
+      while (ring_answer_position == 0 && ring_rx_answer.size() == 0 && ring_cycle - sent < 400) begin
+        @(negedge ring_clk);
+        if (offset >= 0 && ring_cycle - sent == answer_cycles - 8 + offset) begin
+          ring_tx.push_back(first);
+          ring_tx.push_back(REG_ID);
+          ring_tx.push_back(8'h12);
+          ring_tx.push_back(8'h34);
+        end
+      end
+      if (offset < 0) begin
+        answer_cycles = ring_cycle - sent;
+      end
+      returned = (offset < 0) ? 1 : 2;
+      while (ring_rx_answer.size() < returned && ring_cycle - sent < 400) begin
+        @(negedge ring_clk);
+      end
+      frames = ring_rx;
+      answers = ring_rx_answer;
+      if (answers.size() != returned) begin
+        fail($sformatf("%0d of %0d frames came back with the second frame sent %0d cycles after the first",
+                       answers.size(), returned, answer_cycles - 8 + offset));
+      end else begin
+        if (offset >= 0 && (answers[0] || frames[0] != (offset[0] ? 8'h81 : 8'hB0) || frames[1] != REG_ID ||
+                            {frames[2], frames[3]} != 16'h1234)) begin
+          fail($sformatf("frame %h passed during an answer came back as %h %h %h%h", first, frames[0],
+                         frames[1], frames[2], frames[3]));
+        end
+        if (!answers[returned - 1] || frames[4 * returned - 4] != 8'hA0 ||
+            {frames[4 * returned - 2], frames[4 * returned - 1]} != scratch_value) begin
+          fail($sformatf("answer behind a passing frame is %h %h %h%h", frames[4 * returned - 4],
+                         frames[4 * returned - 3], frames[4 * returned - 2], frames[4 * returned - 1]));
+        end
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+  endtask
+
   task automatic run_ring();
     logic [15:0] value;
     bit error;
@@ -2780,6 +2837,7 @@ module wue_tb;
       end
     end
     ring_read_expect(REG_SCRATCH, 16'h5A3C);
+    ring_frame_before_answer();
 
     // accesses during traffic, at changing phases of the two clocks
     queue_traffic(120, 0, 32);
