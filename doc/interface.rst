@@ -312,6 +312,8 @@ Ownership request and response
      - ``sole``
      - ``SHARE`` only: the home agent knows no other sharer of the line
 
+Bits 63:51 are reserved and ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -346,6 +348,8 @@ Completion word
      - ``writer``
      - Writing socket
 
+Bits 31:13 are reserved and driven low.
+
 Every accepted write gets exactly one completion, unless a core reset abandons
 it.
 
@@ -371,6 +375,8 @@ Outbound header
      - ``gen``
      - Generation bit of the tracker, inverted at each allocation
 
+Bit 47 is reserved and driven low.
+
 Acknowledgment word
 -------------------
 
@@ -395,6 +401,8 @@ slot 1 in bits 31:16. Both may be valid in one cycle, also for one tracker.
    * - 10:8
      - ``source``
      - Acknowledging socket
+
+Bits 15:11 of each slot are reserved and ignored.
 
 Operation
 ---------
