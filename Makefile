@@ -137,12 +137,14 @@ FLOW_LATE := flow/common.tcl flow/corners.tcl constraints/func.sdc
 
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_LATE) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)))
-$(eval $(call stamp,final,$(BUILD)/route.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_LATE) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl)))
+$(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/wue.gds
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
@@ -150,6 +152,9 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
 $(BUILD)/final/wue.def: $(STAMPS)/final
 	mkdir -p $(BUILD)/final

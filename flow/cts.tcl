@@ -23,10 +23,10 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   if {![llength $registers]} {
     continue
   }
-  lappend macro_clocks $term [$net getName]
+  lappend macro_clocks $term [$net getName] $pin
   $term disconnect
 }
-puts "macro clock pins moved onto the register tree: [expr {[llength $macro_clocks] / 2}]"
+puts "macro clock pins moved onto the register tree: [expr {[llength $macro_clocks] / 3}]"
 
 # tree
 # Clock wires are estimated on M5, where the tree is routed, since the platform's value is that of the thin layers.
@@ -38,6 +38,8 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf BUFx24_ASAP7_75t_L -sink_
   {*}$clock_tree_limits
 
 # macro clock pins onto the nearest leaf of their own register tree
+# A macro's clock pin would slow the edges of a whole leaf, so each macro gets a buffer of its own beside the pin,
+# fed from the net ahead of that leaf's buffer. The macro is then clocked about when the leaf's registers are.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -69,7 +71,19 @@ proc driver_location {net} {
   }
   return {0 0}
 }
-foreach {term name} $macro_clocks {
+proc feeding_net {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      foreach input [[$term getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+foreach {term name pin_object} $macro_clocks {
   set pin [$term getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -83,9 +97,12 @@ foreach {term name} $macro_clocks {
       set best_distance $distance
     }
   }
-  $term connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  set feed [feeding_net $best]
+  $term connect $feed
+  insert_buffer -load_pins $pin_object -buffer_cell $clock_buffer -location [list [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}]] -buffer_name macro_clock -net_name macro_clock
+  puts [format "%s/%s beside %s, fed from %s, %.1f um from the leaf's driver" [[$term getInst] getName] \
+    [[$term getMTerm] getName] [$best getName] [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 routing_layers
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
