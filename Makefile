@@ -22,7 +22,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
+.PHONY: all synth floorplan global-place place picture picture-final equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
 
 all: place
 
@@ -64,8 +64,14 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place
 $(BUILD)/place.odb: $(STAMPS)/place
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(PLACE_THREADS) $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 
-# picture of the placed design
+# pictures of the placed and the finished design, the latter with its clock nets alone
 picture: $(BUILD)/pictures/place.png
+picture-final: $(BUILD)/pictures/final.png
+
+$(BUILD)/pictures/final.png: $(BUILD)/final/wue.def flow/picture.tcl
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_NETS=Clock PICTURE=$@ openroad -exit flow/picture.tcl
+	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/final_small.png
 
 $(BUILD)/pictures/place.png: $(BUILD)/place.odb flow/picture.tcl
 	mkdir -p $(BUILD)/pictures

@@ -359,6 +359,47 @@ Every bank has the same latency, so results return in issue order and the
 lookup latency is set by the farthest bank. The lookup latency is reported both
 for a request taken at once and under load, because holds at L1 add to it.
 
+The latencies are measured in simulation by a monitor that the latency check
+binds into the engine, on the workload run and on the first random run. Each
+event is taken at the clock edge that loads the register holding it. A lookup
+runs from the edge at which the inbound or ownership port register takes the
+request to the edge at which the tracker registers its decision. A request is
+taken at once when L1 takes it at the next edge. The latency from the grant is
+counted from the edge before L1 takes the request, so it equals the latency that
+the request would have had without holds. The staging read runs from the edge at
+which the macros take the read address to the edge at which the outbound port
+register takes the line. A figure without samples, or from a run in which a
+decision or flit did not match its request or read, is left out, and the check
+then fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (cycles)
+     - Workload
+     - Random run
+   * - Port register to decision, taken at once
+     - 6
+     - 6
+     - 6
+   * - Grant to decision, any request
+     - 6
+     - 6
+     - 6
+   * - Port register to decision, with holds at L1
+     - none
+     - 64
+     - 24
+   * - Staging read to the outbound port
+     - 5
+     - 1
+     - 1
+
+All four banks give the same figures. The long waits of the workload come from
+writes held at L1 while every tracker is busy. The figures rest on the SRAM
+models' one-cycle read, so they are estimates of the macros' own latency.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -450,15 +491,21 @@ both synchronizers of the ring handshake and the ring pass-through register.
 The port data registers have leaf gates beside the pins, enabled by the raw
 valid and, at the inbound and ownership ports, the registered ready. A gate
 near the root enabled from a port would miss the 376 ps budget. Each unit has
-one gate near the clock root, enabled from registered valids (in time for L1)
+one gate, enabled from registered valids (in time for L1)
 while the unit has work, and while its local reset is asserted, so that a reset
 reaches its gated registers. The register block's gate opens from the
 synchronized ring request. Finer gates serve each pipeline stage's data
 registers, each tracker entry, each bank and each staging port. Macro enables
 are low when a macro is not accessed.
 
-With all ports quiet and no tracker outstanding, only the free part and the
-clock pins of the unit gates toggle. The specification's limit is 15% of the
+Every gate, unit and finer alike, takes the free clock, and no gate stands
+behind another. A finer gate's enable is therefore not bounded by its unit's
+gate, and the clock tree builder places each gate beside its registers rather
+than near the root. With all ports quiet and no tracker outstanding, only the
+free part and the clock pins of the 143 gates toggle. On the routed netlist the
+clock network, with those gates' clock pins, draws 84% of the idle
+standard-cell power, and the idle ratio is 7.8% (the run is given in the
+README's table). The specification's limit is 15% of the
 standard-cell power of the sustained workload. It is measured by the project's
 own script from two windows of the workload run, and the macros are left out
 because their power is an estimate.
@@ -564,13 +611,30 @@ core, 2.16 um inside each edge, is that large.
      - 44,696 um2
      - 176.58 by 264.87 um
      - 172.26 by 260.55 um
+   * - 9,818 um2 (frozen synthesis at ``N_TRACKERS`` = 60)
+     - 44,141 um2
+     - 175.50 by 263.25 um
+     - 171.18 by 258.93 um
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the synthesis of 63,029 cells (17,993 flip-flops, 9,818 um2
+of cells) with ``N_TRACKERS`` = 60, and the outline is fixed from it: a die of
+175.50 by 263.25 um (46,200 um2) with a core of 171.18 by 258.93 um, at a
+starting utilization of 0.528. From freeze on, an RTL change needs a reason from
+a report, a review row or a failing test, named in its commit, and CI holds the
+testbench's line and branch coverage at 90% or more.
 
 Placement follows the data flow from west to east. Ingress occupies a strip
 along the west edge behind the home agent pins. The banks lie in two rows,
 banks 0 and 1 along the south edge and banks 2 and 3 along the north edge. The
 macro pins are on M4 at the west edge of each macro, so each bank is a pair of
 macros, the western one mirrored, facing a shared channel of 15.12 um that
-holds the bank's port registers. A bank pair is 48.56 um wide. The lookup
+holds the bank's port registers. A bank pair is 48.56 um wide. A bank macro's
+clock, enable and address pins lie at its north end, so the northern banks are
+also flipped top to bottom (R180 and MX) to face those pins to the centre band,
+and sit 1.08 um off the 2.16 um grid, where flipped pins meet the M4 tracks. The lookup
 arbiter, tracker and ring registers fill the centre band between the rows,
 about 80 um high in the planning outline, so the farthest bank is about 90 um
 from the decision logic. The staging buffer is two columns of five macros,
@@ -621,13 +685,15 @@ its 807 pins take 194 um of the 253 um edge.
 Power grid
 ~~~~~~~~~~
 
-The grid uses M1 and M2 rails, M5 and M6 straps with a macro grid on M5, and M8
-and M9 straps for power alone, with the block's supply pins on M9. The static
+The grid uses M1 and M2 rails, M5, M6 and M7 straps with a macro grid on M5,
+and M8 and M9 straps for power alone, with the block's supply pins on M9. The static
 drop limit is 3% of the supply on each rail. At full rate the eight bank macros
 are estimated at 6 mW each (48 mW) and the ten staging macros at 3 mW each
 (30 mW). The staging columns draw their 30 mW in about 4,500 um2, so the grid
-is densest there. The grid has no M7 straps, so M8 reaches M6 through stacked
-vias over that region. These power figures are estimates.
+is densest there. M6 and M8 run the same way, so narrow M7 straps at a pitch of
+10.8 um join them. A via stack straight from M6 to M8 would leave an M7 plate
+along the whole overlap, wider than the PDK allows M7 across its direction.
+These power figures are estimates.
 
 Protocol models
 ---------------

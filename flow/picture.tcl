@@ -17,6 +17,12 @@ set view {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  if {[info exists ::env(PICTURE_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+    foreach kind $::env(PICTURE_NETS) {
+      gui::set_display_controls "Nets/$kind" visible true
+    }
+  }
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 0.25 $::env(PICTURE)
