@@ -19,6 +19,26 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - First full pass, second whole sign-off run
+     - ddd800f
+     - GDS, whole sign-off
+     - +62.2 (sign-off)
+     - 0
+     - +11.3 at FF (func), +1.4 at FF (shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,561
+     - first_full_pass.rst
+   * - First full pass, first whole sign-off run
+     - 3f8fa8e
+     - GDS, whole sign-off
+     - +43.4 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - none over capacity
+     - 46 (M7.W.2)
+     - 12,422
+     - first_full_pass.rst
    * - First routed pass
      - 3f8fa8e
      - GDS, no sign-off
