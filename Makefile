@@ -123,6 +123,7 @@ ci-flow:
 	$(MAKE) check-latency-bad
 	$(MAKE) idle-ratio-bad
 	$(MAKE) check-views-bad
+	$(MAKE) check-clocks-bad
 
 # function checks of sign-off on the RTL: lock, design, bench, mutants and, from RTL freeze on, coverage
 SIGNOFF_JOBS ?= 6
@@ -363,6 +364,28 @@ check-latency-bad:
 	! python3 scripts/latency.py tests/cases/latency_bad/figure_garbled.log > $(LATENCY_DIR)/bad/garbled.txt
 	grep '^latency: .*FIGURE line not understood' $(LATENCY_DIR)/bad/garbled.txt
 
+# insertion delay, skew and clock slew of the finished layout, one corner a session
+CLOCKS_DIR := $(BUILD)/clocks
+CLOCK_CORNERS := SS TT FF
+
+.PHONY: check-clocks check-clocks-bad
+
+check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_DIR)/$(corner).tsv)
+	python3 scripts/clock_report.py $^ | tee $(CLOCKS_DIR)/clocks.txt
+
+$(CLOCKS_DIR)/%.tsv: $(BUILD)/final/wue.def flow/clock_report.tcl constraints/func.sdc
+	mkdir -p $(CLOCKS_DIR)
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
+	  > $(CLOCKS_DIR)/$*.log 2>&1
+
+# the same on reports with a register clock pin at 65 ps at TT and with a corner missing, which it must reject
+check-clocks-bad:
+	mkdir -p $(CLOCKS_DIR)/bad
+	! python3 scripts/clock_report.py tests/cases/clock_report_bad/{SS,TT,FF}.tsv > $(CLOCKS_DIR)/bad/slew.txt
+	grep '^clock-report: TT clk: 1 sink clock pins over 60 ps' $(CLOCKS_DIR)/bad/slew.txt
+	! python3 scripts/clock_report.py tests/cases/clock_report_bad/{SS,TT}.tsv > $(CLOCKS_DIR)/bad/missing.txt
+	grep '^clock-report: FF clk: no register clock pins' $(CLOCKS_DIR)/bad/missing.txt
+
 # sign-off: the layout from synthesis to GDS and the views, the whole sign-off run in both modes, and the
 # project's own checks, which all run even when an earlier one fails
 SIGNOFF_FULL_JOBS ?= 8
@@ -382,7 +405,7 @@ signoff-run:
 	signoff run signoff/wue.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
 .PHONY: own-floorplan own-scan
-own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio
+own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio check-clocks
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final

@@ -202,6 +202,12 @@ The project's own checks on the same layout (``make own-checks``) all passed:
        (24 in the random run), staging read 1 cycle
    * - Idle ratio
      - 7.8% (1.603 mW idle against 20.433 mW sustained, standard cells at TT)
+   * - Insertion delay, skew and clock slew (``make check-clocks``)
+     - ``clk`` reaches its 17,927 registers in 271.0 to 299.4 ps at SS (skew
+       28.4 ps), 204.0 to 225.4 ps at TT and 165.4 to 187.0 ps at FF;
+       ``ring_clk`` in 114.0 to 118.7 ps at SS; worst register or macro clock
+       slew 27.8 ps at TT; worst pin inside the tree 74.7 ps at SS (a leaf
+       buffer's input behind a clock gate)
 
 Weaknesses found in this pass: the hold slack of the scan inputs in shift mode
 at FF is +1.4 ps, the thinnest margin of the block. Four branches are not
@@ -216,5 +222,6 @@ ring cycles and the node needs seven to return). The clock gates are not nested
 Not checked here: the timing models were read back only by the project's own
 check (``check_liberty.tcl``), not used at a top. The macros have typical timing
 views and estimated power only, so every figure that touches them is an
-estimate. Clock slew is not limited by the constraints, so no per-pin slew
-script runs; sign-off's clock check measures it at TT.
+estimate. The constraints set no clock slew limit, so the clock report holds the
+register and macro clock pins to the kit's 60 ps at TT and the pins inside the
+tree to Liberty's 320 ps.
