@@ -52,8 +52,10 @@ The other findings of the first run, and their fixes, were these.
      - first whole run
      - the second run was made with ``--record``
 
-Clock slew at TT on the register clock pins of each layout, from a probe of the
-final database with the SPEF of the finishing stage:
+Clock slew at TT on each layout, from a probe of every register, gate and macro
+clock pin of the final database with the SPEF of the finishing stage. The probe
+was not kept; ``make check-clocks`` now reports the same pins and the tree's
+own.
 
 .. list-table::
    :header-rows: 1
