@@ -3,7 +3,7 @@ First full pass
 
 The frozen RTL was taken from synthesis to GDS with ``make final`` and judged by
 the whole sign-off run in both modes, ``func`` and ``shift``, at SS, TT and FF.
-Two whole runs were made. The first read the layout of the first routed pass
+Three whole runs were made. The first read the layout of the first routed pass
 (runs/first_route.rst) and showed every class of violation. The second read the
 layout of commit ddd800f, which carries the fixes below.
 
@@ -185,7 +185,13 @@ removed after this run.
      - 29 of 30 and 20 of 20 in control logic; survivor 25 is listed in
        runs/mutants.rst
 
-The project's own checks on the same layout (``make own-checks``) all passed:
+``make signoff`` on a clean checkout of commit 5ecf368 then rebuilt the same
+layout from synthesis (the flow's own slacks matched to the tenth of a
+picosecond) and ran the whole sign-off and the project's own checks in 45
+minutes: SIGNOFF PASS, 29 checks passed and 5 not applicable, with every figure
+within 2% of runs/signoff.csv (runs/signoff/make_signoff_5ecf368.txt).
+
+The project's own checks on the same layout all passed:
 
 .. list-table::
    :header-rows: 1

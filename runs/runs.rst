@@ -19,6 +19,16 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release check, ``make signoff`` on a clean checkout
+     - 5ecf368
+     - GDS, SIGNOFF PASS
+     - +62.2 (sign-off)
+     - 0
+     - +11.3 at FF (func), +1.4 at FF (shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,561
+     - first_full_pass.rst
    * - First full pass, second whole sign-off run
      - ddd800f
      - GDS, whole sign-off
