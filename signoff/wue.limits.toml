@@ -84,3 +84,9 @@ min = 500
 [[goal]]
 figure = "bench_peak_lines_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 175.50 by 263.25 um, 1.5 times taller than wide, at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46199
+max = 46201
