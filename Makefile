@@ -99,10 +99,12 @@ CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/final/wue.def,$(BUILD)/
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(BUILD)/synth/wue.v --flow flow
 
-# the same check on a floorplan that breaks every target, which it must reject
+# the same check on a floorplan that breaks every target, the frozen outline too, which it must reject
 check-floorplan-bad:
+	mkdir -p $(BUILD)/floorplan_bad
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/wue.def \
-	  --netlist tests/cases/floorplan_bad/wue.v --flow tests/cases/floorplan_bad
+	  --netlist tests/cases/floorplan_bad/wue.v --flow tests/cases/floorplan_bad > $(BUILD)/floorplan_bad/check.txt
+	grep '^FAIL outline: die is (0.000, 0.000, 100.000, 120.000) um, not the frozen' $(BUILD)/floorplan_bad/check.txt
 
 # constraints and taps before routing
 early: $(BUILD)/$(CHECK_STAGE).odb

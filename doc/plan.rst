@@ -626,6 +626,12 @@ starting utilization of 0.528. From freeze on, an RTL change needs a reason from
 a report, a review row or a failing test, named in its commit, and CI holds the
 testbench's line and branch coverage at 90% or more.
 
+The frozen die and core rectangles are fixed inputs of the floorplan stage, so a
+later netlist cannot move them, and the derivation above is kept only as their
+record. The floorplan check holds the placed and the finished design to both
+rectangles within 1 nm, and the specification's die area goal (46,199 to 46,201
+um2) is judged by sign-off.
+
 Placement follows the data flow from west to east. Ingress occupies a strip
 along the west edge behind the home agent pins. The banks lie in two rows,
 banks 0 and 1 along the south edge and banks 2 and 3 along the north edge. The

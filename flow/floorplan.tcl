@@ -6,8 +6,11 @@ read_constraints constraints/func.sdc
 check_constraints
 
 # outline
-# The core holds the synthesized cells and the macros at 53%, inside a die 1.5 times taller than wide. The die
-# is 10 sites wide and 3 rows tall per step, so both edges land on the placement grid.
+# The die and core were fixed at RTL freeze (doc/plan.rst, Outline), so they are inputs here and a later netlist
+# cannot move them. The starting utilization is reported against them.
+set die_width 175.50
+set die_height 263.25
+set margin 2.16
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -21,17 +24,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set margin 2.16
-set step 0.54
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set steps 1
-while {($steps * $step - 2 * $margin) * (1.5 * $steps * $step - 2 * $margin) < $core_needed} {
-  incr steps
-}
-set die_width [expr {$steps * $step}]
-set die_height [expr {1.5 * $die_width}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.2f by %.2f um" $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.2f by %.2f um, starting utilization %.3f" \
+  $cell_area $macro_area $die_width $die_height [expr {($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -9,6 +9,9 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+DIE_UM = (0.0, 0.0, 175.50, 263.25)
+CORE_UM = (2.16, 2.16, 173.34, 261.09)
+OUTLINE_TOLERANCE_UM = 0.001
 HALO_UM = 2.0
 CHANNEL_UM = (14.0, 16.0)
 CHAIN_COUNT = 48
@@ -182,6 +185,11 @@ class Checker:
         return self.directions.get(master, {}).get(pin) == "OUTPUT"
 
     def outline(self):
+        # frozen at RTL freeze, so a changed netlist may not move it
+        for label, frozen, found in (("die", DIE_UM, self.design.die), ("core", CORE_UM, self.core)):
+            if any(abs(a - b) > OUTLINE_TOLERANCE_UM for a, b in zip(frozen, found)):
+                self.fault(f"outline: {label} is ({', '.join(f'{v:.3f}' for v in found)}) um, "
+                           f"not the frozen ({', '.join(f'{v:.2f}' for v in frozen)})")
         x0, y0, x1, y1 = self.design.die
         aspect = (y1 - y0) / (x1 - x0)
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
