@@ -15,7 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan inputs are held low in functional mode.
+# The scan inputs reach only the scan data pins of the chains' first flops, which capture nothing while scan_en
+# is low, so they are held low rather than given an input delay. Shift mode times them.
 set_case_analysis 0 [get_ports scan_in*]
 
 # drivers and loads
@@ -78,8 +79,9 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The reset pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# The scan outputs carry no data in functional mode, so they keep the tester's 30% share as false paths. Shift
-# mode times them. Chain 47 ends on a ring clock flop, so its output counts from that clock.
+# The scan outputs carry the last flop of each chain in functional mode too, so they are timed at the tester's
+# 30% share rather than cut by a false path, which needs no proof that nobody reads them. Chain 47 ends on a ring
+# clock flop, so its output counts from that clock.
 set core_scan_outputs {}
 for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_scan_outputs "scan_out\[$chain\]"
@@ -88,4 +90,3 @@ set_output_delay {*}$core -max 282 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 set_output_delay {*}$ring -max 1200 [get_ports {scan_out[47]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
-set_false_path -to [get_ports scan_out*]
