@@ -146,7 +146,7 @@ FLOW_LATE := flow/common.tcl flow/corners.tcl constraints/func.sdc
 
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_LATE) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)))
-$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_LATE) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/eco.tcl)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_LATE) flow/eco.tcl constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
 $(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))
 
 .PHONY: cts route eco final
@@ -393,18 +393,25 @@ check-clocks-bad:
 SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff/wue
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run worst-paths own-checks
 
 signoff:
 	$(MAKE) final views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/wue.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/wue.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+# worst setup path of each mode at SS and worst hold path at FF, from the sign-off run's reports
+worst-paths:
+	python3 scripts/worst_paths.py $(foreach mode,func shift,"$(mode) SS setup=$(SIGNOFF_OUT)/timing/$(mode)/SS/setup.rpt" \
+	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
 own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio check-clocks

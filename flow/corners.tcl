@@ -10,16 +10,32 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 # slow corner for setup and hold, fast corner for hold
 # The macros have one typical view, which both corners take.
 define_corners slow fast
+set liberty_files [dict create]
 foreach {corner tag} {slow SS fast FF} {
   foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    dict lappend liberty_files $corner \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+  dict lappend liberty_files $corner $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+  foreach file [dict get $liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# both modes at both corners
+# The functional constraints time the corners slow and fast, and scan shift gets two scenes of its own on the
+# same libraries.
+proc read_modes {} {
+  set_mode func
+  read_constraints constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  foreach corner {slow fast} {
+    define_scene shift_$corner -mode shift -liberty [dict get $::liberty_files $corner]
+  }
 }
 
 source $platform/setRC.tcl
@@ -31,18 +47,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
 proc report_corners {stage} {
   set report $::build/reports/$stage
   file mkdir $::build/reports
-  foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack -fields {fanout slew} -digits 1 \
-      > ${report}_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -fields {fanout slew} -digits 1 \
-      > ${report}_hold_$corner.rpt
-    report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
-      > ${report}_worst_$corner.rpt
+  set summary [open ${report}_summary.rpt w]
+  foreach scene [get_scenes] {
+    set name [$scene name]
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -sort_by_slack -fields {fanout slew} -digits 1 \
+      > ${report}_setup_$name.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -sort_by_slack -fields {fanout slew} -digits 1 \
+      > ${report}_hold_$name.rpt
+    report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 -digits 1 \
+      > ${report}_worst_$name.rpt
+    puts $summary [format "%s: worst setup %.1f, worst hold %.1f" $name \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
+  close $summary
   set summary ${report}_summary.rpt
-  report_worst_slack -max -digits 1 > $summary
   report_tns -max -digits 1 >> $summary
-  report_worst_slack -min -digits 1 >> $summary
   report_tns -min -digits 1 >> $summary
   report_clock_skew -digits 1 >> $summary
   report_design_area >> $summary

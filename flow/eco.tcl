@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $build/route.odb
 routing_layers
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_modes
 set_wire_rc -clock -layer M5
 
 # timing on extracted wires
@@ -14,10 +14,30 @@ write_spef $build/eco/route.spef
 read_spef $build/eco/route.spef
 report_corners eco_before
 
-# The margins are those that sign-off has taken from the flow's own slack so far.
+# slew on the scan ports' nets
+# Both modes hold scan_en and the scan inputs constant, so no repair has seen the slew of their trees since the
+# clock tree stage. Their slew is read with the analysis lifted and 40 ps under the library's 320 ps, since
+# routing detours can add that much.
+proc scan_slew_misses {} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+  with_output_to_variable slews { report_check_types -max_slew -violators }
+  read_constraints constraints/func.sdc
+  return [regexp -all {VIOLATED} $slews]
+}
+set_max_transition 280 [current_design]
+set slew_misses [scan_slew_misses]
+puts "eco: $slew_misses pins over 280 ps of slew, the scan ports' analysis lifted"
+
+# The margins are those that sign-off has taken from the flow's own slack so far, in each mode.
 set setup_margin 10
 set hold_margin 8
-set failing [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin}]
+set failing [expr {$slew_misses > 0}]
+foreach scene [get_scenes] {
+  if {[worst_slack -max -scene $scene] < $setup_margin || [worst_slack -min -scene $scene] < $hold_margin} {
+    set failing 1
+  }
+}
 
 # repair round
 # Only cells that are new or changed move, and the nets on them lose their wires, so that the router takes up
@@ -33,8 +53,14 @@ if {$failing} {
   }
 
   global_route -start_incremental
+  set_mode func
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+  repair_design
+  read_constraints constraints/func.sdc
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  set hold_repair_options {}
+  hook eco_hold
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -68,6 +94,15 @@ if {$failing} {
   check_supplies
 } else {
   puts "eco: every corner meets the margins, so nothing is changed"
+}
+
+# timing after the round, on the new wires
+if {$failing} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco/eco.spef
+  read_spef $build/eco/eco.spef
+  report_corners eco_after
+  puts "eco: [scan_slew_misses] pins over 280 ps of slew after the round"
 }
 
 hook eco
