@@ -243,7 +243,7 @@ check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/,wue.lef wue_ss.lib wue_ff.lib wue.v wue.spef wue.sdc wue_shift.sdc wue.gds wue_pins.csv)
 
-.PHONY: views check-views-bad
+.PHONY: views check-views check-views-bad
 
 views: $(VIEW_FILES)
 	LIBERTY_SS=$(VIEWS)/wue_ss.lib LIBERTY_FF=$(VIEWS)/wue_ff.lib CHECK_DIR=$(BUILD)/model \
@@ -280,8 +280,71 @@ $(VIEWS)/wue_pins.csv: $(BUILD)/final/wue.def $(BUILD)/final/wue.v scripts/pin_o
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $(BUILD)/final/wue.def --netlist $(BUILD)/final/wue.v --out $@
 
-# the pin order and the model check on broken inputs, which they must reject
+# the abstract against the routed pins
+VIEWS_CHECK := $(BUILD)/views_check
+
+.PHONY: check-abstract check-models
+
+check-views: check-abstract check-models
+
+check-abstract: $(VIEWS)/wue.lef
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/check_abstract.py --lef $(VIEWS)/wue.lef --def $(BUILD)/final/wue.def --netlist $(BUILD)/final/wue.v \
+	  | tee $(VIEWS_CHECK)/abstract.txt
+
+# Port timing of the routed layout, one session a corner. The first reads sign-off's libraries, parasitics and
+# constraints and must give sign-off's slack at every endpoint. The second reads the flow's parasitics, which the
+# models were written from. Both read sign-off's copy of the flop libraries, as sign-off does.
+SIGNOFF_OUT ?= build/signoff/wue
+PORT_TIMING := $(BUILD)/port_timing
+TIMING_LEF := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
+signoff_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(SIGNOFF_OUT)/liberty$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(LIBERTY_MACROS)
+port_timing = THREADS=$(THREADS) PORT_TIMING=$(1) PORT_TIMING_LEF='$(2)' PORT_TIMING_LIBERTY='$(3)' \
+  PORT_TIMING_DEF=$(4) PORT_TIMING_SPEF=$(5) PORT_TIMING_SDC=$(6) openroad -no_splash -exit scripts/port_timing.tcl
+layout_timing = $(call port_timing,$(1),$(TIMING_LEF),$(call signoff_liberty,$(2)),$(BUILD)/final/wue.def,$(3),constraints/func.sdc)
+
+$(PORT_TIMING)/%_signoff.tsv: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/%.spef $(SIGNOFF_OUT)/timing/func/%/sta.tsv \
+  constraints/func.sdc scripts/port_timing.tcl
+	mkdir -p $(@D)
+	SIGNOFF_TABLE=$(SIGNOFF_OUT)/timing/func/$*/sta.tsv $(call layout_timing,$@,$*,$(SIGNOFF_OUT)/parasitics/$*.spef) 2>&1 \
+	  | tee $(PORT_TIMING)/$*_signoff.log
+
+$(PORT_TIMING)/%_flow.tsv: $(BUILD)/final/wue.def $(BUILD)/final/wue.spef constraints/func.sdc scripts/port_timing.tcl
+	mkdir -p $(@D)
+	$(call layout_timing,$@,$*,$(BUILD)/final/wue.spef) 2>&1 | tee $(PORT_TIMING)/$*_flow.log
+
+# each timing model against the port timing of its corner
+# The model check takes the driving cell that sign-off's constraints name from the kit's library of that corner.
+check_model = MODEL_CORNER=$(1) MODEL_LIBERTY=$(2) CHECK_DIR=$(3) \
+  DRIVER_LIBERTY=$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(4)_nldm_220122.lib.gz sta -no_splash -exit scripts/check_models.tcl
+
+check-models: $(VIEWS)/wue_ss.lib $(VIEWS)/wue_ff.lib $(foreach corner,SS FF,$(PORT_TIMING)/$(corner)_signoff.tsv \
+  $(PORT_TIMING)/$(corner)_flow.tsv)
+	mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	TIMING_TABLE=$(SIGNOFF_OUT)/timing/func/SS/sta.tsv REFERENCE_TIMING=$(PORT_TIMING)/SS_signoff.tsv \
+	  EXTRACTION_TIMING=$(PORT_TIMING)/SS_flow.tsv $(call check_model,ss,$(VIEWS)/wue_ss.lib,$(VIEWS_CHECK),SS) \
+	  | tee $(VIEWS_CHECK)/model_ss.txt || status=1; \
+	TIMING_TABLE=$(SIGNOFF_OUT)/timing/func/FF/sta.tsv REFERENCE_TIMING=$(PORT_TIMING)/FF_signoff.tsv \
+	  EXTRACTION_TIMING=$(PORT_TIMING)/FF_flow.tsv $(call check_model,ff,$(VIEWS)/wue_ff.lib,$(VIEWS_CHECK),FF) \
+	  | tee $(VIEWS_CHECK)/model_ff.txt || status=1; \
+	exit $$status
+
+# the pin order, the abstract and the model checks on broken inputs, which they must reject
+# The model check's case is a layout of a few cells, which CI can time without a routed block. Its sign-off table
+# holds one slack 5 ps off, and its model lacks a period and a hold check, holds the setup and hold of in_valid
+# without derates and gives out_data[1] 20 ps late.
 VIEWS_BAD := $(BUILD)/views_bad
+BAD_CASE := tests/cases/views_bad
+BAD_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+BAD_LIBERTY := $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+bad_timing = $(call port_timing,$(1),$(BAD_LEF),$(BAD_LIBERTY),$(BAD_CASE)/timing.def,$(BAD_CASE)/$(2).spef,$(BAD_CASE)/timing.sdc)
+
 check-views-bad:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
@@ -293,6 +356,29 @@ check-views-bad:
 	  sta -no_splash -exit scripts/check_liberty.tcl > $(VIEWS_BAD)/liberty.log 2>&1
 	grep '^check-liberty: in_data\[0\] has no hold check at ff' $(VIEWS_BAD)/liberty.log
 	grep '^check-liberty: out_data\[1\] is no faster at ff' $(VIEWS_BAD)/liberty.log
+	! python3 scripts/check_abstract.py --lef tests/cases/views_bad/abstract.lef --def tests/cases/views_bad/abstract.def \
+	  --netlist tests/cases/views_bad/abstract.v > $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: in_valid is on M5 in the abstract and on M4 in the DEF' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: in_ready is on the north edge in the abstract and on the west edge' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: out_valid is INPUT in the abstract, OUTPUT in the DEF' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: ack_data\[1\] of the netlist has no pin in the abstract' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: test_mode is a pin of the abstract but no port of the netlist' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: M6 is not blocked over the whole outline' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: M8 has blockages' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: VDD has no shape on M9' $(VIEWS_BAD)/abstract.log
+	grep '^check-abstract: VSS is USE POWER, not GROUND' $(VIEWS_BAD)/abstract.log
+	! SIGNOFF_TABLE=$(BAD_CASE)/timing_ss.tsv $(call bad_timing,$(VIEWS_BAD)/signoff.tsv,signoff) \
+	  > $(VIEWS_BAD)/port_timing.log 2>&1
+	grep '^port-timing: min slack at u_reg1/D from in_data\[0\]: sign-off -12.395 ps, this session -17.395 ps' \
+	  $(VIEWS_BAD)/port_timing.log
+	$(call bad_timing,$(VIEWS_BAD)/flow.tsv,flow) > $(VIEWS_BAD)/port_timing_flow.log 2>&1
+	! TIMING_TABLE=$(BAD_CASE)/timing_ss.tsv REFERENCE_TIMING=$(VIEWS_BAD)/signoff.tsv EXTRACTION_TIMING=$(VIEWS_BAD)/flow.tsv \
+	  $(call check_model,ss,$(BAD_CASE)/model_ss.lib,$(VIEWS_BAD),SS) > $(VIEWS_BAD)/model.log 2>&1
+	grep '^check-models: clock clk has no period check on itself' $(VIEWS_BAD)/model.log
+	grep '^check-models: in_data\[1\] has no hold check against clk' $(VIEWS_BAD)/model.log
+	grep '^check-models: in_valid setup at ss: .* over the 2.0 ps allowed' $(VIEWS_BAD)/model.log
+	grep '^check-models: in_valid hold at ss: .* over the 2.0 ps allowed' $(VIEWS_BAD)/model.log
+	grep '^check-models: out_data\[1\] clock to output, late at ss: .* over the 9.0 ps allowed' $(VIEWS_BAD)/model.log
 
 # idle power ratio from the workload's two windows on the routed netlist
 POWER_DIR := $(BUILD)/power
@@ -391,7 +477,6 @@ check-clocks-bad:
 # sign-off: the layout from synthesis to GDS and the views, the whole sign-off run in both modes, and the
 # project's own checks, which all run even when an earlier one fails
 SIGNOFF_FULL_JOBS ?= 8
-SIGNOFF_OUT ?= build/signoff/wue
 
 .PHONY: signoff signoff-run worst-paths own-checks
 
@@ -414,7 +499,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio check-clocks
+own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final

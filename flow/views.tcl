@@ -5,6 +5,22 @@ file mkdir $views
 
 read_db $build/final.odb
 
+# The writer's first line is a comment that names its own build, so it is replaced by a note of where the view
+# comes from. A first line that is no comment stops the step rather than be dropped.
+proc replace_stamp {path note} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set end [string first \n $text]
+  set first [string range $text 0 $end-1]
+  if {![regexp {^(#.*|/\*.*\*/)$} $first]} {
+    error "$path does not begin with a comment line"
+  }
+  set file [open $path w]
+  puts -nonewline $file "$note\n[string range $text $end+1 end]"
+  close $file
+}
+
 # abstract
 # The supply straps on M8 join the M9 straps as pins, and both leave the special wiring of this session, so that
 # M1 to M7 are blocked whole and M8 and M9 hold pins alone. A blockage over the straps would hide them from the
@@ -34,6 +50,7 @@ if {$view eq "abstract"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $views/wue.lef
+  replace_stamp $views/wue.lef "# abstract of wue, written by make views from the routed layout"
   exit
 }
 
@@ -61,3 +78,5 @@ set ::clock_tree_built 1
 read_constraints $build/model/func.sdc
 
 write_timing_model -library_name wue_$view -cell_name wue $views/wue_$view.lib
+set corner_name [dict get {ss slow ff fast} $view]
+replace_stamp $views/wue_$view.lib "/* timing model of wue at the $corner_name corner, written by make views from the routed layout */"

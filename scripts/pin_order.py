@@ -182,6 +182,7 @@ def main():
         return 1
 
     with open(arguments.out, "w", newline="") as output:
+        output.write("# pin order of wue, written by make views from the routed layout\n")
         writer = csv.writer(output)
         writer.writerow(["port", "direction", "edge", "layer", "position_um", "x_um", "y_um"])
         for row in rows:

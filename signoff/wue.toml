@@ -79,3 +79,20 @@ reason = "ownership request bits 63:51 are reserved and ignored (interface, Owne
 what = "unread_input"
 names = ["ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]"]
 reason = "acknowledgment slot bits 15:11 and 31:27 are reserved and ignored (interface, Acknowledgment word)"
+
+# hand-off views that integration reads as text, committed beside the ones that make views builds
+[[rebuilt]]
+committed = "views/wue.lef"
+built = "build/wue/views/wue.lef"
+
+[[rebuilt]]
+committed = "views/wue_pins.csv"
+built = "build/wue/views/wue_pins.csv"
+
+[[rebuilt]]
+committed = "views/wue_ss.lib"
+built = "build/wue/views/wue_ss.lib"
+
+[[rebuilt]]
+committed = "views/wue_ff.lib"
+built = "build/wue/views/wue_ff.lib"
