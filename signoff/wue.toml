@@ -22,6 +22,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The scan outputs follow the last flop of each chain in functional mode too, and are timed there at the
+# tester's 30% share of the period rather than cut by a false path. The specification budgets them in shift only.
+[[timing.port]]
+name = ["scan_out[47]"]
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.282]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
