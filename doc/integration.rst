@@ -1,0 +1,515 @@
+Perthite-WUE integration notes
+==============================
+
+``wue`` is a hard block of 175.50 by 263.25 um that holds the write-update push
+engine of one hub slice, with its 18 SRAM macros placed inside. It is placed
+flat as one level, so the top sees one abstract, one netlist and one timing
+model per corner. The signal pins lie on three edges (the home agent on the
+west, the fabric on the east, and clocks, resets, ring and scan on the north),
+and the supplies enter from above on M9. What is seen at the ports is specified
+in the Perthite-WUE interface, which these notes do not repeat.
+
+Figures are those of the layout of commit ba12c41, as rebuilt by ``make
+signoff`` on a clean checkout of that commit (run record Closure in the frozen
+outline), unless a table names another run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 175.50 by 263.25 um (46,200 um2), origin at the lower left corner
+   * - Core
+     - 171.18 by 258.93 um, 2.16 um inside each edge
+   * - Macros inside
+     - 8 ``fakeram_256x128`` and 10 ``fakeregfile_64x64``
+   * - Signal pins
+     - 1,661
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M9 and M8
+
+The outline was fixed at RTL freeze and is held by the sign-off goal on die
+area (46,199 to 46,201 um2). Its derivation is given in the Perthite-WUE
+specification, section Floorplan.
+
+Pins
+----
+
+Every signal pin is a shape of 0.024 by 0.084 um on the die edge, and
+neighbouring pins are 0.24 um apart, centre to centre. Each bus is in bit
+order, with bit 0 at the lowest coordinate, which is the south end on the west
+and east edges and the west end on the north edge. The ports follow each other
+along an edge in the order of the table, from the lowest coordinate up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - Span (um)
+   * - West
+     - M4
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``in_valid``,
+       ``in_ready``, ``in_header``, ``in_byte_en``, ``in_check``,
+       ``in_data``, ``own_req_valid``, ``own_req_ready``, ``own_req``,
+       ``own_rsp_valid``, ``own_rsp``
+     - 807
+     - y = 45.13 to 238.57
+   * - East
+     - M4
+     - ``out_data``, ``out_check``, ``out_byte_en``, ``out_header``,
+       ``out_dest_mask``, ``out_valid``, ``out_credit``, ``ack_data``
+     - 737
+     - y = 29.29 to 205.93
+   * - North
+     - M5
+     - ``rst_n``, ``clk``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``ring_rst_n``, ``ring_clk``, ``ring_in``, ``ring_out``
+     - 117
+     - x = 60.97 to 88.81
+
+The south edge has no pins. The pin order view (``wue_pins.csv``) lists every
+pin with its port, direction, edge, layer, position along the edge and
+coordinates, all in um from the die's lower left corner, and is written from
+the final DEF by ``scripts/pin_order.py``, which fails on a port of the netlist
+without a pin or a pin off the edge.
+
+Supplies and power grid
+-----------------------
+
+The block's grid has M1 and M2 rails under the cell rows, M5 and M6 straps at
+5.4 um, M7 straps at 10.8 um, and M8 and M9 straps of 1.6 um at 10.8 um, which
+carry power alone. The macros get their own M5 straps over their M4 supply pins.
+The abstract gives both M9 and M8 straps as pin shapes, so the top can join on
+either layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Shapes
+     - Position of the first shape (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9
+     - vertical
+     - 16
+     - x = 8.76 to 10.36
+     - y = 2.151 to 261.099
+   * - ``VDD``
+     - M8
+     - horizontal
+     - 24
+     - y = 6.809 to 8.409
+     - x = 8.76 to 172.404
+   * - ``VSS``
+     - M9
+     - vertical
+     - 16
+     - x = 3.36 to 4.96
+     - y = 1.409 to 261.099
+   * - ``VSS``
+     - M8
+     - horizontal
+     - 24
+     - y = 1.409 to 3.009
+     - x = 3.36 to 167.004
+
+The shapes of each net repeat every 10.8 um. A top grid on M9 joins the block
+by running its straps over the block's M9 pins at the same x positions and
+width, so that they continue the block's straps. A top grid that ends on M8
+joins the M8 pins in the same way. No top signal crosses the block on M8 or M9,
+which the block keeps for power.
+
+The sign-off IR-drop analysis feeds each net over the whole length of its 16 M9
+pin shapes, as ideal sources. The drop in the top's grid up to and along those
+straps therefore adds to the block's own figures below, and the chip's budget
+must leave room for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Static drop (``make signoff`` of ba12c41)
+     - Limit
+   * - ``VDD``
+     - 10.5 mV, 1.50% of 0.70 V
+     - 3%
+   * - ``VSS``
+     - 12.0 mV, 1.71% of 0.70 V
+     - 3%
+
+These drops are estimates, because they rest on the macros' estimated power.
+The Perthite-WUE measurement note, section Power, gives the power behind them.
+
+Blockages
+---------
+
+The abstract LEF blocks M1 to M7 over the whole outline, with the threshold
+voltage implant layers. M8 and M9 hold the supply pins alone and have no
+blockage, so that the top's grid can reach them. Top signals must not cross the
+block, because its signal layers are M1 to M7 and M8 and M9 carry power only.
+The signal pins lie inside the M4 and M5 blockage at the edge and are reached
+from outside the outline.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - Core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - 17,927
+   * - Register ring
+     - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 66
+
+Both clocks have 28 ps of setup and 8 ps of hold uncertainty, and each drives
+its own tree from its pin. The ring crossing is the only path between them (the
+Perthite-WUE specification, section Clocks). The insertion delay below runs from
+the clock pin to the register clock pins, as the late arrival with the 5%
+derate. Port-register skew is the largest distance of a port register's clock
+from the mean arrival of all registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, min / mean / max (ps)
+     - Skew (ps)
+     - Mean arrival at sign-off (ps)
+     - Port-register skew (ps)
+   * - ``clk``
+     - SS
+     - 265.5 / 278.5 / 291.4
+     - 25.9
+     - 261.0
+     - 9.2 (limit 47.05)
+   * - ``clk``
+     - TT
+     - 197.5 / 210.0 / 221.5
+     - 24.0
+     - 198.1
+     - 9.3
+   * - ``clk``
+     - FF
+     - 159.5 / 172.3 / 184.4
+     - 25.0
+     - 163.5
+     - 10.8
+   * - ``ring_clk``
+     - SS
+     - 114.5 / 117.8 / 119.3
+     - 4.9
+     - 110.1
+     - 2.4 (limit 200)
+   * - ``ring_clk``
+     - TT
+     - 83.5 / 86.2 / 87.5
+     - 3.9
+     - 80.7
+     - 2.0
+   * - ``ring_clk``
+     - FF
+     - 66.1 / 68.7 / 69.9
+     - 3.9
+     - 64.3
+     - 2.1
+
+The insertion delay and skew come from ``make check-clocks``, and the mean
+arrival and port-register skew from the
+sign-off run. The sign-off mean arrival is taken midway between the early and
+late arrival, so it is lower than the report's late figures. Clock slew is at
+most 27.6 ps at any register or macro clock pin at TT. The block was timed with
+every input, the clocks included, driven by a ``BUFx4_ASAP7_75t_R``.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins and synchronized by plain
+flip-flops in their own clock domain, so a reset takes effect only while its
+clock runs. Both clocks must run while either reset is asserted. When each reset
+takes effect and what becomes of the transfers in flight are given in the
+Perthite-WUE interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Takes effect
+   * - ``rst_n``
+     - 24 ``clk`` cycles (22.6 ns)
+     - at the fourth rising edge of ``clk`` at which it is low
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (16 ns)
+     - at the third rising edge of ``ring_clk`` at which it is low
+
+Either reset may be asserted alone or together with the other. A ring reset
+alone leaves the core and its registers as they are. A core reset alone keeps
+the ring node running, and the node answers every access with ``error`` until
+the core's sweep has ended. ``in_ready`` and ``own_req_ready`` rise after that
+sweep, no more than 264 cycles after ``rst_n`` rises. The lengths are derived in
+the Perthite-WUE specification, section Resets. Each pin is bounded by one core
+period from the pin to its synchronizer, and has no hold relation to either
+clock. Both resets must be held high in scan shift.
+
+Scan
+----
+
+Full scan uses 48 chains. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]``, and no chain mixes the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+     - Data at ``scan_out``
+   * - 0 to 45
+     - ``clk``
+     - 382
+     - as shifted in
+   * - 46
+     - ``clk``
+     - 355
+     - inverted
+   * - 47
+     - ``ring_clk``
+     - 66
+     - as shifted in
+
+``scan_en`` high selects shift, and it is also the test enable of every clock
+gate, so the gated trees run while it is high. In shift both clocks run at 10
+ns, both resets are held high, and every port has 3 ns in and out of the
+tester's budget. ``scan_en`` is a constant in both modes, so the paths from its
+pin are not timed, and a tester must let it settle before the first clock edge
+after it changes. In functional mode ``scan_en`` and every ``scan_in`` must be
+held low. The scan outputs then follow the last flip-flop of each chain, which
+the top need not read, and are timed with 282 ps outside the block (1.2 ns for
+``scan_out[47]`` on ``ring_clk``). The chain lengths and the
+inversion of chain 46 come from the scan shift simulation of the final netlist
+(``make check-scan SCAN_STAGE=final``), which shifts a pattern through every
+chain.
+
+Neighbour budgets
+-----------------
+
+Every input is registered at the block edge and every output is driven from a
+flip-flop, so each port gives the neighbour a fixed share of the period. The
+share outside the block is the input or output delay of the constraints. What
+is left inside is the period less that share and the 28 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Inside
+   * - Home agent (inbound, ownership, completion)
+     - ``in_*``, ``own_*``, ``cpl_*``
+     - West
+     - ``clk``
+     - 376 ps (40%)
+     - 0
+     - 537 ps
+   * - Fabric (outbound, credits, acknowledgment)
+     - ``out_*``, ``ack_*``
+     - East
+     - ``clk``
+     - 470 ps (50%)
+     - 0
+     - 443 ps
+   * - Register ring
+     - ``ring_in``, ``ring_out``
+     - North
+     - ``ring_clk``
+     - 1.8 ns of 4.0 ns
+     - 0
+     - 2.17 ns
+   * - Every port in scan shift
+     - all
+     - all
+     - both
+     - 3 ns of 10 ns (30%)
+     - 0
+     - 6.97 ns
+
+For an input, the neighbour's clock to output and the wire to the pin must fit
+in the outside share, and the input may change from 0 ps after the edge. For an
+output, the wire from the pin and the neighbour's logic and setup must fit in
+the outside share, and the neighbour's hold must be met by an output that
+changes from 0 ps after the edge. These times count from the clock edge as it
+reaches the block's registers at their mean arrival (the table above), not from
+the clock pin. Any skew between the neighbour's clock and that edge comes out of
+the neighbour's share. The home agent is adjacent to the west edge and so gets
+the smaller share, and the fabric ports cross the slice. The shares are set in
+the Perthite-WUE specification, section Port budgets.
+
+The timing models count from the clock pin, so their arcs include the insertion
+delay. Their worst figures, as read back by ``make views``, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest clock to output
+     - Largest setup
+     - Largest hold
+   * - SS
+     - 545.9 ps (``in_ready``)
+     - 437.1 ps (``ring_in[7]``)
+     - 188.4 ps (``in_header[14]``)
+   * - FF
+     - 300.1 ps (``out_header[27]``)
+     - 205.3 ps (``ring_in[7]``)
+     - 125.2 ps (``in_header[14]``)
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - Held constant
+     - Exceptions
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` 941 ps, ``ring_clk`` 4.0 ns
+     - ``scan_en`` and ``scan_in`` low
+     - ring crossing bounded at 941 ps each way without clock latency and
+       without hold, reset pins bounded at 941 ps without hold
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - both 10 ns
+     - ``scan_en``, ``rst_n`` and ``ring_rst_n`` high
+     - ring crossing bounded at 10 ns without clock latency and without hold
+
+Both files drive every input from a ``BUFx4_ASAP7_75t_R``, load every output
+with 5 fF (10 fF on the fabric ports), and derate cells and wires by 5% and the
+macros by 10%. They give their port delays against the mean register arrival
+through ``at_mean_arrival``, a procedure that they source from the sign-off
+command's installation, so a session that reads them needs that file. Scan
+output 47 and the ports of chain 47 count from ``ring_clk``, because that chain
+holds the ring node's flip-flops.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block to
+``build/wue/views``. The abstract, both timing models and the pin order are
+also committed under ``views/``, each with a first comment line that says that
+``make views`` writes it, and sign-off's rebuilt check holds the committed
+files equal to the ones just built. The GDS, netlist and SPEF are built, not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner
+   * - ``wue.gds``
+     - Layout with the cells, wiring and supply grid
+     - none
+   * - ``wue.lef``
+     - Abstract with pins and blockages
+     - none
+   * - ``wue_ss.lib``
+     - Timing model, from the functional constraints without their driving
+       cell
+     - SS, 0.63 V, 100 C
+   * - ``wue_ff.lib``
+     - Timing model, as above
+     - FF, 0.77 V, 0 C
+   * - ``wue.v``
+     - Final netlist, with the fill and tap cells and without supply pins
+     - none
+   * - ``wue.spef``
+     - Parasitics of the final layout
+     - one RC model for every corner
+   * - ``wue.sdc``
+     - Constraints of mode ``func``, as ``constraints/func.sdc``
+     - all
+   * - ``wue_shift.sdc``
+     - Constraints of mode ``shift``, as ``constraints/shift.sdc``
+     - all
+   * - ``wue_pins.csv``
+     - Pin order
+     - none
+
+The macro cells in the GDS are empty, because the PDK gives no layout for
+``fakeram_256x128`` and ``fakeregfile_64x64``. They must be replaced by the
+memories' own layout before a chip-level DRC or LVS. The kit's extraction rules
+hold one RC model, so one SPEF serves both corners.
+
+The timing models are written in mode ``func`` from the functional constraints
+without their driving cell, one corner a session. Their setup and hold checks
+include the block's 5% derates, and their clock-to-output arcs do not, so a top
+must apply its own cell-delay derate to the block's arcs, as ``views/wue.sdc``
+does. They carry no checks on ``scan_en`` and ``scan_in``, which are constant
+there, nor on the reserved input bits, and the reserved completion bits have no
+arcs. Shift timing at a top must be run from the netlist, the SPEF and
+``wue_shift.sdc``.
+
+``make check-views`` holds the views to the layout. The abstract must give
+every port of the routed netlist as a pin with the layer, edge, rectangle and
+direction of the routed DEF, block M1 to M7 over the whole outline, leave M8
+and M9 open, and carry the DEF's ``VDD`` and ``VSS`` straps on M9. Each timing
+model must have setup and hold checks for every timed input, a clock to output
+arc for every timed output, and period and pulse-width checks on the clock
+ports. Its setup, hold and clock to output figures are then compared, port by
+port, with the layout timed as sign-off times it (sign-off's libraries,
+parasitics and constraints, which must give sign-off's slack at every endpoint
+within 1 ps). The tolerance is the largest difference that the flow's own
+extraction, from which the models are written, makes at any port of that
+corner, plus 2 ps. The models were not used at a top.
+
+Estimates
+---------
+
+The macros have typical timing views only, and their power is what the PDK's
+models and the specification's figures state. Every figure that rests on them is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+   * - Timing of every path into or out of a macro, and so the timing models
+     - the macros' typical views, with a 10% derate at every corner
+   * - IR drop
+     - the macros' power, from the Liberty models and the specification
+   * - Power
+     - the macros' Liberty models and the specification's figures
+   * - Lookup and staging read latency
+     - the simulation models' one-cycle read

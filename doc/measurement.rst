@@ -1,0 +1,245 @@
+Perthite-WUE measurement note
+=============================
+
+The engine's latencies and throughput were measured in simulation of the frozen
+RTL, and its idle ratio, power and IR drop on the layout of commit ba12c41,
+which ``make signoff`` rebuilt from a clean checkout of that commit (run record
+Closure in the frozen outline). Each row names its run. Figures that
+rest on the SRAM models are estimates. The macros have typical timing views,
+simulation models with a one-cycle read, and no power figures beyond those of
+the PDK's Liberty models and the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+     - Estimate
+   * - Lookup, port register to decision, taken at once
+     - 6 cycles
+     - 6 cycles
+     - ``make check-latency`` in ``make signoff`` of ba12c41
+     - yes, SRAM model
+   * - Lookup, from the grant
+     - 6 cycles
+     - 6 cycles
+     - as above
+     - yes, SRAM model
+   * - Lookup, with holds at L1
+     - none
+     - at most 64 cycles (workload), 24 (random run)
+     - as above
+     - yes, SRAM model
+   * - Staging read to the outbound port
+     - 5 cycles
+     - 1 cycle
+     - as above
+     - yes, SRAM model
+   * - Sustained throughput
+     - at least 500 lines per 1000 cycles
+     - 513 (34.9 GB/s)
+     - sign-off bench check, ``test=workload``, ``make signoff`` of ba12c41
+     - no
+   * - Peak throughput
+     - 1000 lines per 1000 cycles
+     - 1000 (68.0 GB/s)
+     - sign-off bench check, ``test=burst``, as above
+     - no
+   * - Idle ratio, standard cells
+     - at most 15%
+     - 8.1%
+     - ``make idle-ratio`` in ``make signoff`` of ba12c41
+     - no, macros left out
+   * - Power, sustained window at TT
+     - none
+     - 146.0 mW, of which 20.9 mW standard cells and 125.1 mW macros
+     - sign-off power check, as above
+     - yes, macro power
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - at most 3%
+     - 1.50% / 1.71% (10.5 / 12.0 mV of 0.70 V)
+     - sign-off IR check, as above
+     - yes, macro power
+
+Latency
+-------
+
+The latencies are measured as the Perthite-WUE specification, section Latency,
+defines them, by a monitor that ``make check-latency`` binds into the RTL. It
+runs the workload and the first random run of the testbench. The workload gave
+61 lookups taken at once, 1,501 lookups from the grant and 1,245 staging reads,
+and the random run 2,363, 4,579 and 3,269. Every sample of a kind had the same
+latency, and all four banks gave the same figures. The long waits of the
+workload come from writes held at L1 while every tracker is busy. The macros'
+simulation models read in one cycle, as their timing views do, so the lookup and
+staging read latencies are estimates of the real memories' behaviour. The
+sign-off RTL check compares the final netlist with the RTL, and the latencies
+were not measured on the netlist.
+
+Throughput
+----------
+
+The testbench measures the sustained rate over a window of the workload run,
+from 1519 to 3401 ns (2,000 cycles), after a warm-up in which ownership
+operations install the sharers. In that window every write has two remote
+sharers and every acknowledgment returns 96 cycles after its flit leaves. The
+burst run offers 32 lines and counts them accepted in 32 consecutive cycles. A
+line is 64 bytes, so at 1.0627 GHz the two rates are 34.9 and 68.0 GB/s. The
+sign-off bench check runs both on the RTL.
+
+Idle ratio
+----------
+
+``make idle-ratio`` simulates the workload on the final netlist and dumps the
+activity of two windows, the sustained one and an idle one from 3551 to
+4492 ns in which every port is quiet and no tracker is outstanding. The power of
+each window is then computed at TT with the final SPEF, and the script divides
+the idle standard-cell power by the sustained. The macros are left out, because
+their power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sustained (mW)
+     - Idle (mW)
+   * - Clock network
+     - 5.655
+     - 1.371
+   * - Registers
+     - 8.895
+     - 0.226
+   * - Logic
+     - 5.787
+     - 0.053
+   * - Standard cells
+     - 20.337
+     - 1.651
+   * - Macros, left out
+     - 46.934
+     - 2.320
+
+In the idle window the clock network, with the clock pins of the 143 gates,
+draws 83% of the standard-cell power, because the gates are not nested (the
+Perthite-WUE specification, section Clock gating and idle). The macros draw
+their leakage alone.
+
+Power
+-----
+
+The sign-off power check simulates the workload on the final netlist and
+annotates the activity of the sustained window on every one of 304,461 pins. It
+computes power at TT (0.70 V, 25 C) with the extracted parasitics. Glitches are
+left out, because the simulation has no cell delays. The check gave 146.0 mW,
+of which Liberty accounts for 68.0 mW (56.9 mW internal, 8.8 mW switching and
+2.4 mW leakage) and the specification's macro figures for 78.0 mW. The standard
+cells draw 20.9 mW, against 20.3 mW in the idle-ratio run, which takes its
+activity from the simulator's own dump of the same window.
+
+The macro power of 125.1 mW is the sum of two estimates. The check computes
+each macro's power from the PDK's Liberty model with the workload's activity,
+as for any cell, and then adds the setting ``power.macro_mw`` of the
+specification's limits to every instance (6.0 mW for each ``fakeram_256x128``
+and 3.0 mW for each ``fakeregfile_64x64``). The specification gives its 78.0 mW
+as the macros' power at full rate, so the sign-off figure counts the macros
+twice, once at the workload's activity and once at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - 8 bank macros (``fakeram_256x128``)
+     - 10 staging macros (``fakeregfile_64x64``)
+     - Total
+   * - Leakage
+     - 1.03
+     - 1.29
+     - 2.32
+   * - Internal
+     - 14.71
+     - 29.50
+     - 44.21
+   * - Switching of the nets they drive
+     - 0.18
+     - 0.38
+     - 0.57
+   * - Liberty models
+     - 15.93
+     - 31.17
+     - 47.10
+   * - Specification's figure, added
+     - 48.00
+     - 30.00
+     - 78.00
+   * - Sign-off macro power
+     - 63.93
+     - 61.17
+     - 125.10
+
+The parts come from the check's table of instance power and its activity file.
+The PDK's models give no read or write energy. Each macro leaks 128.9 uW
+whatever it does. Its internal power is an energy of 1.345 pJ for every edge at
+a clock pin, whether the macro is enabled or not, and 0.013 pJ for every edge
+at an enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of one macro
+     - Bank macro
+     - Staging macro
+   * - Clock pins and their activity
+     - ``clk``, running in 64.2% of the cycles, 1.835 mW
+     - ``rclk`` and ``wclk``, each running in 51.4% of the cycles, 1.468 mW
+       each
+   * - Enable pins and their activity
+     - ``ce_in`` high in 12.9% of the cycles, ``we_in`` never, 0.004 mW
+     - ``ren_in`` and ``wen_in`` each high in 51.4% of the cycles, 0.014 mW
+   * - Leakage
+     - 0.129 mW
+     - 0.129 mW
+   * - Switching of the read data nets
+     - 0.019 to 0.035 mW
+     - 0 to 0.076 mW
+   * - Liberty total
+     - 1.99 to 2.00 mW
+     - 3.08 to 3.15 mW
+   * - Sign-off total, with the specification's figure
+     - 7.99 to 8.00 mW
+     - 6.08 to 6.15 mW
+
+Each bank macro is read for one line in four, 128 times in 1,000 cycles, and
+never written in the sustained window, because writes leave the cache as it is.
+Its clock pin is driven from the bank's gated clock, which runs while any
+request is in the bank's pipeline, about five cycles for each read. Each staging
+macro is written and read once for every line, on clocks gated by its own
+enables. The address, data and mask pins got no internal power in the check,
+although the models give them 0.013 pJ an edge. Counted, they would add about
+2.5 mW, nearly all of it on the staging write data. At full rate, with every
+clock running in every cycle, the models would give 2.99 mW for a bank macro and
+5.85 mW for a staging macro (82.4 mW in all), against the specification's 6 and
+3 mW.
+
+IR drop
+-------
+
+The sign-off IR check takes each instance's power from the power check, macros
+included, and solves the static drop of each net with its 16 M9 pin shapes as
+ideal sources. The whole 146.0 mW is drawn, so each bank macro enters with
+8.0 mW and each staging macro with about 6.1 mW. The worst drops lie at the
+staging macros' supply connections, 10.5 mV on ``VDD`` at
+``u_staging.g_lane[6]`` (152.14, 102.48) and 12.0 mV on ``VSS`` at
+``u_staging.g_lane[1]`` (128.70, 102.48). No standard cell sees more than
+5.5 mV on either net.
+
+With the specification's 78.0 mW alone the block would draw 98.9 mW, 68% of the
+figure analysed, with the staging macros at 49% of their power and the bank
+macros at 75%. A static drop is linear in the currents, so the drop would fall
+and could not rise. Because the peak lies on the staging macros' own
+connections and is twice the worst drop at any cell, most of it comes from
+their current, and the drop would fall to between about 49% and 68% of the
+figures above: 0.7 to 1.0% on ``VDD`` and 0.8 to 1.2% on ``VSS``. This is a
+scaling of the signed-off result, not a run. The signed-off drop, with the
+macros counted twice, is the pessimistic figure and meets the 3% limit.
