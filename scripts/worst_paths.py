@@ -52,17 +52,18 @@ def parse(block):
 def summary(label, path):
     launch = [point for point in path["points"] if point["side"] == "launch"]
     capture = [point for point in path["points"] if point["side"] == "capture"]
-    clock_pins = [index for index, point in enumerate(launch) if point["pin"].endswith("/CLK")]
-    if clock_pins:
-        launch_clock = launch[clock_pins[0]]["time"]
-        data = launch[clock_pins[0] + 1:]
-    else:
-        launch_clock = 0.0
-        data = launch
+    # the start's clock pin, or for a port the point ahead of it, ends the launch clock
+    start = next((index for index, point in enumerate(launch) if point["pin"].startswith(path["start"] + "/")), None)
+    if start is None:
+        start = next((index - 1 for index, point in enumerate(launch) if point["pin"] == path["start"]), None)
+    if start is None:
+        raise Unread(f"{label}: the start point {path['start']} is not on the path")
+    launch_clock = launch[start]["time"] if start >= 0 else 0.0
+    data = launch[start + 1:]
     if not data:
         raise Unread(f"{label}: no data path after the launch clock")
     data_delay = data[-1]["time"] - launch_clock
-    capture_clock = next((point["time"] for point in capture if point["pin"].endswith("/CLK")), None)
+    capture_clock = capture[-1]["time"] if capture else None
     cells = [point for point in data if point["cell"] != "port" and not point["pin"].endswith(("/D", "/SI"))]
     largest = max(data, key=lambda point: point["delay"])
     text = [f"{label}: slack {path['slack'] * 1000:+.1f} ps, {path['start']} to {data[-1]['pin']}"]
