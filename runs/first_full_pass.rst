@@ -191,7 +191,9 @@ picosecond) and ran the whole sign-off and the project's own checks in 45
 minutes: SIGNOFF PASS, 29 checks passed and 5 not applicable, with every figure
 within 2% of runs/signoff.csv (runs/signoff/make_signoff_5ecf368.txt).
 
-The project's own checks on the same layout all passed:
+The project's own checks on the same layout all passed. The clock report was
+added after that run (commit 8dae555) and was run on the same layout in the
+working build, not by ``make signoff`` of 5ecf368:
 
 .. list-table::
    :header-rows: 1

@@ -6,16 +6,16 @@ wue,bench_lines_per_kcycle,513
 wue,bench_peak_lines_per_kcycle,1000
 wue,bench_sustained_end_ns,3401
 wue,bench_sustained_start_ns,1519
-wue,cell_area_um2,12561
+wue,cell_area_um2,12356.1
 wue,core_area_um2,44323.6
 wue,die_area_um2,46200.4
-wue,excepted_endpoints,268
-wue,exceptions,16
-wue,hold_slack_ns,0.001435
+wue,excepted_endpoints,220
+wue,exceptions,15
+wue,hold_slack_ns,0.007548
 wue,max_delays_ns,10.941
 wue,period_ns,0.941
-wue,power_mw,146.159
-wue,setup_slack_ns,0.062221
+wue,power_mw,146.026
+wue,setup_slack_ns,0.094684
 wue,synth_cells,63011
-wue,timed_endpoints,77442
-wue,wire_length_um,711008
+wue,timed_endpoints,77490
+wue,wire_length_um,702476
