@@ -11,7 +11,9 @@ in the Perthite-WUE interface, which these notes do not repeat.
 
 Figures are those of the layout of commit ba12c41, as rebuilt by ``make
 signoff`` on a clean checkout of that commit (run record Closure in the frozen
-outline), unless a table names another run.
+outline), unless a table names another run. The release run on a clean checkout of
+commit 59c7071 (run record Release 1.0) rebuilt the same layout, with the same
+final DEF, and gave the same figures.
 
 Outline
 -------

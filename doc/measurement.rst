@@ -4,7 +4,9 @@ Perthite-WUE measurement note
 The engine's latencies and throughput were measured in simulation of the frozen
 RTL, and its idle ratio, power and IR drop on the layout of commit ba12c41,
 which ``make signoff`` rebuilt from a clean checkout of that commit (run record
-Closure in the frozen outline). Each row names its run. Figures that
+Closure in the frozen outline). The release run on a clean checkout of
+commit 59c7071 (run record Release 1.0) rebuilt the same layout, with the same
+final DEF, and gave the same figures. Each row names its run. Figures that
 rest on the SRAM models are estimates. The macros have typical timing views,
 simulation models with a one-cycle read, and no power figures beyond those of
 the PDK's Liberty models and the specification.

@@ -19,6 +19,16 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 1.0, ``make signoff`` with ``--release`` on a clean checkout
+     - 59c7071
+     - GDS, SIGNOFF PASS with the release bars
+     - +94.7 (sign-off)
+     - 0
+     - +7.5 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,356
+     - release_1.0.rst
    * - Closure, ``make signoff`` on a clean checkout
      - ba12c41
      - GDS, whole sign-off, one item failed (sdc, scan output budget)
