@@ -483,32 +483,152 @@ as groups, so that the bound is timed.
 Clock gating and idle
 ---------------------
 
-The hub idles for long periods, so with all ports quiet most of the clock
-network stops. The following run on the free clock: the idle detector, the
-port valid and ready registers, the credit counters, the reset synchronizers,
-both synchronizers of the ring handshake and the ring pass-through register.
+The hub idles for long periods, so with all ports quiet and no tracker
+outstanding the clock stops at the root gate, and only the free part of the
+tree still toggles. Release 1.0 had 143 gates side by side on the free clock
+and the bank macros on their bank's gate. Its power check showed the bank
+macros clocked in about 64% of the workload's cycles while enabled in about a
+fifth of those (15.9 mW of the macros' 47.1 mW from their Liberty models), and
+its idle window showed the clock network drawing 1.371 of the 1.651 mW of
+standard-cell power (the Power and Idle ratio sections of the measurement
+note). Release 1.1 nests the gates and gives each bank macro a gate of its own.
 
-The port data registers have leaf gates beside the pins, enabled by the raw
-valid and, at the inbound and ownership ports, the registered ready. A gate
-near the root enabled from a port would miss the 376 ps budget. Each unit has
-one gate, enabled from registered valids (in time for L1)
-while the unit has work, and while its local reset is asserted, so that a reset
-reaches its gated registers. The register block's gate opens from the
-synchronized ring request. Finer gates serve each pipeline stage's data
-registers, each tracker entry, each bank and each staging port. Macro enables
-are low when a macro is not accessed.
+Clock structure
+~~~~~~~~~~~~~~~
 
-Every gate, unit and finer alike, takes the free clock, and no gate stands
-behind another. A finer gate's enable is therefore not bounded by its unit's
-gate, and the clock tree builder places each gate beside its registers rather
-than near the root. With all ports quiet and no tracker outstanding, only the
-free part and the clock pins of the 143 gates toggle. On the routed netlist the
-clock network, with those gates' clock pins, draws 84% of the idle
-standard-cell power, and the idle ratio is 7.8% (the run is given in the
-README's table). The specification's limit is 15% of the
-standard-cell power of the sustained workload. It is measured by the project's
-own script from two windows of the workload run, and the macros are left out
-because their power is an estimate.
+Every gate is the ICG behind ``wue_clock_gate`` with ``scan_en`` on its test
+enable. A parent gate's enable contains each of its children's enables, so a
+child sees every edge that its own enable asks for, and nesting changes no
+register's or macro's clock. The root gate and the lookup gate clock only
+gates, and their enables are the OR of their children's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate
+     - Clock
+     - Enable
+   * - Free
+     - ``u_gate_root``
+     - ``clk``
+     - OR of the six units' gate requests
+   * - Free
+     - Inbound and ownership entry gates (3 each), acknowledgment gate
+     - ``clk``
+     - Raw port valid with the registered ready, or the acknowledgment's two
+       valid bits
+   * - Root
+     - Ingress unit and staging word gates
+     - root gate
+     - Unit work or local reset, entries held
+   * - Root
+     - Lookup gate
+     - root gate
+     - Any bank gate's enable
+   * - Root
+     - Tracker unit gate
+     - root gate
+     - Unit work, trackers in use, acknowledgment valid or local reset
+   * - Root
+     - Egress unit and decision gates
+     - root gate
+     - Unit work or local reset, decision valid
+   * - Root
+     - Register block's access, event and counter gates (7)
+     - root gate
+     - Synchronized ring request, events, clear, local reset
+   * - Root
+     - Staging macro write and read gates (10 each)
+     - root gate
+     - Staging write or read enable
+   * - Unit
+     - Bank gates (4)
+     - lookup gate
+     - Request, sweep or any bank stage valid, local reset
+   * - Unit
+     - Tracker stage gates L2 to L5, tracker entry gates (60)
+     - tracker unit gate
+     - Stage valid or local reset, entry write
+   * - Unit
+     - Egress entry gates (8), outbound header and data gates (11)
+     - egress unit gate
+     - Push, E1 valid or local reset
+   * - Bank
+     - Bank stage gates L4 to L7, one macro gate for each bank macro (2)
+     - bank gate
+     - Stage valid, commit, or macro access
+
+The 153 gates sit two to four levels deep. The tree builder places each gate
+beside its registers, the root gate near the clock root, and each macro gate
+beside its macro's clock pin. Each bank macro's clock runs only in cycles in
+which the macro is read or written, from its own gate, whose enable is the OR
+of the sweep, L2 request and L7 write-back registers. The staging macros keep
+their per-port gates, enabled from the registered staging write and read
+enables, now under the root gate.
+
+The root gate's enable is an OR of about 60 register outputs from every unit
+and one nonzero test of the 7-bit tracker count, four to five levels of logic.
+The root gate sits where the clock arrives about 200 ps ahead of the
+registers, so at SS the enable has the period less that lead, the clock to
+output, the gate's setup and the 28 ps of uncertainty, about 600 ps, for logic
+and wires across the die. The gates below it have their clock later than the
+registers' mean, and their enables, each from registers of the same unit, have
+more than a period less the uncertainty. The flow times every gate's enable as
+a setup check of the gate's latch, and sign-off does the same.
+
+A nested gate adds its delay ahead of the registers it clocks, and the tree
+builder balances the gated branches against the free ones. The bank macros
+are clocked through three gates below the root, so the hold at their address
+and data pins, which need 50 ps of hold at every corner, moves with that
+branch. The hold repair holds the macros' data pins to a 10 ps margin and the
+other ends to 8 ps. The insertion delay, skew and clock slew of the built tree
+are given by the project's clock report (README, figures).
+
+Idle
+~~~~
+
+With all ports quiet and no tracker outstanding, every enable below the root
+is low, so the root gate closes and the clock stops above all but the
+following, which still see a clock in idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocked in idle
+     - Reason
+   * - Inbound and ownership entry gates, acknowledgment gate (7)
+     - Their enables come from a raw port valid in the cycle it arrives. A
+       gate under the root, enabled from a port, would miss the 376 ps input
+       budget.
+   * - Root gate
+     - Its clock pin is the free tree's last sink ahead of every gated branch.
+   * - Port valid and ready registers, inbound and ownership counters and
+       pointers, credit counters, acknowledgment valid bits
+     - They must see a port's first valid or credit in its own cycle.
+   * - Reset synchronizers and each unit's local reset register
+     - A core reset must reach the units while every gate is closed, and the
+       gates open from these registers.
+   * - Ring handshake synchronizers, ring pass-through register
+     - The ring master may access the registers at any time.
+   * - Status registers of the lookup, tracker and egress units (error
+       counts, busy flags, decision valid)
+     - They are registered every cycle from other units' outputs, so no
+       unit's enable bounds them.
+
+Their share of the idle power is given in the measurement note (Idle ratio).
+The specification's limit is 15% of the standard-cell power of the sustained
+workload. It is measured by the project's own script from two windows of the
+workload run, and the macros are left out because their power is an estimate.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+Every unit's gate request contains its local reset, and each bank's contains
+its sweep, so a core reset opens the root, lookup, bank and unit gates and the
+sweep clocks the bank macros through their own gates while every port is
+quiet. In scan shift ``scan_en`` opens every gate at every level, so each
+flip-flop is clocked through the nested gates on every shift edge.
 
 Resets
 ------
