@@ -86,6 +86,20 @@ module wue #(
 
   assign ack_q = {ack_payload_q[29:15], ack_valid_q[1], ack_payload_q[14:0], ack_valid_q[0]};
 
+  // root gate
+  // Every unit gate and every gate whose enable is not a port's valid stands under this one, so that with the ports
+  // quiet and no tracker outstanding the clock stops here. It clocks only gates, and its enable is the OR of their
+  // enables, so it never changes which edges a register or macro sees.
+  logic       clk_root;
+  logic [5:0] gate_request;
+
+  wue_clock_gate u_gate_root (
+    .clk         (clk),
+    .enable      (|gate_request),
+    .test_enable (scan_en),
+    .gated_clk   (clk_root)
+  );
+
   // ingress to lookup and tracker
   logic         alloc_valid;
   logic [5:0]   alloc_idx;
@@ -158,6 +172,7 @@ module wue #(
     .N_TRACKERS (N_TRACKERS)
   ) u_ingress (
     .clk               (clk),
+    .root_clk          (clk_root),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
     .in_valid          (in_valid),
@@ -188,11 +203,13 @@ module wue #(
     .stg_wr_word       (stg_wr_word),
     .ing_corrected     (ing_corrected),
     .ing_uncorrectable (ing_uncorrectable),
-    .busy_ingress      (busy_ingress)
+    .busy_ingress      (busy_ingress),
+    .gate_request      (gate_request[0])
   );
 
   wue_lookup u_lookup (
     .clk               (clk),
+    .root_clk          (clk_root),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
     .l1_valid          (l1_valid),
@@ -211,13 +228,15 @@ module wue #(
     .ev_corrected      (ev_corrected),
     .ev_uncorrectable  (ev_uncorrectable),
     .st_sweep_done     (st_sweep_done),
-    .busy_lookup       (busy_lookup)
+    .busy_lookup       (busy_lookup),
+    .gate_request      (gate_request[1])
   );
 
   wue_tracker #(
     .N_TRACKERS (N_TRACKERS)
   ) u_tracker (
     .clk              (clk),
+    .root_clk         (clk_root),
     .rst_sync_n       (rst_sync_n),
     .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
@@ -256,24 +275,27 @@ module wue #(
     .ev_completed     (ev_completed),
     .st_trackers_used (st_trackers_used),
     .st_all_busy      (st_all_busy),
-    .busy_tracker     (busy_tracker)
+    .busy_tracker     (busy_tracker),
+    .gate_request     (gate_request[2])
   );
 
   wue_staging u_staging (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .stg_wr_en   (stg_wr_en),
-    .stg_wr_slot (stg_wr_slot),
-    .stg_wr_word (stg_wr_word),
-    .stg_rd_en   (stg_rd_en),
-    .stg_rd_slot (stg_rd_slot),
-    .stg_rd_word (stg_rd_word)
+    .root_clk     (clk_root),
+    .scan_en      (scan_en),
+    .stg_wr_en    (stg_wr_en),
+    .stg_wr_slot  (stg_wr_slot),
+    .stg_wr_word  (stg_wr_word),
+    .stg_rd_en    (stg_rd_en),
+    .stg_rd_slot  (stg_rd_slot),
+    .stg_rd_word  (stg_rd_word),
+    .gate_request (gate_request[5])
   );
 
   wue_egress #(
     .N_TRACKERS (N_TRACKERS)
   ) u_egress (
     .clk                (clk),
+    .root_clk           (clk_root),
     .rst_sync_n         (rst_sync_n),
     .scan_en            (scan_en),
     .dec_valid          (dec_valid),
@@ -299,11 +321,13 @@ module wue #(
     .out_data           (out_data),
     .out_check          (out_check),
     .out_byte_en        (out_byte_en),
-    .out_header         (out_header)
+    .out_header         (out_header),
+    .gate_request       (gate_request[3])
   );
 
   wue_regs u_regs (
     .clk                (clk),
+    .root_clk           (clk_root),
     .rst_sync_n         (rst_sync_n),
     .scan_en            (scan_en),
     .access_req         (access_req),
@@ -326,7 +350,8 @@ module wue #(
     .inject_used        (inject_used),
     .cfg_inject         (cfg_inject),
     .cfg_credit_limit   (cfg_credit_limit),
-    .cfg_credit_load    (cfg_credit_load)
+    .cfg_credit_load    (cfg_credit_load),
+    .gate_request       (gate_request[4])
   );
 
   wue_ring u_ring (

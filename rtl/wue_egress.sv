@@ -2,6 +2,7 @@ module wue_egress #(
   parameter int N_TRACKERS = 60
 ) (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
 
@@ -27,6 +28,7 @@ module wue_egress #(
   input  logic         cfg_credit_load,
   output logic [3:0]   ev_dropped_credits,
   output logic         busy_egress,
+  output logic         gate_request,
 
   output logic         out_valid,
   output logic [7:0]   out_dest_mask,
@@ -62,7 +64,7 @@ module wue_egress #(
   end
 
   wue_clock_gate u_gate_dec (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (dec_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_dec)
@@ -82,8 +84,12 @@ module wue_egress #(
 
   assign unit_enable = !rst_q | dec_valid_q | (|head_valid) | pick_valid_q | e1_valid_q;
 
+  // The decision and unit gates stand under the root gate, and the entry and port gates under the unit gate,
+  // since each of their enables is a term of the unit's.
+  assign gate_request = unit_enable | dec_valid;
+
   wue_clock_gate u_gate_unit (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_unit)
@@ -117,7 +123,7 @@ module wue_egress #(
     assign push_stored = push & head_valid[d] & !(send[d] & stored_empty);
 
     wue_clock_gate u_gate_entry (
-      .clk         (clk),
+      .clk         (clk_unit),
       .enable      (push),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
@@ -255,7 +261,7 @@ module wue_egress #(
 
   // the mask is a control output, so it is reset with the valid and its gate opens for the reset
   wue_clock_gate u_gate_port_header (
-    .clk         (clk),
+    .clk         (clk_unit),
     .enable      (e1_valid_q | !rst_q),
     .test_enable (scan_en),
     .gated_clk   (clk_port_header)
@@ -277,7 +283,7 @@ module wue_egress #(
     logic [63:0] lane_q;
 
     wue_clock_gate u_gate_port (
-      .clk         (clk),
+      .clk         (clk_unit),
       .enable      (e1_valid_q),
       .test_enable (scan_en),
       .gated_clk   (clk_port)

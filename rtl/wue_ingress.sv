@@ -7,6 +7,7 @@ module wue_ingress
   // verilator lint_on UNUSEDPARAM
 ) (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
 
@@ -47,7 +48,8 @@ module wue_ingress
 
   output logic [3:0]   ing_corrected,
   output logic [3:0]   ing_uncorrectable,
-  output logic         busy_ingress
+  output logic         busy_ingress,
+  output logic         gate_request
 );
 
   localparam int DEPTH = 3;
@@ -300,8 +302,12 @@ module wue_ingress
                     || own_stage_valid[2] || own_stage_valid[3] || own_stage_valid[4]
                     || own_stage_valid[5];
 
+  // The unit and staging word gates stand under the root gate. The port entries' gates stay on the free clock,
+  // since their enables come from the ports' valids in the same cycle.
+  assign gate_request = unit_enable || in_count != 2'd0;
+
   wue_clock_gate u_unit_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
@@ -344,7 +350,7 @@ module wue_ingress
   logic staging_clk;
 
   wue_clock_gate u_staging_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (in_count != 2'd0),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)

@@ -1,5 +1,6 @@
 module wue_lookup (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
 
@@ -27,7 +28,8 @@ module wue_lookup (
   output logic [3:0]  ev_uncorrectable,
 
   output logic        st_sweep_done,
-  output logic        busy_lookup
+  output logic        busy_lookup,
+  output logic        gate_request
 );
 
   logic unit_reset;
@@ -51,9 +53,22 @@ module wue_lookup (
   // once an injection is applied the register bits are ignored until they read back as zero
   assign inject = inject_consumed ? 2'd0 : cfg_inject;
 
+  // unit gate above the banks' gates, open while any bank's gate is
+  logic lookup_clk;
+
+  assign gate_request = |bank_busy;
+
+  wue_clock_gate u_unit_gate (
+    .clk         (root_clk),
+    .enable      (gate_request),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     wue_sharer_bank u_bank (
       .clk              (clk),
+      .lookup_clk       (lookup_clk),
       .rst_sync_n       (rst_sync_n),
       .scan_en          (scan_en),
       .request_valid    (l1_valid && l1_line[3:2] == 2'(b)),

@@ -1,5 +1,6 @@
 module wue_regs (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
 
@@ -25,7 +26,8 @@ module wue_regs (
 
   output logic [1:0]  cfg_inject,
   output logic [4:0]  cfg_credit_limit,
-  output logic        cfg_credit_load
+  output logic        cfg_credit_load,
+  output logic        gate_request
 );
 
   localparam int ADDR_ID              = 'h00;
@@ -64,9 +66,17 @@ module wue_regs (
   // access gate
   logic clk_access;
 
+  // The register block's gates stand under the root gate, which is open while any of them is.
+  logic access_enable;
+  logic events_enable;
+  logic [4:0] counter_enable;
+
+  assign access_enable = !rst_q | request | request_q | access_ack | inject_used;
+  assign gate_request = access_enable | events_enable | (|counter_enable);
+
   wue_clock_gate u_gate_access (
-    .clk         (clk),
-    .enable      (!rst_q | request | request_q | access_ack | inject_used),
+    .clk         (root_clk),
+    .enable      (access_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_access)
   );
@@ -108,9 +118,11 @@ module wue_regs (
   // events are registered here first, since they come from every unit
   assign events = {ev_completed, ev_uncorrectable, ev_corrected, ev_dropped_credits, ev_dropped_acks};
 
+  assign events_enable = !rst_q | (|events) | (|events_q);
+
   wue_clock_gate u_gate_events (
-    .clk         (clk),
-    .enable      (!rst_q | (|events) | (|events_q)),
+    .clk         (root_clk),
+    .enable      (events_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_events)
   );
@@ -139,9 +151,11 @@ module wue_regs (
     assign sum        = {1'b0, value} + {13'd0, increment[c]};
     assign counter[c] = value;
 
+    assign counter_enable[c] = !rst_q | clear | (|increment[c]);
+
     wue_clock_gate u_gate_counter (
-      .clk         (clk),
-      .enable      (!rst_q | clear | (|increment[c])),
+      .clk         (root_clk),
+      .enable      (counter_enable[c]),
       .test_enable (scan_en),
       .gated_clk   (clk_counter)
     );

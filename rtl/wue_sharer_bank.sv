@@ -2,6 +2,7 @@ module wue_sharer_bank
   import wue_pkg::*;
 (
   input  logic        clk,
+  input  logic        lookup_clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
 
@@ -68,7 +69,7 @@ module wue_sharer_bank
   assign busy = bank_enable;
 
   wue_clock_gate u_bank_gate (
-    .clk         (clk),
+    .clk         (lookup_clk),
     .enable      (bank_enable),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
@@ -119,9 +120,20 @@ module wue_sharer_bank
     end
   end
 
+  // Each macro's clock runs only in its access cycles, from its own gate beside it under the bank's gate. The
+  // enable is an OR of three registers (sweep, L2 request, L7 write-back), all inside the bank's own enable.
   for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic macro_clk;
+
+    wue_clock_gate u_macro_gate (
+      .clk         (bank_clk),
+      .enable      (macro_enable),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     wue_sram_256x128 u_sram (
-      .clk        (bank_clk),
+      .clk        (macro_clk),
       .enable     (macro_enable),
       .write      (macro_write),
       .address    (macro_address),
@@ -161,7 +173,7 @@ module wue_sharer_bank
   logic        l4_sole;
 
   wue_clock_gate u_l4_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (l3_valid),
     .test_enable (scan_en),
     .gated_clk   (l4_clk)
@@ -229,7 +241,7 @@ module wue_sharer_bank
   logic        l5_sole;
 
   wue_clock_gate u_l5_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (l4_valid),
     .test_enable (scan_en),
     .gated_clk   (l5_clk)
@@ -336,7 +348,7 @@ module wue_sharer_bank
   logic [7:0]  l6_set;
 
   wue_clock_gate u_l6_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (l5_valid && l5_own),
     .test_enable (scan_en),
     .gated_clk   (l6_clk)
@@ -361,7 +373,7 @@ module wue_sharer_bank
   assign inject_applied = row_commit && l6_share_write && inject != 2'd0;
 
   wue_clock_gate u_l7_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (row_commit),
     .test_enable (scan_en),
     .gated_clk   (l7_clk)

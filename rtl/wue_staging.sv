@@ -1,5 +1,5 @@
 module wue_staging (
-  input  logic         clk,
+  input  logic         root_clk,
   input  logic         scan_en,
 
   input  logic         stg_wr_en,
@@ -8,10 +8,14 @@ module wue_staging (
 
   input  logic         stg_rd_en,
   input  logic [5:0]   stg_rd_slot,
-  output logic [639:0] stg_rd_word
+  output logic [639:0] stg_rd_word,
+  output logic         gate_request
 );
 
   localparam int NM = 10;
+
+  // per-port gates under the root gate
+  assign gate_request = stg_wr_en | stg_rd_en;
 
   // one lane per macro: eight data words, then check bits, then byte enables
   // Ingress drives the write port from its own registers and egress takes the read data straight into the
@@ -21,14 +25,14 @@ module wue_staging (
     logic clk_read;
 
     wue_clock_gate u_gate_write (
-      .clk         (clk),
+      .clk         (root_clk),
       .enable      (stg_wr_en),
       .test_enable (scan_en),
       .gated_clk   (clk_write)
     );
 
     wue_clock_gate u_gate_read (
-      .clk         (clk),
+      .clk         (root_clk),
       .enable      (stg_rd_en),
       .test_enable (scan_en),
       .gated_clk   (clk_read)

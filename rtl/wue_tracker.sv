@@ -4,6 +4,7 @@ module wue_tracker
   parameter int N_TRACKERS = 60
 ) (
   input  logic         clk,
+  input  logic         root_clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
 
@@ -55,7 +56,8 @@ module wue_tracker
   output logic         ev_completed,
   output logic [6:0]   st_trackers_used,
   output logic         st_all_busy,
-  output logic         busy_tracker
+  output logic         busy_tracker,
+  output logic         gate_request
 );
 
   localparam int N = N_TRACKERS;
@@ -98,8 +100,12 @@ module wue_tracker
     unit_reset <= ~rst_sync_n;
   end
 
+  // unit gate under the root gate; the stage and entry gates below stand under this one, since each of
+  // their enables is a term of the unit's
+  assign gate_request = unit_enable;
+
   wue_clock_gate u_unit_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (unit_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
@@ -216,10 +222,10 @@ module wue_tracker
   logic l4_clk;
   logic l5_clk;
 
-  wue_clock_gate u_l2_gate (.clk(clk), .enable(l1_valid | unit_reset), .test_enable(scan_en), .gated_clk(l2_clk));
-  wue_clock_gate u_l3_gate (.clk(clk), .enable(l2_valid | unit_reset), .test_enable(scan_en), .gated_clk(l3_clk));
-  wue_clock_gate u_l4_gate (.clk(clk), .enable(l3_valid | unit_reset), .test_enable(scan_en), .gated_clk(l4_clk));
-  wue_clock_gate u_l5_gate (.clk(clk), .enable(l4_valid | unit_reset), .test_enable(scan_en), .gated_clk(l5_clk));
+  wue_clock_gate u_l2_gate (.clk(unit_clk), .enable(l1_valid | unit_reset), .test_enable(scan_en), .gated_clk(l2_clk));
+  wue_clock_gate u_l3_gate (.clk(unit_clk), .enable(l2_valid | unit_reset), .test_enable(scan_en), .gated_clk(l3_clk));
+  wue_clock_gate u_l4_gate (.clk(unit_clk), .enable(l3_valid | unit_reset), .test_enable(scan_en), .gated_clk(l4_clk));
+  wue_clock_gate u_l5_gate (.clk(unit_clk), .enable(l4_valid | unit_reset), .test_enable(scan_en), .gated_clk(l5_clk));
 
   always_ff @(posedge unit_clk) begin
     if (unit_reset) begin
@@ -460,7 +466,7 @@ module wue_tracker
     assign send_clear = (snd_valid && snd_idx == IW'(i)) ? snd_mask : 8'd0;
 
     wue_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
