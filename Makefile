@@ -123,7 +123,10 @@ ci-flow:
 	$(MAKE) check-scan-bad SCAN_STAGE=global_place
 	$(MAKE) check-latency
 	$(MAKE) check-latency-bad
+	$(MAKE) check-gating
+	$(MAKE) check-gating-bad
 	$(MAKE) idle-ratio-bad
+	$(MAKE) check-macro-power-bad
 	$(MAKE) check-views-bad
 	$(MAKE) check-clocks-bad
 
@@ -403,6 +406,23 @@ idle-ratio-bad:
 	  --idle tests/cases/idle_ratio_bad/idle_truncated.rpt > $(POWER_DIR)/bad/truncated.txt
 	grep '^idle-ratio: FAIL, .* has no Macro, Pad, Total power' $(POWER_DIR)/bad/truncated.txt
 
+# bank macros' power from the instance table of sign-off's power check, and on the macro rows of a release 1.0
+# layout's table, which it must reject
+BANK_MACRO_MAX_MW ?= 6
+
+.PHONY: check-macro-power check-macro-power-bad
+
+check-macro-power: $(SIGNOFF_OUT)/power/instances.tsv
+	mkdir -p $(POWER_DIR)
+	python3 scripts/macro_power.py --instances $< --bank-max-mw $(BANK_MACRO_MAX_MW) | tee $(POWER_DIR)/macro_power.txt
+
+check-macro-power-bad:
+	mkdir -p $(POWER_DIR)/bad
+	! python3 scripts/macro_power.py --instances tests/cases/macro_power_bad/instances.tsv \
+	  --bank-max-mw $(BANK_MACRO_MAX_MW) > $(POWER_DIR)/bad/macro_power.txt
+	grep '^macro-power: FAIL, bank macros draw 15.939 mW from their Liberty models, over 6.0 mW' \
+	  $(POWER_DIR)/bad/macro_power.txt
+
 # window times from the workload run on the RTL
 $(POWER_DIR)/workload.log: $(RTL) $(BENCH_FILES)
 	mkdir -p $(POWER_DIR)
@@ -452,6 +472,80 @@ check-latency-bad:
 	! python3 scripts/latency.py tests/cases/latency_bad/figure_garbled.log > $(LATENCY_DIR)/bad/garbled.txt
 	grep '^latency: .*FIGURE line not understood' $(LATENCY_DIR)/bad/garbled.txt
 
+# clock gating at the macros' clock pins and through the nested gates, from a monitor bound into the engine, on
+# the workload and a random run
+GATING_DIR := $(BUILD)/gating
+GATING_SEED ?= 1
+GATING_FILES := $(addprefix tests/gating/,wue_gating_pkg.sv wue_gating_count.sv wue_gating_pin.sv wue_gating_gate.sv \
+  wue_gating_parent.sv wue_gating_monitor.sv)
+
+.PHONY: check-gating check-gating-bad
+
+check-gating:
+	mkdir -p $(GATING_DIR)
+	rm -f $(GATING_DIR)/workload.trace
+	{ cat tb/sim.f; printf '%s\n' $(GATING_FILES); } > $(GATING_DIR)/sim.f
+	$(call simulate,$(GATING_DIR)/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  +gating_trace=$(GATING_DIR)/workload.trace 2>&1 | tee $(GATING_DIR)/workload.log
+	$(call simulate,$(GATING_DIR)/sim.f,wue_tb,$(GATING_SEED)) +test=random +seed=1 2>&1 | tee $(GATING_DIR)/random.log
+	python3 tests/gating/gating_report.py --trace $(GATING_DIR)/workload.trace --workload $(GATING_DIR)/workload.log \
+	  $(GATING_DIR)/workload.log $(GATING_DIR)/random.log | tee $(GATING_DIR)/gating.txt
+
+# The same on faulty copies of the RTL, which it must reject. The first clocks the macros in every cycle of an open
+# bank, which costs power alone, and the second leaves L4 out of the bank gate's enable, which withholds the L5
+# stage's edge. The other three open a gate that clocks only gates while none of its children is enabled, which the
+# testbench cannot see: the register block's request to the root gate is stuck high, the staging request is
+# inverted, and the lookup's request is stuck high, which also holds its unit gate open. The report must also reject
+# a run cut off before its summary.
+GATING_BAD := $(GATING_DIR)/bad
+GATING_SOURCE_macro_gate := wue_sharer_bank.sv
+GATING_FAULT_macro_gate := /u_macro_gate (/,/);/s/(macro_enable)/(1'b1)/
+GATING_SOURCE_bank_gate := wue_sharer_bank.sv
+GATING_FAULT_bank_gate := /assign bank_enable =/s/ || l4_valid//
+GATING_SOURCE_regs_request := wue_regs.sv
+GATING_FAULT_regs_request := /assign gate_request =/s/;/ | 1'b1;/
+GATING_SOURCE_staging_request := wue_staging.sv
+GATING_FAULT_staging_request := s/= stg_wr_en | stg_rd_en;/= ~(stg_wr_en | stg_rd_en);/
+GATING_SOURCE_lookup_request := wue_lookup.sv
+GATING_FAULT_lookup_request := /assign gate_request =/s/;/ | 1'b1;/
+
+$(GATING_BAD)/%/sim.f: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i "$(GATING_FAULT_$*)" $(@D)/rtl/$(GATING_SOURCE_$*)
+	! cmp -s rtl/$(GATING_SOURCE_$*) $(@D)/rtl/$(GATING_SOURCE_$*)
+	{ sed 's|^rtl/|$(@D)/rtl/|' tb/sim.f; printf '%s\n' $(GATING_FILES); } > $@
+
+check-gating-bad: $(addprefix $(GATING_BAD)/,$(addsuffix /sim.f,macro_gate bank_gate regs_request staging_request \
+  lookup_request))
+	! $(call simulate,$(GATING_BAD)/macro_gate/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  +gating_trace=$(GATING_BAD)/macro_gate/workload.trace > $(GATING_BAD)/macro_gate/sim.log 2>&1
+	grep '^gating: miss, u_lookup.g_bank\[0\].u_bank.g_macro\[0\].u_sram clk has a clock edge with its enable low' \
+	  $(GATING_BAD)/macro_gate/sim.log
+	! $(call simulate,$(GATING_BAD)/bank_gate/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  > $(GATING_BAD)/bank_gate/sim.log 2>&1
+	grep '^gating: miss, gate u_lookup.g_bank\[0\].u_bank.u_l5_gate has its enable high and no clock edge' \
+	  $(GATING_BAD)/bank_gate/sim.log
+	! $(call simulate,$(GATING_BAD)/regs_request/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  > $(GATING_BAD)/regs_request/sim.log 2>&1
+	grep -x 'BENCH PASS' $(GATING_BAD)/regs_request/sim.log
+	grep '^gating: miss, gate u_gate_root has a clock edge with no child gate enabled' $(GATING_BAD)/regs_request/sim.log
+	! $(call simulate,$(GATING_BAD)/staging_request/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  > $(GATING_BAD)/staging_request/sim.log 2>&1
+	grep -x 'BENCH PASS' $(GATING_BAD)/staging_request/sim.log
+	grep '^gating: miss, gate u_gate_root has a clock edge with no child gate enabled' \
+	  $(GATING_BAD)/staging_request/sim.log
+	! $(call simulate,$(GATING_BAD)/lookup_request/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
+	  > $(GATING_BAD)/lookup_request/sim.log 2>&1
+	grep -x 'BENCH PASS' $(GATING_BAD)/lookup_request/sim.log
+	grep '^gating: miss, gate u_lookup.u_unit_gate has a clock edge with no child gate enabled' \
+	  $(GATING_BAD)/lookup_request/sim.log
+	sed -e '/^gating: miss/d' -e '/^gating: summary/,$$d' $(GATING_BAD)/macro_gate/sim.log > $(GATING_BAD)/cut.log
+	! python3 tests/gating/gating_report.py --trace $(GATING_BAD)/macro_gate/workload.trace \
+	  --workload $(GATING_BAD)/cut.log $(GATING_BAD)/cut.log > $(GATING_BAD)/report.txt
+	grep '^check-gating: .*cut.log: the run ended without its summary line' $(GATING_BAD)/report.txt
+
 # insertion delay, skew and clock slew of the finished layout, one corner a session
 CLOCKS_DIR := $(BUILD)/clocks
 CLOCK_CORNERS := SS TT FF
@@ -499,7 +593,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: own-floorplan own-scan check-reset-x check-latency idle-ratio check-clocks check-views
+own-checks: own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final
