@@ -32,6 +32,19 @@ puts "eco: $slew_misses pins over 280 ps of slew, the scan ports' analysis lifte
 # The margins are those that sign-off has taken from the flow's own slack so far, in each mode.
 set setup_margin 10
 set hold_margin 8
+
+# macro pins
+# The macros' address and data pins need 50 ps of hold from a typical-only view, and sign-off's extraction read
+# the thinnest of them about 1 ps worse than the flow's. Their clock pins take 2 ps more hold uncertainty in this
+# session, so that the repair holds those ends to 10 ps.
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"]
+set macro_clock_pins [lmap pin $macro_clock_pins { if {![sta::is_clock $pin]} continue; set pin }]
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {8 + 2}] $macro_clock_pins
+}
+set_mode func
+puts "eco: [llength $macro_clock_pins] macro clock pins held to [expr {$hold_margin + 2}] ps of hold"
 set failing [expr {$slew_misses > 0}]
 foreach scene [get_scenes] {
   if {[worst_slack -max -scene $scene] < $setup_margin || [worst_slack -min -scene $scene] < $hold_margin} {

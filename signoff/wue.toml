@@ -108,3 +108,16 @@ built = "build/wue/views/wue_ss.lib"
 [[rebuilt]]
 committed = "views/wue_ff.lib"
 built = "build/wue/views/wue_ff.lib"
+
+# clock power of release 1.1: sustained power at TT, from 146.0 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 136
+
+# The macros' power less the specification's 78 mW estimate is their Liberty models' part. With the staging
+# macros' 31.2 mW of release 1.0, 37.2 mW leaves the bank macros 6 mW, from 15.9, which make check-macro-power
+# reads from the instance table alone.
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 78.0"
+max = 37.2
