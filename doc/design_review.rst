@@ -133,6 +133,88 @@ Findings
      - Message model (``WRITER_WITH_REMOTE_ONLY``); runs ``sameline`` and
        ``ecc``
 
+Clock structure of release 1.1
+------------------------------
+
+The nested clock gates and the bank macros' own gates (the specification,
+section Clock gating and idle) were given, with the specification alone, to a
+reviewer who had no part in them and who tried to break them by reading the
+RTL, by running every testbench run and three runs from a random start with a
+cycle check that each child gate's enable implies its parent's, and by timing
+the first 1.1 layout's DEF and parasitics at SS and FF. No access lost its
+edge, no reset or scan shift met a closed gate, and every gate's enable met
+setup and hold. The findings are about the plan's figures and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CG-1
+     - The plan gave the root gate's enable about 600 ps after a 200 ps lead.
+       On the layout the root gate's clock arrives at 89.5 ps and the
+       launching register's (``u_tracker.unit_reset``) at 333.1 ps at SS, so
+       after 114.5 ps of clock to output and 53.7 ps of latch setup about
+       515 ps remain, for nine cells. Slack +100.2 ps, the tightest gate
+       enable.
+     - Low
+     - The specification gives the measured lead and budget. Timing of each
+       gate's latch setup stays the guard.
+     - Sign-off's slack check (gating checks), runs/release_1.1.rst
+   * - CG-2
+     - The plan said the gates under the root are clocked after the
+       registers' mean and take enables from their own unit. Their clocks
+       arrive at 135.7 to 210 ps against a 340 ps mean, and the lookup gate's
+       enable comes from all four banks and from L1, the tracker's from
+       ingress and the acknowledgment port register (lookup gate +167.7 ps).
+     - Low
+     - Text corrected.
+     - Sign-off's slack check
+   * - CG-3
+     - The idle list left out ingress control registers, the egress credit
+       return, limit, load and drop registers, the decision input valid, the
+       tracker's ownership commit, the idle detector and the ring node gate.
+       The free tree keeps 49 buffers, 160 flip-flops and 8 gates spread over
+       the die, so idle power falls by about half and the clock does not stop
+       at the root alone.
+     - Low
+     - The list is completed with the counts. Driving each bank's reset from
+       one register under the lookup gate would take the north and south free
+       branches away, and is not done: the idle target is met without it.
+     - ``make idle-ratio``, ``make check-clocks``
+   * - CG-4
+     - The bank macro's clock now arrives 28 to 37 ps after its own bank's
+       registers at FF, where 1.0 clocked it ahead of the L7 registers. Worst
+       FF hold at the macros: ``wd_in`` +12.2 ps (L7 row through the sweep
+       multiplexer), ``ce_in`` +17.3 ps, ``addr_in`` +22.5 ps.
+     - Low
+     - The ECO stage holds the macros' data pins to 10 ps, 2 ps above the
+       other ends. The margin is read again after every ECO.
+     - Sign-off's hold at FF, ``make worst-paths``
+   * - CG-5
+     - A bank macro is never clocked with its enable low any more, so the
+       model's unknown read data after an idle edge can no longer show a
+       capture at L4 without a read, and such a fault would read a stale row.
+     - Low
+     - None in the RTL: L4 captures only after L3 valid, which follows an
+       enabled read. The gating check fails on any macro edge without its
+       enable and on any access without its edge, and the testbench compares
+       every sharer vector read.
+     - ``make check-gating``, testbench
+   * - CG-6
+     - The gate table counted 152 gates, leaving out the ring node's, gave the
+       depth as two to four levels, and had the tree builder place the root
+       gate near the clock root. No step places gates, and the placer put the
+       root gate at the die's centre, (109.1, 134.2) um.
+     - Low
+     - Text corrected. The architecture's single unit gate near the clock
+       root is replaced by the nested structure.
+     -
+
 Lesser items
 ------------
 

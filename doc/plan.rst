@@ -559,23 +559,27 @@ gates, and their enables are the OR of their children's.
      - bank gate
      - Stage valid, commit, or macro access
 
-The 153 gates sit two to four levels deep. The tree builder places each gate
-beside its registers, the root gate near the clock root, and each macro gate
-beside its macro's clock pin. Each bank macro's clock runs only in cycles in
+With the ring node's gate on ``ring_clk``, there are 153 gates, one to four
+levels deep. The placer puts each gate beside what it clocks: the root gate
+near the die's centre, among the unit gates, and each macro gate within a few
+micrometres of its macro's clock pin. Each bank macro's clock runs only in cycles in
 which the macro is read or written, from its own gate, whose enable is the OR
 of the sweep, L2 request and L7 write-back registers. The staging macros keep
 their per-port gates, enabled from the registered staging write and read
 enables, now under the root gate.
 
 The root gate's enable is an OR of about 60 register outputs from every unit
-and one nonzero test of the 7-bit tracker count, four to five levels of logic.
-The root gate sits where the clock arrives about 200 ps ahead of the
-registers, so at SS the enable has the period less that lead, the clock to
-output, the gate's setup and the 28 ps of uncertainty, about 600 ps, for logic
-and wires across the die. The gates below it have their clock later than the
-registers' mean, and their enables, each from registers of the same unit, have
-more than a period less the uncertainty. The flow times every gate's enable as
-a setup check of the gate's latch, and sign-off does the same.
+and one nonzero test of the 7-bit tracker count. The root gate's clock arrives
+about 240 ps ahead of the registers' at SS, so the enable has the period less
+that lead, the clock to output (about 115 ps), the gate's setup (about 55 ps)
+and the 28 ps of uncertainty, about 500 ps, for nine cells and the wires
+across the die. The unit gates' clocks arrive 135 to 210 ps after the clock
+port, also ahead of the registers' mean of about 340 ps, and the lookup and
+tracker gates take their enables from the banks in both macro rows, from L1
+and from the acknowledgment port register, so they are the next tightest.
+Every gate's enable is timed as a setup and hold check of the gate's latch by
+the flow and by sign-off, and each met with at least 100 ps of setup on the
+first layout.
 
 A nested gate adds its delay ahead of the registers it clocks, and the tree
 builder balances the gated branches against the free ones. The bank macros
@@ -611,12 +615,22 @@ following, which still see a clock in idle:
        gates open from these registers.
    * - Ring handshake synchronizers, ring pass-through register
      - The ring master may access the registers at any time.
-   * - Status registers of the lookup, tracker and egress units (error
-       counts, busy flags, decision valid)
-     - They are registered every cycle from other units' outputs, so no
-       unit's enable bounds them.
+   * - Ingress control (L1 valid, staging write enable, held flags, error
+       counts, busy flag), egress credit return, limit, load and drop
+       registers, decision input valid, tracker ownership commit, the
+       register block's idle detector and core-up flag, the lookup's status
+       and each bank's local reset
+     - They are registered every cycle from other units' outputs or from
+       ports, so no unit's enable bounds them.
+   * - Ring node gate
+     - It is on ``ring_clk`` and closes by itself when the ring is idle.
 
-Their share of the idle power is given in the measurement note (Idle ratio).
+On the layout these are 160 flip-flops and 8 gates on the free clock, spread
+over every side of the die (78 at the egress credit block, 45 at ingress, 17
+in the lookup and banks, 11 in the tracker, 5 in the register block), so the
+free tree keeps about 49 buffers. The clock stops at the root for everything
+else. Their share of the idle power is given in the measurement note (Idle
+ratio).
 The specification's limit is 15% of the standard-cell power of the sustained
 workload. It is measured by the project's own script from two windows of the
 workload run, and the macros are left out because their power is an estimate.
