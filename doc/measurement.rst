@@ -1,12 +1,13 @@
 Perthite-WUE measurement note
 =============================
 
-The engine's latencies and throughput were measured in simulation of the frozen
-RTL, and its idle ratio, power and IR drop on the layout of commit ba12c41,
-which ``make signoff`` rebuilt from a clean checkout of that commit (run record
-Closure in the frozen outline). The release run on a clean checkout of
-commit 59c7071 (run record Release 1.0) rebuilt the same layout, with the same
-final DEF, and gave the same figures. Each row names its run. Figures that
+The engine's latencies and throughput were measured in simulation of the RTL,
+and its idle ratio, power and IR drop on the layout of release 1.1, whose
+clock gates are nested and whose bank macros are clocked only in their access
+cycles. ``make signoff`` rebuilt that layout on a clean checkout of the release
+commit (run record Release 1.1), with the same final DEF as the working build
+on which the figures were first taken. Release 1.0's figures, from the run
+record Release 1.0, are given beside them where they changed. Each row names its run. Figures that
 rest on the SRAM models are estimates. The macros have typical timing views,
 simulation models with a one-cycle read, and no power figures beyond those of
 the PDK's Liberty models and the specification.
@@ -22,7 +23,7 @@ the PDK's Liberty models and the specification.
    * - Lookup, port register to decision, taken at once
      - 6 cycles
      - 6 cycles
-     - ``make check-latency`` in ``make signoff`` of ba12c41
+     - ``make check-latency`` in ``make signoff`` of release 1.1
      - yes, SRAM model
    * - Lookup, from the grant
      - 6 cycles
@@ -42,7 +43,7 @@ the PDK's Liberty models and the specification.
    * - Sustained throughput
      - at least 500 lines per 1000 cycles
      - 513 (34.9 GB/s)
-     - sign-off bench check, ``test=workload``, ``make signoff`` of ba12c41
+     - sign-off bench check, ``test=workload``, ``make signoff`` of release 1.1
      - no
    * - Peak throughput
      - 1000 lines per 1000 cycles
@@ -51,17 +52,18 @@ the PDK's Liberty models and the specification.
      - no
    * - Idle ratio, standard cells
      - at most 15%
-     - 8.1%
-     - ``make idle-ratio`` in ``make signoff`` of ba12c41
+     - 3.9% (8.1% in 1.0)
+     - ``make idle-ratio`` in ``make signoff`` of release 1.1
      - no, macros left out
    * - Power, sustained window at TT
      - none
-     - 146.0 mW, of which 20.9 mW standard cells and 125.1 mW macros
+     - 134.1 mW (146.0 in 1.0), of which 20.9 mW standard cells and
+       113.2 mW macros
      - sign-off power check, as above
      - yes, macro power
    * - Static IR drop, ``VDD`` / ``VSS``
      - at most 3%
-     - 1.50% / 1.71% (10.5 / 12.0 mV of 0.70 V)
+     - 1.49% / 1.70% (10.4 / 11.9 mV of 0.70 V)
      - sign-off IR check, as above
      - yes, macro power
 
@@ -108,40 +110,47 @@ their power is an estimate.
      - Sustained (mW)
      - Idle (mW)
    * - Clock network
-     - 5.655
-     - 1.371
+     - 6.469 (5.655)
+     - 0.571 (1.371)
    * - Registers
-     - 8.895
-     - 0.226
+     - 8.932 (8.895)
+     - 0.223 (0.226)
    * - Logic
-     - 5.787
-     - 0.053
+     - 5.520 (5.787)
+     - 0.021 (0.053)
    * - Standard cells
-     - 20.337
-     - 1.651
+     - 20.920 (20.337)
+     - 0.816 (1.651)
    * - Macros, left out
-     - 46.934
-     - 2.320
+     - 35.200 (46.934)
+     - 2.320 (2.320)
 
-In the idle window the clock network, with the clock pins of the 143 gates,
-draws 83% of the standard-cell power, because the gates are not nested (the
-Perthite-WUE specification, section Clock gating and idle). The macros draw
-their leakage alone.
+Release 1.0's figures are in parentheses. In the idle window the root gate is
+closed, and the clock reaches only the free part of the tree: 49 buffers,
+160 flip-flops and the clock pins of the root gate and the seven port gates
+(the Perthite-WUE specification, section Clock gating and idle). That part
+draws 0.571 mW, 70% of the idle standard-cell power, and the registers' 0.223
+mW is mostly leakage of all 17,993 flip-flops. In 1.0 the clock pins of all
+143 gates and the tree to them toggled, 1.371 mW. The sustained standard-cell
+power rose by 2.9% in this run, with eleven more gates, 20 more hold buffers
+and a deeper tree, and sign-off's power check gives 20.894 mW against 1.0's
+20.926. The macros draw their leakage alone.
 
 Power
 -----
 
 The sign-off power check simulates the workload on the final netlist and
-annotates the activity of the sustained window on every one of 304,461 pins. It
+annotates the activity of the sustained window on every one of 301,655 pins. It
 computes power at TT (0.70 V, 25 C) with the extracted parasitics. Glitches are
-left out, because the simulation has no cell delays. The check gave 146.0 mW,
-of which Liberty accounts for 68.0 mW (56.9 mW internal, 8.8 mW switching and
-2.4 mW leakage) and the specification's macro figures for 78.0 mW. The standard
-cells draw 20.9 mW, against 20.3 mW in the idle-ratio run, which takes its
-activity from the simulator's own dump of the same window.
+left out, because the simulation has no cell delays. The check gave 134.1 mW
+(146.0 in 1.0), of which Liberty accounts for 56.1 mW (45.3 mW internal, 8.4 mW
+switching and 2.4 mW leakage) and the specification's macro figures for
+78.0 mW. The standard cells draw 20.9 mW, as in the idle-ratio run, which takes
+its activity from the simulator's own dump of the same window.
 
-The macro power of 125.1 mW is the sum of two estimates. The check computes
-each macro's power from the PDK's Liberty model with the workload's activity,
+The macro power of 113.2 mW (125.1 in 1.0) is the sum of two estimates. The
+check computes each macro's power from the PDK's Liberty model with the
+workload's activity,
 as for any cell, and then adds the setting ``power.macro_mw`` of the
 specification's limits to every instance (6.0 mW for each ``fakeram_256x128``
 and 3.0 mW for each ``fakeregfile_64x64``). The specification gives its 78.0 mW
@@ -160,27 +169,29 @@ twice, once at the workload's activity and once at full rate.
      - 1.29
      - 2.32
    * - Internal
-     - 14.71
+     - 2.97 (14.71)
      - 29.50
-     - 44.21
+     - 32.47 (44.21)
    * - Switching of the nets they drive
-     - 0.18
+     - 0.01 (0.18)
      - 0.38
-     - 0.57
+     - 0.39 (0.57)
    * - Liberty models
-     - 15.93
+     - 4.01 (15.93)
      - 31.17
-     - 47.10
+     - 35.18 (47.10)
    * - Specification's figure, added
      - 48.00
      - 30.00
      - 78.00
    * - Sign-off macro power
-     - 63.93
+     - 52.01 (63.93)
      - 61.17
-     - 125.10
+     - 113.18 (125.10)
 
-The parts come from the check's table of instance power and its activity file.
+Release 1.0's figures are in parentheses where they changed. The parts come
+from the check's table of instance power (``make check-macro-power``) and its
+activity file.
 The PDK's models give no read or write energy. Each macro leaks 128.9 uW
 whatever it does. Its internal power is an energy of 1.345 pJ for every edge at
 a clock pin, whether the macro is enabled or not, and 0.013 pJ for every edge
@@ -193,7 +204,8 @@ at an enable pin.
      - Bank macro
      - Staging macro
    * - Clock pins and their activity
-     - ``clk``, running in 64.2% of the cycles, 1.835 mW
+     - ``clk``, running in 12.8% of the cycles, 0.37 mW (64.2% and 1.835 mW
+       in 1.0)
      - ``rclk`` and ``wclk``, each running in 51.4% of the cycles, 1.468 mW
        each
    * - Enable pins and their activity
@@ -206,16 +218,18 @@ at an enable pin.
      - 0.019 to 0.035 mW
      - 0 to 0.076 mW
    * - Liberty total
-     - 1.99 to 2.00 mW
-     - 3.08 to 3.15 mW
+     - 0.50 mW (1.99 to 2.00 in 1.0)
+     - 3.08 to 3.14 mW
    * - Sign-off total, with the specification's figure
-     - 7.99 to 8.00 mW
+     - 6.50 mW (7.99 to 8.00 in 1.0)
      - 6.08 to 6.15 mW
 
 Each bank macro is read for one line in four, 128 times in 1,000 cycles, and
 never written in the sustained window, because writes leave the cache as it is.
-Its clock pin is driven from the bank's gated clock, which runs while any
-request is in the bank's pipeline, about five cycles for each read. Each staging
+Its clock pin is driven from its own gate, which opens only in the cycles in
+which the macro is read or written, 257 of the window's 2,000 (``make
+check-gating``). In 1.0 it was driven from the bank's gate, which ran while
+any request was in the bank's pipeline, about five cycles for each read. Each staging
 macro is written and read once for every line, on clocks gated by its own
 enables. The address, data and mask pins got no internal power in the check,
 although the models give them 0.013 pJ an edge. Counted, they would add about
@@ -229,19 +243,19 @@ IR drop
 
 The sign-off IR check takes each instance's power from the power check, macros
 included, and solves the static drop of each net with its 16 M9 pin shapes as
-ideal sources. The whole 146.0 mW is drawn, so each bank macro enters with
-8.0 mW and each staging macro with about 6.1 mW. The worst drops lie at the
-staging macros' supply connections, 10.5 mV on ``VDD`` at
-``u_staging.g_lane[6]`` (152.14, 102.48) and 12.0 mV on ``VSS`` at
-``u_staging.g_lane[1]`` (128.70, 102.48). No standard cell sees more than
-5.5 mV on either net.
+ideal sources. The whole 134.1 mW is drawn, so each bank macro enters with
+6.5 mW and each staging macro with about 6.1 mW. The worst drops lie at the
+staging macros' supply connections, 10.4 mV on ``VDD`` at
+``u_staging.g_lane[6]`` (152.14, 102.48) and 11.9 mV on ``VSS`` at
+``u_staging.g_lane[1]`` (128.70, 102.48), as in 1.0 (10.5 and 12.0 mV). No
+standard cell sees more than 5.7 mV on either net.
 
-With the specification's 78.0 mW alone the block would draw 98.9 mW, 68% of the
+With the specification's 78.0 mW alone the block would draw 98.9 mW, 74% of the
 figure analysed, with the staging macros at 49% of their power and the bank
-macros at 75%. A static drop is linear in the currents, so the drop would fall
+macros at 92%. A static drop is linear in the currents, so the drop would fall
 and could not rise. Because the peak lies on the staging macros' own
 connections and is twice the worst drop at any cell, most of it comes from
-their current, and the drop would fall to between about 49% and 68% of the
-figures above: 0.7 to 1.0% on ``VDD`` and 0.8 to 1.2% on ``VSS``. This is a
+their current, and the drop would fall to between about 49% and 74% of the
+figures above: 0.7 to 1.1% on ``VDD`` and 0.8 to 1.3% on ``VSS``. This is a
 scaling of the signed-off result, not a run. The signed-off drop, with the
 macros counted twice, is the pessimistic figure and meets the 3% limit.
