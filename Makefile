@@ -244,7 +244,8 @@ check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 
 # hand-off views of the routed block
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,wue.lef wue_ss.lib wue_ff.lib wue.v wue.spef wue.sdc wue_shift.sdc wue.gds wue_pins.csv)
+VIEW_FILES := $(addprefix $(VIEWS)/,wue.lef wue_ss.lib wue_ff.lib wue.v wue.spef wue_ss.sdc wue_ff.sdc wue_shift_ss.sdc \
+  wue_shift_ff.sdc wue.gds wue_pins.csv)
 
 .PHONY: views check-views check-views-bad
 
@@ -271,13 +272,40 @@ $(VIEWS)/wue.v $(VIEWS)/wue.spef $(VIEWS)/wue.gds: $(VIEWS)/%: $(BUILD)/final/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/wue.sdc: constraints/func.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Constraints that read without the sign-off installation, one file a mode and corner, each port delay with the
+# reference register that the sign-off helper finds. That register moves with the corner and the parasitics, so it
+# is found on OpenROAD's extraction with the kit's via resistances, as sign-off extracts, and not on the flow's. The
+# flop libraries are copied as sign-off copies them: with the kit's, a clock gate whose test enable is held high
+# passes no edge in OpenSTA, and in scan shift the registers behind it would drop out of the mean.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SEQ := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,\
+  $(HANDOFF)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+corner_tag = $(if $(filter ss,$(1)),SS,FF)
+corner_name = $(if $(filter ss,$(1)),slow,fast)
+handoff_constraints = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call corner_name,$(2)) HANDOFF_SDC=$@ \
+  HANDOFF_DB=$(HANDOFF)/wue.odb HANDOFF_SPEF=$(HANDOFF)/wue.spef \
+  HANDOFF_LIBERTY='$(call kit_liberty,$(call corner_tag,$(2)),$(HANDOFF)/liberty)' \
+  openroad -no_splash -exit scripts/handoff_constraints.tcl
 
-$(VIEWS)/wue_shift.sdc: constraints/shift.sdc
+$(HANDOFF)/wue.spef: $(BUILD)/final/wue.def scripts/extract_parasitics.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	THREADS=$(THREADS) EXTRACT_LEF='$(TIMING_LEF)' EXTRACT_DEF=$< EXTRACT_DB=$(HANDOFF)/wue.odb EXTRACT_SPEF=$@ \
+	  openroad -no_splash -exit scripts/extract_parasitics.tcl 2>&1 | tee $(HANDOFF)/extraction.log
+
+$(HANDOFF)/wue.odb: $(HANDOFF)/wue.spef ;
+
+$(HANDOFF)/liberty/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	! cmp -s $< $@
+
+$(VIEWS)/wue_shift_%.sdc: $(HANDOFF)/wue.spef $(HANDOFF_SEQ) constraints/shift.sdc scripts/handoff_constraints.tcl
+	mkdir -p $(@D)
+	$(call handoff_constraints,shift,$*) 2>&1 | tee $(HANDOFF)/shift_$*.log
+
+$(VIEWS)/wue_%.sdc: $(HANDOFF)/wue.spef $(HANDOFF_SEQ) constraints/func.sdc scripts/handoff_constraints.tcl
+	mkdir -p $(@D)
+	$(call handoff_constraints,func,$*) 2>&1 | tee $(HANDOFF)/func_$*.log
 
 $(VIEWS)/wue_pins.csv: $(BUILD)/final/wue.def $(BUILD)/final/wue.v scripts/pin_order.py
 	mkdir -p $(@D)
@@ -286,9 +314,9 @@ $(VIEWS)/wue_pins.csv: $(BUILD)/final/wue.def $(BUILD)/final/wue.v scripts/pin_o
 # the abstract against the routed pins
 VIEWS_CHECK := $(BUILD)/views_check
 
-.PHONY: check-abstract check-models
+.PHONY: check-abstract check-models check-constraints
 
-check-views: check-abstract check-models
+check-views: check-abstract check-models check-constraints
 
 check-abstract: $(VIEWS)/wue.lef
 	mkdir -p $(VIEWS_CHECK)
@@ -302,13 +330,13 @@ SIGNOFF_OUT ?= build/signoff/wue
 PORT_TIMING := $(BUILD)/port_timing
 TIMING_LEF := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
-signoff_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(SIGNOFF_OUT)/liberty$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+kit_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz) $(2)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(LIBERTY_MACROS)
+signoff_liberty = $(call kit_liberty,$(1),$(SIGNOFF_OUT)/liberty$(PLATFORM)/lib/NLDM)
 port_timing = THREADS=$(THREADS) PORT_TIMING=$(1) PORT_TIMING_LEF='$(2)' PORT_TIMING_LIBERTY='$(3)' \
   PORT_TIMING_DEF=$(4) PORT_TIMING_SPEF=$(5) PORT_TIMING_SDC=$(6) openroad -no_splash -exit scripts/port_timing.tcl
-layout_timing = $(call port_timing,$(1),$(TIMING_LEF),$(call signoff_liberty,$(2)),$(BUILD)/final/wue.def,$(3),constraints/func.sdc)
+layout_timing = $(call port_timing,$(1),$(TIMING_LEF),$(call signoff_liberty,$(2)),$(BUILD)/final/wue.def,$(3),$(or $(4),constraints/func.sdc))
 
 $(PORT_TIMING)/%_signoff.tsv: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/%.spef $(SIGNOFF_OUT)/timing/func/%/sta.tsv \
   constraints/func.sdc scripts/port_timing.tcl
@@ -319,6 +347,13 @@ $(PORT_TIMING)/%_signoff.tsv: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/%
 $(PORT_TIMING)/%_flow.tsv: $(BUILD)/final/wue.def $(BUILD)/final/wue.spef constraints/func.sdc scripts/port_timing.tcl
 	mkdir -p $(@D)
 	$(call layout_timing,$@,$*,$(BUILD)/final/wue.spef) 2>&1 | tee $(PORT_TIMING)/$*_flow.log
+
+$(PORT_TIMING)/shift_%_signoff.tsv: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/%.spef \
+  $(SIGNOFF_OUT)/timing/shift/%/sta.tsv constraints/shift.sdc scripts/port_timing.tcl
+	mkdir -p $(@D)
+	SIGNOFF_TABLE=$(SIGNOFF_OUT)/timing/shift/$*/sta.tsv \
+	  $(call layout_timing,$@,$*,$(SIGNOFF_OUT)/parasitics/$*.spef,constraints/shift.sdc) 2>&1 \
+	  | tee $(PORT_TIMING)/shift_$*_signoff.log
 
 # each timing model against the port timing of its corner
 # The model check takes the driving cell that sign-off's constraints name from the kit's library of that corner.
@@ -337,16 +372,41 @@ check-models: $(VIEWS)/wue_ss.lib $(VIEWS)/wue_ff.lib $(foreach corner,SS FF,$(P
 	  | tee $(VIEWS_CHECK)/model_ff.txt || status=1; \
 	exit $$status
 
-# the pin order, the abstract and the model checks on broken inputs, which they must reject
+# The hand-off constraints in OpenSTA without the sign-off installation, on the routed netlist with sign-off's
+# libraries and parasitics. Every endpoint must keep sign-off's slack, and every input the slack that the project's
+# constraints give it, within 1 ps.
+view_mode = $(if $(filter shift_%,$(1)),shift,func)
+view_reference = $(PORT_TIMING)/$(if $(filter shift_%,$(1)),shift_)$(call corner_tag,$(lastword $(subst _, ,$(1))))_signoff.tsv
+handoff_timing = THREADS=$(THREADS) PORT_TIMING=$@ PORT_TIMING_LIBERTY='$(call signoff_liberty,$(2))' \
+  PORT_TIMING_NETLIST=$(VIEWS)/wue.v PORT_TIMING_TOP=wue PORT_TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef \
+  PORT_TIMING_SDC=$(VIEWS)/wue_$(1).sdc PORT_TIMING_PLAIN=1 \
+  SIGNOFF_TABLE=$(SIGNOFF_OUT)/timing/$(call view_mode,$(1))/$(2)/sta.tsv \
+  PORT_TIMING_REFERENCE=$(call view_reference,$(1)) sta -no_splash -exit scripts/port_timing.tcl
+
+$(PORT_TIMING)/%_handoff.tsv: $(VIEWS)/wue_%.sdc $(VIEWS)/wue.v scripts/port_timing.tcl
+	mkdir -p $(@D) $(VIEWS_CHECK)
+	$(call handoff_timing,$*,$(call corner_tag,$(lastword $(subst _, ,$*)))) 2>&1 | tee $(VIEWS_CHECK)/constraints_$*.txt
+
+$(PORT_TIMING)/ss_handoff.tsv: $(PORT_TIMING)/SS_signoff.tsv
+$(PORT_TIMING)/ff_handoff.tsv: $(PORT_TIMING)/FF_signoff.tsv
+$(PORT_TIMING)/shift_ss_handoff.tsv: $(PORT_TIMING)/shift_SS_signoff.tsv
+$(PORT_TIMING)/shift_ff_handoff.tsv: $(PORT_TIMING)/shift_FF_signoff.tsv
+
+check-constraints: $(foreach view,ss ff shift_ss shift_ff,$(PORT_TIMING)/$(view)_handoff.tsv)
+
+# the pin order, the abstract, the constraints and the model checks on broken inputs, which they must reject
 # The model check's case is a layout of a few cells, which CI can time without a routed block. Its sign-off table
 # holds one slack 5 ps off, and its model lacks a period and a hold check, holds the setup and hold of in_valid
-# without derates and gives out_data[1] 20 ps late.
+# without derates and gives out_data[1] 20 ps late. The same layout's constraints still call the sign-off helper.
+# The window case holds the hold of cpl_ready 4.9 ps over sign-off's, which a window as wide as the corner's largest
+# shift (12 ps, at in_valid) would pass.
 VIEWS_BAD := $(BUILD)/views_bad
 BAD_CASE := tests/cases/views_bad
 BAD_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 BAD_LIBERTY := $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-bad_timing = $(call port_timing,$(1),$(BAD_LEF),$(BAD_LIBERTY),$(BAD_CASE)/timing.def,$(BAD_CASE)/$(2).spef,$(BAD_CASE)/timing.sdc)
+bad_sdc = $(BAD_CASE)/$(or $(1),timing).sdc
+bad_timing = $(call port_timing,$(1),$(BAD_LEF),$(BAD_LIBERTY),$(BAD_CASE)/timing.def,$(BAD_CASE)/$(2).spef,$(call bad_sdc,$(3)))
 
 check-views-bad:
 	rm -rf $(VIEWS_BAD)
@@ -375,13 +435,24 @@ check-views-bad:
 	grep '^port-timing: min slack at u_reg1/D from in_data\[0\]: sign-off -12.395 ps, this session -17.395 ps' \
 	  $(VIEWS_BAD)/port_timing.log
 	$(call bad_timing,$(VIEWS_BAD)/flow.tsv,flow) > $(VIEWS_BAD)/port_timing_flow.log 2>&1
+	! PORT_TIMING_PLAIN=1 $(call bad_timing,$(VIEWS_BAD)/unresolved.tsv,signoff,unresolved) \
+	  > $(VIEWS_BAD)/unresolved.log 2>&1
+	grep '^port-timing: $(BAD_CASE)/unresolved.sdc line 16 sources /opt/signoff/sdc.tcl, which a session without' \
+	  $(VIEWS_BAD)/unresolved.log
+	grep '^port-timing: $(BAD_CASE)/unresolved.sdc line 17 calls at_mean_arrival, a procedure of the sign-off' \
+	  $(VIEWS_BAD)/unresolved.log
 	! TIMING_TABLE=$(BAD_CASE)/timing_ss.tsv REFERENCE_TIMING=$(VIEWS_BAD)/signoff.tsv EXTRACTION_TIMING=$(VIEWS_BAD)/flow.tsv \
 	  $(call check_model,ss,$(BAD_CASE)/model_ss.lib,$(VIEWS_BAD),SS) > $(VIEWS_BAD)/model.log 2>&1
 	grep '^check-models: clock clk has no period check on itself' $(VIEWS_BAD)/model.log
 	grep '^check-models: in_data\[1\] has no hold check against clk' $(VIEWS_BAD)/model.log
-	grep '^check-models: in_valid setup at ss: .* over the 2.0 ps allowed' $(VIEWS_BAD)/model.log
-	grep '^check-models: in_valid hold at ss: .* over the 2.0 ps allowed' $(VIEWS_BAD)/model.log
-	grep '^check-models: out_data\[1\] clock to output, late at ss: .* over the 9.0 ps allowed' $(VIEWS_BAD)/model.log
+	grep '^check-models: in_valid setup at ss: .* outside the window of ' $(VIEWS_BAD)/model.log
+	grep '^check-models: in_valid hold at ss: .* outside the window of ' $(VIEWS_BAD)/model.log
+	grep '^check-models: out_data\[1\] clock to output, late at ss: .* outside the window of ' $(VIEWS_BAD)/model.log
+	! TIMING_TABLE=$(BAD_CASE)/window_ss.tsv REFERENCE_TIMING=$(BAD_CASE)/window_signoff.tsv \
+	  EXTRACTION_TIMING=$(BAD_CASE)/window_flow.tsv $(call check_model,ss,$(BAD_CASE)/window_ss.lib,$(VIEWS_BAD)/window,SS) \
+	  > $(VIEWS_BAD)/window.log 2>&1
+	grep '^check-models: cpl_ready hold at ss: .* model 154.2 ps, outside the window of 142.9 to 151.3 ps' \
+	  $(VIEWS_BAD)/window.log
 
 # idle power ratio from the workload's two windows on the routed netlist
 POWER_DIR := $(BUILD)/power

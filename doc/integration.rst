@@ -9,11 +9,12 @@ west, the fabric on the east, and clocks, resets, ring and scan on the north),
 and the supplies enter from above on M9. What is seen at the ports is specified
 in the Perthite-WUE interface, which these notes do not repeat.
 
-Figures are those of the layout of commit ba12c41, as rebuilt by ``make
-signoff`` on a clean checkout of that commit (run record Closure in the frozen
-outline), unless a table names another run. The release run on a clean checkout of
-commit 59c7071 (run record Release 1.0) rebuilt the same layout, with the same
-final DEF, and gave the same figures.
+Figures are those of the layout of release 1.1, as rebuilt by ``make signoff``
+on a clean checkout of the release commit (run record Release 1.1), unless a
+table names another run. Release 1.1 keeps 1.0's outline, pins and grid. Its
+clock gates are nested and each bank macro has a gate of its own, so the clock
+insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
+for it (Clocks, below).
 
 Outline
 -------
@@ -140,13 +141,13 @@ must leave room for both.
    :header-rows: 1
 
    * - Net
-     - Static drop (``make signoff`` of ba12c41)
+     - Static drop (``make signoff`` of release 1.1)
      - Limit
    * - ``VDD``
-     - 10.5 mV, 1.50% of 0.70 V
+     - 10.4 mV, 1.49% of 0.70 V
      - 3%
    * - ``VSS``
-     - 12.0 mV, 1.71% of 0.70 V
+     - 11.9 mV, 1.70% of 0.70 V
      - 3%
 
 These drops are estimates, because they rest on the macros' estimated power.
@@ -202,46 +203,51 @@ from the mean arrival of all registers.
      - Port-register skew (ps)
    * - ``clk``
      - SS
-     - 265.5 / 278.5 / 291.4
-     - 25.9
-     - 261.0
-     - 9.2 (limit 47.05)
+     - 326.9 / 340.0 / 358.0
+     - 31.1
+     - 314.4
+     - 19.2 (limit 47.05)
    * - ``clk``
      - TT
-     - 197.5 / 210.0 / 221.5
-     - 24.0
-     - 198.1
-     - 9.3
+     - 248.2 / 257.4 / 276.5
+     - 28.2
+     - 239.0
+     - 19.5
    * - ``clk``
      - FF
-     - 159.5 / 172.3 / 184.4
-     - 25.0
-     - 163.5
-     - 10.8
+     - 202.2 / 212.0 / 231.4
+     - 29.1
+     - 197.6
+     - 19.5
    * - ``ring_clk``
      - SS
-     - 114.5 / 117.8 / 119.3
-     - 4.9
-     - 110.1
-     - 2.4 (limit 200)
+     - 110.4 / 115.4 / 117.6
+     - 7.2
+     - 107.1
+     - 3.4 (limit 200)
    * - ``ring_clk``
      - TT
-     - 83.5 / 86.2 / 87.5
-     - 3.9
-     - 80.7
-     - 2.0
+     - 80.8 / 85.2 / 87.1
+     - 6.3
+     - 79.1
+     - 3.0
    * - ``ring_clk``
      - FF
-     - 66.1 / 68.7 / 69.9
-     - 3.9
-     - 64.3
-     - 2.1
+     - 64.2 / 68.5 / 70.5
+     - 6.3
+     - 63.7
+     - 3.0
 
 The insertion delay and skew come from ``make check-clocks``, and the mean
 arrival and port-register skew from the
 sign-off run. The sign-off mean arrival is taken midway between the early and
 late arrival, so it is lower than the report's late figures. Clock slew is at
-most 27.6 ps at any register or macro clock pin at TT. The block was timed with
+most 33.6 ps at any register or macro clock pin at TT. The ``clk`` tree passes
+one to four clock gates on its way to a register or macro (the Perthite-WUE
+specification, section Clock structure), and the tree builder balances the
+gated branches against the free one, so the insertion delay is longer than
+1.0's (265.5 to 291.4 ps at SS) and the worst port register is 19.5 ps from the
+mean, against 10.8 ps. The block was timed with
 every input, the clocks included, driven by a ``BUFx4_ASAP7_75t_R``.
 
 Resets
@@ -423,6 +429,90 @@ command's installation, so a session that reads them needs that file. Scan
 output 47 and the ports of chain 47 count from ``ring_clk``, because that chain
 holds the ring node's flip-flops.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints handed to chip integration are plain SDC and read without the
+sign-off installation. ``make views`` writes one file for each mode and corner
+from the project's files on the routed layout, with OpenROAD's ``write_sdc``.
+Each port delay keeps its value and names as its reference pin the clock pin of
+the register nearest the mean arrival of its clock, which is the register that
+sign-off's timing of that mode and corner counts from. The first lines of each
+file name these registers and the mean arrivals. The clocks are propagated in
+every file, because the files describe the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Libraries
+   * - ``wue_ss.sdc``
+     - ``func``
+     - SS
+   * - ``wue_ff.sdc``
+     - ``func``
+     - FF
+   * - ``wue_shift_ss.sdc``
+     - ``shift``
+     - SS
+   * - ``wue_shift_ff.sdc``
+     - ``shift``
+     - FF
+
+The reference register differs by corner, so no single file is right at both
+corners, and each file must be read with the libraries of its own corner. It
+also moves with the parasitics, so it is found on the layout extracted as
+sign-off extracts it, by OpenROAD with the kit's via resistances. That
+extraction is kept as ``build/wue/handoff/wue.spef``. The flow's own
+extraction, from which ``wue.spef`` and the timing models are written, puts the
+mean ``clk`` arrival at SS 3.8 ps earlier, and a reference register chosen on it
+moved the port slacks by 2.2 ps.
+
+In mode ``shift`` every clock gate has its test enable held high. OpenSTA passes
+no clock edge through the kit's ``ICG`` cells in that state, which leaves the
+registers behind the gates untimed and out of the mean. Sign-off reads a copy
+of the flop libraries in which the gates' enabled clock arc has no condition.
+The files are resolved on the same copy (``build/wue/handoff/liberty``), and a
+top that times mode ``shift`` in OpenSTA needs it too.
+
+``make check-constraints``, part of ``make check-views``, reads each file in
+OpenSTA (``sta``) with nothing from the sign-off installation, together with
+the routed netlist ``wue.v`` and sign-off's libraries and parasitics of that
+corner. Every endpoint must keep sign-off's slack, and every input the slack
+that the project's constraints give it, within 1 ps. A file that sources
+another file or calls ``at_mean_arrival`` or ``mean_clock_arrival`` fails
+before it is timed. The largest differences were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Endpoints
+     - Largest difference (ps)
+     - Inputs
+     - Largest difference (ps)
+   * - ``wue_ss.sdc``
+     - 77,468
+     - 0.0005
+     - 1,706
+     - 0.0003
+   * - ``wue_ff.sdc``
+     - 77,468
+     - 0.0005
+     - 1,706
+     - 0.0000
+   * - ``wue_shift_ss.sdc``
+     - 77,562
+     - 0.0005
+     - 1,708
+     - 0.0000
+   * - ``wue_shift_ff.sdc``
+     - 77,562
+     - 0.0005
+     - 1,708
+     - 0.0088
+
 Views
 -----
 
@@ -458,12 +548,14 @@ committed.
    * - ``wue.spef``
      - Parasitics of the final layout
      - one RC model for every corner
-   * - ``wue.sdc``
-     - Constraints of mode ``func``, as ``constraints/func.sdc``
-     - all
-   * - ``wue_shift.sdc``
-     - Constraints of mode ``shift``, as ``constraints/shift.sdc``
-     - all
+   * - ``wue_ss.sdc``, ``wue_ff.sdc``
+     - Constraints of mode ``func``, from ``constraints/func.sdc`` with the
+       port budgets resolved
+     - SS, FF
+   * - ``wue_shift_ss.sdc``, ``wue_shift_ff.sdc``
+     - Constraints of mode ``shift``, from ``constraints/shift.sdc`` in the
+       same way
+     - SS, FF
    * - ``wue_pins.csv``
      - Pin order
      - none
@@ -476,11 +568,11 @@ hold one RC model, so one SPEF serves both corners.
 The timing models are written in mode ``func`` from the functional constraints
 without their driving cell, one corner a session. Their setup and hold checks
 include the block's 5% derates, and their clock-to-output arcs do not, so a top
-must apply its own cell-delay derate to the block's arcs, as ``views/wue.sdc``
-does. They carry no checks on ``scan_en`` and ``scan_in``, which are constant
-there, nor on the reserved input bits, and the reserved completion bits have no
-arcs. Shift timing at a top must be run from the netlist, the SPEF and
-``wue_shift.sdc``.
+must apply its own cell-delay derate to the block's arcs, as ``wue_ss.sdc`` and
+``wue_ff.sdc`` do. They carry no checks on ``scan_en`` and ``scan_in``, which
+are constant there, nor on the reserved input bits, and the reserved completion
+bits have no arcs. Shift timing at a top must be run from the netlist, the SPEF and
+``wue_shift_ss.sdc`` or ``wue_shift_ff.sdc``.
 
 ``make check-views`` holds the views to the layout. The abstract must give
 every port of the routed netlist as a pin with the layer, edge, rectangle and
@@ -491,9 +583,10 @@ arc for every timed output, and period and pulse-width checks on the clock
 ports. Its setup, hold and clock to output figures are then compared, port by
 port, with the layout timed as sign-off times it (sign-off's libraries,
 parasitics and constraints, which must give sign-off's slack at every endpoint
-within 1 ps). The tolerance is the largest difference that the flow's own
-extraction, from which the models are written, makes at any port of that
-corner, plus 2 ps. The models were not used at a top.
+within 1 ps). Each figure must lie within its own port's window, which runs
+from the port's figure at sign-off's parasitics to its figure at the flow's own
+extraction, from which the models are written, widened by 2 ps on either side
+for the model's own error. The models were not used at a top.
 
 Estimates
 ---------

@@ -366,43 +366,44 @@ proc model_figure {port kind} {
   figure $port $kind $slack $start
 }
 
-# Allowed gap. A gap is the model's own error against the timing it was written from, the flow's extraction, plus
-# the shift from that extraction to sign-off's. The second is measured at every port, and the largest of a kind
-# is allowed for every port of that kind. The first is held to 2 ps, for the interpolation of the model's tables
-# and for the driving cell, which the wrapper drives into the model's lumped pin capacitance and the layout into
-# the routed net.
+# Each port's own window. The model is written from the flow's extraction and stands in for sign-off's timing,
+# so each of its figures must lie between that port's two layout figures, widened by 2 ps for the model's own
+# error: the interpolation of its tables and the driving cell, which the wrapper drives into the model's lumped
+# pin capacitance and the layout into the routed net. A window as wide as the largest shift of the corner would let
+# a port whose extraction barely moves be off by that much.
 set allowance 2.0
+
+# The wrapper drives the ring clock into the model's lumped 10.57 fF pin, 21.5 ps against 18.9 ps into the routed
+# net, so the model's ring clock comes about 2.6 ps late and the ring ports get that much more.
+set ring_allowance [expr {$allowance + 2.6}]
 set compared 0
-set shift {}
-set worst {}
 set names {setup "setup" hold "hold" late "clock to output, late" early "clock to output, early"}
 foreach item $expected {
   lassign $item port kind
-  set label "$port [dict get $names $kind] at $corner"
   if {[dict exists $uncompared $item]} {
     dict lappend uncompared_by "[dict get $names $kind], [dict get $uncompared $item]" $port
     continue
   }
   foreach {table name} {reference "the layout's timing" extracted "the layout's timing with the flow's extraction"} {
     if {![dict exists [set $table] $item]} {
-      fault "$label: $name has no path from or to the port"
+      fault "$port [dict get $names $kind] at $corner: $name has no path from or to the port"
     }
   }
-  if {![dict exists $reference $item] || ![dict exists $extracted $item]} {
-    continue
-  }
-  set moved [expr {[dict get $extracted $item] - [dict get $reference $item]}]
-  if {![dict exists $shift $kind] || abs($moved) > abs([lindex [dict get $shift $kind] 1])} {
-    dict set shift $kind [list $port $moved]
+}
+
+# the largest figure of a kind, by its size, with the port it was found at
+proc keep_largest {name kind port value} {
+  upvar #0 $name largest
+  if {![dict exists $largest $kind] || abs($value) > abs([lindex [dict get $largest $kind] 1])} {
+    dict set largest $kind [list $port $value]
   }
 }
-set allowed {}
-dict for {kind largest} $shift {
-  dict set allowed $kind [expr {abs([lindex $largest 1]) + $allowance}]
-}
+
 set figures {}
 set outside {}
+set worst {}
 set fidelity {}
+set shift {}
 foreach item $expected {
   lassign $item port kind
   if {[dict exists $uncompared $item] || ![dict exists $reference $item] || ![dict exists $extracted $item]} {
@@ -416,24 +417,22 @@ foreach item $expected {
   }
   incr compared
   set layout [dict get $reference $item]
-  set gap [expr {$model - $layout}]
-  set moved [expr {[dict get $extracted $item] - $layout}]
-  lappend figures [format "%s\t%s\t%.2f\t%.2f\t%.2f" $port $kind $layout [dict get $extracted $item] $model]
-  if {abs($gap) > [dict get $allowed $kind]} {
+  set flow [dict get $extracted $item]
+  set width [expr {[string match ring_* $port] ? $ring_allowance : $allowance}]
+  set low [expr {min($layout, $flow) - $width}]
+  set high [expr {max($layout, $flow) + $width}]
+  lappend figures [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $port $kind $layout $flow $model $low $high]
+  if {$model < $low || $model > $high} {
     dict lappend outside $kind $port
-    fault [format "%s: layout %.1f ps, model %.1f ps, %.1f ps apart, over the %.1f ps allowed (the flow's extraction\
-      moves it by %.1f ps)" $label $layout $model $gap [dict get $allowed $kind] $moved]
+    fault [format "%s: layout %.1f ps, flow's extraction %.1f ps, model %.1f ps, outside the window of %.1f to\
+      %.1f ps" $label $layout $flow $model $low $high]
   }
-  if {![dict exists $worst $kind] || abs($gap) > abs([lindex [dict get $worst $kind] 1])} {
-    dict set worst $kind [list $port $gap $layout $model]
-  }
-  set own [expr {$model - [dict get $extracted $item]}]
-  if {![dict exists $fidelity $kind] || abs($own) > abs([lindex [dict get $fidelity $kind] 1])} {
-    dict set fidelity $kind [list $port $own]
-  }
+  keep_largest worst $kind $port [expr {$model - $layout}]
+  keep_largest fidelity $kind $port [expr {$model - $flow}]
+  keep_largest shift $kind $port [expr {$flow - $layout}]
 }
 set listing [open $work/figures_$corner.tsv w]
-puts $listing "port\tfigure\tlayout_ps\tflow_extraction_ps\tmodel_ps"
+puts $listing "port\tfigure\tlayout_ps\tflow_extraction_ps\tmodel_ps\twindow_low_ps\twindow_high_ps"
 puts $listing [join $figures \n]
 close $listing
 
@@ -469,19 +468,19 @@ proc brief {ports} {
   join $words ", "
 }
 
-puts "check-models: $corner model, $compared figures compared with the layout's timing at sign-off's parasitics"
+puts "check-models: $corner model, $compared figures compared with the layout's timing at sign-off's parasitics,\
+  each against its port's own window"
 foreach kind {setup hold late early} {
   if {![dict exists $worst $kind]} {
     continue
   }
-  lassign [dict get $worst $kind] port gap layout model
+  lassign [dict get $worst $kind] port gap
+  lassign [dict get $fidelity $kind] own_port own
   lassign [dict get $shift $kind] moved_port moved
   set count [expr {[dict exists $outside $kind] ? [llength [dict get $outside $kind]] : 0}]
-  lassign [dict get $fidelity $kind] own_port own
-  puts [format "check-models: %s, largest gap %.1f ps (%s, layout %.1f ps, model %.1f ps), allowed %.1f ps\
-    (extraction %.1f ps at %s, + %.1f ps), %d outside, model against the flow's extraction %.1f ps at %s" \
-    [dict get $names $kind] $gap $port $layout $model [dict get $allowed $kind] $moved $moved_port $allowance $count \
-    $own $own_port]
+  puts [format "check-models: %s, largest gap to the layout %.1f ps at %s, model against the flow's extraction %.1f ps\
+    at %s, extraction against sign-off's %.1f ps at %s, %d outside" [dict get $names $kind] $gap $port $own $own_port \
+    $moved $moved_port $count]
 }
 dict for {reason ports} $excused {
   puts "check-models: $reason: [brief $ports]"
