@@ -265,7 +265,8 @@ $(BUILD)/model/func.sdc: constraints/func.sdc
 	sed '/^\s*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS)/wue_%.lib: $(BUILD)/final.odb $(BUILD)/final/wue.spef $(BUILD)/model/func.sdc flow/common.tcl flow/views.tcl
+$(VIEWS)/wue_%.lib: $(BUILD)/final.odb $(BUILD)/final/wue.spef $(BUILD)/model/func.sdc flow/common.tcl flow/views.tcl \
+  $(wildcard $(FLOW_HOOKS)/views.tcl)
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) WUE_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 $(VIEWS)/wue.v $(VIEWS)/wue.spef $(VIEWS)/wue.gds: $(VIEWS)/%: $(BUILD)/final/%

@@ -76,6 +76,7 @@ read_spef $build/final/wue.spef
 # driving cell into every arc.
 set ::clock_tree_built 1
 read_constraints $build/model/func.sdc
+hook views
 
 write_timing_model -library_name wue_$view -cell_name wue $views/wue_$view.lib
 set corner_name [dict get {ss slow ff fast} $view]
