@@ -482,7 +482,9 @@ the routed netlist ``wue.v`` and sign-off's libraries and parasitics of that
 corner. Every endpoint must keep sign-off's slack, and every input the slack
 that the project's constraints give it, within 1 ps. A file that sources
 another file or calls ``at_mean_arrival`` or ``mean_clock_arrival`` fails
-before it is timed. The largest differences were these.
+before it is timed. The largest differences on the 1.1 layout were these
+(``make check-views`` on the working build of release 1.1, whose final DEF is
+the release run's).
 
 .. list-table::
    :header-rows: 1
@@ -493,25 +495,25 @@ before it is timed. The largest differences were these.
      - Inputs
      - Largest difference (ps)
    * - ``wue_ss.sdc``
-     - 77,468
+     - 77,474
      - 0.0005
      - 1,706
-     - 0.0003
+     - 0.0007
    * - ``wue_ff.sdc``
-     - 77,468
+     - 77,488
      - 0.0005
      - 1,706
-     - 0.0000
+     - 0.0010
    * - ``wue_shift_ss.sdc``
-     - 77,562
+     - 77,577
      - 0.0005
      - 1,708
-     - 0.0000
+     - 0.0098
    * - ``wue_shift_ff.sdc``
-     - 77,562
+     - 77,573
      - 0.0005
      - 1,708
-     - 0.0088
+     - 0.0064
 
 Views
 -----
@@ -586,7 +588,13 @@ parasitics and constraints, which must give sign-off's slack at every endpoint
 within 1 ps). Each figure must lie within its own port's window, which runs
 from the port's figure at sign-off's parasitics to its figure at the flow's own
 extraction, from which the models are written, widened by 2 ps on either side
-for the model's own error. The models were not used at a top.
+for the model's own error (4.6 ps at the ring ports, whose clock the check's
+wrapper drives 2.6 ps late into the model's lumped pin). The models are
+written with a gate's inputs on one net timed one at a time, as sign-off times
+them. On the 1.1 layout one figure lies outside its window: the SS model's
+setup at ``in_header[5]`` is -104.0 ps against -106.5 ps at the flow's
+extraction and -113.9 ps at sign-off's, 0.45 ps beyond the window on the
+pessimistic side. The models were not used at a top.
 
 Estimates
 ---------

@@ -19,6 +19,26 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 1.1, ``make signoff`` with ``--release`` on a clean checkout
+     - cb3b9b1
+     - GDS, RELEASE_STAGE
+     - +67.3 (sign-off)
+     - 0
+     - +8.3 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,295
+     - release_1.1.rst
+   * - Nested gates, working build, whole sign-off with ``--record``
+     - 4be07fa, working build
+     - GDS, SIGNOFF PASS, goals 6 of 6
+     - +67.3 (sign-off)
+     - 0
+     - +8.3 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,295
+     - release_1.1.rst
    * - Release 1.0, ``make signoff`` with ``--release`` on a clean checkout
      - 59c7071
      - GDS, SIGNOFF PASS with the release bars
