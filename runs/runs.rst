@@ -21,7 +21,8 @@ is built. Area is standard-cell area after the stage, without the macros'
      - Record
    * - Release 1.1, ``make signoff`` with ``--release`` on a clean checkout
      - cb3b9b1
-     - GDS, RELEASE_STAGE
+     - GDS, SIGNOFF PASS with the release bars, model check failed at two
+       ports
      - +67.3 (sign-off)
      - 0
      - +8.3 at FF (func and shift)
