@@ -269,7 +269,7 @@ $(VIEWS)/wue_%.lib: $(BUILD)/final.odb $(BUILD)/final/wue.spef $(BUILD)/model/fu
   $(wildcard $(FLOW_HOOKS)/views.tcl)
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) WUE_VIEW=$* $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
-$(VIEWS)/wue.v $(VIEWS)/wue.spef $(VIEWS)/wue.gds: $(VIEWS)/%: $(BUILD)/final/%
+$(VIEWS)/wue.v $(VIEWS)/wue.gds: $(VIEWS)/%: $(BUILD)/final/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -294,6 +294,11 @@ $(HANDOFF)/wue.spef: $(BUILD)/final/wue.def scripts/extract_parasitics.tcl
 	  openroad -no_splash -exit scripts/extract_parasitics.tcl 2>&1 | tee $(HANDOFF)/extraction.log
 
 $(HANDOFF)/wue.odb: $(HANDOFF)/wue.spef ;
+
+# The hand-off parasitics are this extraction, the layout as sign-off extracts it, not the flow's own.
+$(VIEWS)/wue.spef: $(HANDOFF)/wue.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/liberty/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	mkdir -p $(@D)

@@ -464,10 +464,10 @@ The reference register differs by corner, so no single file is right at both
 corners, and each file must be read with the libraries of its own corner. It
 also moves with the parasitics, so it is found on the layout extracted as
 sign-off extracts it, by OpenROAD with the kit's via resistances. That
-extraction is kept as ``build/wue/handoff/wue.spef``. The flow's own
-extraction, from which ``wue.spef`` and the timing models are written, puts the
-mean ``clk`` arrival at SS 3.8 ps earlier, and a reference register chosen on it
-moved the port slacks by 2.2 ps.
+extraction is the hand-off ``wue.spef``. The flow's own extraction, from which
+the timing models are written, puts the mean ``clk`` arrival at SS 3.8 ps
+earlier (1.1 layout), and a reference register chosen on it moved the port
+slacks by 2.2 ps.
 
 In mode ``shift`` every clock gate has its test enable held high. OpenSTA passes
 no clock edge through the kit's ``ICG`` cells in that state, which leaves the
@@ -548,7 +548,7 @@ committed.
      - Final netlist, with the fill and tap cells and without supply pins
      - none
    * - ``wue.spef``
-     - Parasitics of the final layout
+     - Parasitics of the final layout, extracted as sign-off extracts it
      - one RC model for every corner
    * - ``wue_ss.sdc``, ``wue_ff.sdc``
      - Constraints of mode ``func``, from ``constraints/func.sdc`` with the
