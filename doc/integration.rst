@@ -588,8 +588,9 @@ parasitics and constraints, which must give sign-off's slack at every endpoint
 within 1 ps). Each figure must lie within its own port's window, which runs
 from the port's figure at sign-off's parasitics to its figure at the flow's own
 extraction, from which the models are written, widened by 2 ps on either side
-for the model's own error (4.6 ps at the ring ports, whose clock the check's
-wrapper drives 2.6 ps late into the model's lumped pin). The models are
+for the model's own error (4.6 ps at the ports timed against ``ring_clk``, the
+ring ports and the ring clock's scan output ``scan_out[47]``, since the check's
+wrapper drives that clock 2.6 ps late into the model's lumped pin). The models are
 written with a gate's inputs on one net timed one at a time, as sign-off times
 them. On the 1.1 layout one figure lies outside its window: the SS model's
 setup at ``in_header[5]`` is -104.0 ps against -106.5 ps at the flow's

@@ -374,7 +374,8 @@ proc model_figure {port kind} {
 set allowance 2.0
 
 # The wrapper drives the ring clock into the model's lumped 10.57 fF pin, 21.5 ps against 18.9 ps into the routed
-# net, so the model's ring clock comes about 2.6 ps late and the ring ports get that much more.
+# net, so the model's ring clock comes about 2.6 ps late, and every port timed against the ring clock gets that much
+# more: the ring ports and the ring clock's scan chain output, scan_out[47].
 set ring_allowance [expr {$allowance + 2.6}]
 set compared 0
 set names {setup "setup" hold "hold" late "clock to output, late" early "clock to output, early"}
@@ -418,7 +419,7 @@ foreach item $expected {
   incr compared
   set layout [dict get $reference $item]
   set flow [dict get $extracted $item]
-  set width [expr {[string match ring_* $port] ? $ring_allowance : $allowance}]
+  set width [expr {[port_clock $port] eq "ring_clk" ? $ring_allowance : $allowance}]
   set low [expr {min($layout, $flow) - $width}]
   set high [expr {max($layout, $flow) + $width}]
   lappend figures [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $port $kind $layout $flow $model $low $high]
