@@ -10,7 +10,7 @@ and the supplies enter from above on M9. What is seen at the ports is specified
 in the Perthite-WUE interface, which these notes do not repeat.
 
 Figures are those of the layout of release 1.1, as rebuilt by ``make signoff``
-on a clean checkout of the release commit (run record Release 1.1), unless a
+on a clean checkout of the release commit f6797da (run record Release 1.1), unless a
 table names another run. Release 1.1 keeps 1.0's outline, pins and grid. Its
 clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
@@ -203,51 +203,51 @@ from the mean arrival of all registers.
      - Port-register skew (ps)
    * - ``clk``
      - SS
-     - 326.9 / 340.0 / 358.0
-     - 31.1
-     - 314.4
-     - 19.2 (limit 47.05)
+     - 326.8 / 339.7 / 364.2
+     - 37.4
+     - 313.7
+     - 26.6 (limit 47.05)
    * - ``clk``
      - TT
-     - 248.2 / 257.4 / 276.5
-     - 28.2
-     - 239.0
-     - 19.5
+     - 248.2 / 257.2 / 282.6
+     - 34.5
+     - 238.3
+     - 26.8
    * - ``clk``
      - FF
-     - 202.2 / 212.0 / 231.4
-     - 29.1
-     - 197.6
-     - 19.5
+     - 202.9 / 211.8 / 237.5
+     - 34.6
+     - 196.8
+     - 26.6
    * - ``ring_clk``
      - SS
-     - 110.4 / 115.4 / 117.6
+     - 110.7 / 115.7 / 117.9
      - 7.2
-     - 107.1
-     - 3.4 (limit 200)
+     - 108.1
+     - 3.5 (limit 200)
    * - ``ring_clk``
      - TT
-     - 80.8 / 85.2 / 87.1
+     - 81.0 / 85.4 / 87.3
      - 6.3
-     - 79.1
-     - 3.0
+     - 79.8
+     - 3.1
    * - ``ring_clk``
      - FF
-     - 64.2 / 68.5 / 70.5
+     - 64.3 / 68.6 / 70.6
      - 6.3
-     - 63.7
-     - 3.0
+     - 64.2
+     - 3.1
 
 The insertion delay and skew come from ``make check-clocks``, and the mean
 arrival and port-register skew from the
 sign-off run. The sign-off mean arrival is taken midway between the early and
 late arrival, so it is lower than the report's late figures. Clock slew is at
-most 33.6 ps at any register or macro clock pin at TT. The ``clk`` tree passes
+most 33.1 ps at any register or macro clock pin at TT. The ``clk`` tree passes
 one to four clock gates on its way to a register or macro (the Perthite-WUE
 specification, section Clock structure), and the tree builder balances the
 gated branches against the free one, so the insertion delay is longer than
-1.0's (265.5 to 291.4 ps at SS) and the worst port register is 19.5 ps from the
-mean, against 10.8 ps. The block was timed with
+1.0's (265.5 to 291.4 ps at SS) and the worst port register,
+``u_egress.out_dest_mask[0]``, is 26.8 ps from the mean, against 10.8 ps. The block was timed with
 every input, the clocks included, driven by a ``BUFx4_ASAP7_75t_R``.
 
 Resets
@@ -466,7 +466,7 @@ also moves with the parasitics, so it is found on the layout extracted as
 sign-off extracts it, by OpenROAD with the kit's via resistances. That
 extraction is the hand-off ``wue.spef``. The flow's own extraction, from which
 the timing models are written, puts the mean ``clk`` arrival at SS 3.8 ps
-earlier (1.1 layout), and a reference register chosen on it moved the port
+earlier on the layout of cb3b9b1, and a reference register chosen on it moved the port
 slacks by 2.2 ps.
 
 In mode ``shift`` every clock gate has its test enable held high. OpenSTA passes
@@ -483,8 +483,7 @@ corner. Every endpoint must keep sign-off's slack, and every input the slack
 that the project's constraints give it, within 1 ps. A file that sources
 another file or calls ``at_mean_arrival`` or ``mean_clock_arrival`` fails
 before it is timed. The largest differences on the 1.1 layout were these
-(``make check-views`` on the working build of release 1.1, whose final DEF is
-the release run's).
+(``make check-views`` in the release run of f6797da).
 
 .. list-table::
    :header-rows: 1
@@ -495,25 +494,25 @@ the release run's).
      - Inputs
      - Largest difference (ps)
    * - ``wue_ss.sdc``
-     - 77,474
+     - 77,488
      - 0.0005
      - 1,706
      - 0.0007
    * - ``wue_ff.sdc``
-     - 77,488
+     - 77,487
      - 0.0005
      - 1,706
-     - 0.0010
+     - 0.0007
    * - ``wue_shift_ss.sdc``
-     - 77,577
+     - 77,582
      - 0.0005
      - 1,708
-     - 0.0098
+     - 0.0078
    * - ``wue_shift_ff.sdc``
-     - 77,573
+     - 77,581
      - 0.0005
      - 1,708
-     - 0.0064
+     - 0.0000
 
 Views
 -----
@@ -592,10 +591,16 @@ for the model's own error (4.6 ps at the ports timed against ``ring_clk``, the
 ring ports and the ring clock's scan output ``scan_out[47]``, since the check's
 wrapper drives that clock 2.6 ps late into the model's lumped pin). The models are
 written with a gate's inputs on one net timed one at a time, as sign-off times
-them. On the 1.1 layout one figure lies outside its window: the SS model's
-setup at ``in_header[5]`` is -104.0 ps against -106.5 ps at the flow's
-extraction and -113.9 ps at sign-off's, 0.45 ps beyond the window on the
-pessimistic side. The models were not used at a top.
+them. In the release run of f6797da every one of the 3,132 figures of each
+model lay within its window. The largest gaps between the SS model and the
+layout at sign-off's parasitics were 17.0 ps in setup (``ring_in[1]``), 10.9
+ps in hold (``in_header[27]``) and 14.2 ps in clock to output
+(``cpl_data[9]``), each within the gap between the two extractions; against
+the flow's extraction, from which it is written, the model was within 2.5 ps
+at every port. The FF model's gaps to the layout were at most 6.8 ps. Each
+signal port has a buffer beside its pin, so no port drives a long bare wire
+that the model's lumped pin capacitance would time otherwise (the
+Perthite-WUE specification, section Pins). The models were not used at a top.
 
 Estimates
 ---------

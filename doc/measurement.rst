@@ -5,8 +5,8 @@ The engine's latencies and throughput were measured in simulation of the RTL,
 and its idle ratio, power and IR drop on the layout of release 1.1, whose
 clock gates are nested and whose bank macros are clocked only in their access
 cycles. ``make signoff`` rebuilt that layout on a clean checkout of the release
-commit (run record Release 1.1), with the same final DEF as the working build
-on which the figures were first taken. Release 1.0's figures, from the run
+commit f6797da (run record Release 1.1), with the same final DEF as the
+working build on which the figures were first taken. Release 1.0's figures, from the run
 record Release 1.0, are given beside them where they changed. Each row names its run. Figures that
 rest on the SRAM models are estimates. The macros have typical timing views,
 simulation models with a one-cycle read, and no power figures beyond those of
@@ -110,30 +110,30 @@ their power is an estimate.
      - Sustained (mW)
      - Idle (mW)
    * - Clock network
-     - 6.469 (5.655)
+     - 6.468 (5.655)
      - 0.571 (1.371)
    * - Registers
-     - 8.932 (8.895)
-     - 0.223 (0.226)
+     - 8.952 (8.895)
+     - 0.225 (0.226)
    * - Logic
-     - 5.520 (5.787)
-     - 0.021 (0.053)
+     - 5.537 (5.787)
+     - 0.032 (0.053)
    * - Standard cells
-     - 20.920 (20.337)
-     - 0.816 (1.651)
+     - 20.956 (20.337)
+     - 0.827 (1.651)
    * - Macros, left out
-     - 35.200 (46.934)
+     - 35.180 (46.934)
      - 2.320 (2.320)
 
 Release 1.0's figures are in parentheses. In the idle window the root gate is
 closed, and the clock reaches only the free part of the tree: 49 buffers,
 160 flip-flops and the clock pins of the root gate and the seven port gates
 (the Perthite-WUE specification, section Clock gating and idle). That part
-draws 0.571 mW, 70% of the idle standard-cell power, and the registers' 0.223
+draws 0.571 mW, 69% of the idle standard-cell power, and the registers' 0.225
 mW is mostly leakage of all 17,993 flip-flops. In 1.0 the clock pins of all
 143 gates and the tree to them toggled, 1.371 mW. The sustained standard-cell
-power rose by 2.9% in this run, with eleven more gates, 20 more hold buffers
-and a deeper tree, and sign-off's power check gives 20.894 mW against 1.0's
+power rose by 3.0% in this run, with eleven more gates, more hold buffers
+and a deeper tree, and sign-off's power check gives 20.921 mW against 1.0's
 20.926. The macros draw their leakage alone.
 
 Power
@@ -174,20 +174,20 @@ twice, once at the workload's activity and once at full rate.
      - 32.47 (44.21)
    * - Switching of the nets they drive
      - 0.01 (0.18)
-     - 0.38
-     - 0.39 (0.57)
+     - 0.36
+     - 0.37 (0.57)
    * - Liberty models
      - 4.01 (15.93)
-     - 31.17
-     - 35.18 (47.10)
+     - 31.15
+     - 35.16 (47.10)
    * - Specification's figure, added
      - 48.00
      - 30.00
      - 78.00
    * - Sign-off macro power
      - 52.01 (63.93)
-     - 61.17
-     - 113.18 (125.10)
+     - 61.15
+     - 113.16 (125.10)
 
 Release 1.0's figures are in parentheses where they changed. The parts come
 from the check's table of instance power (``make check-macro-power``) and its
@@ -222,7 +222,7 @@ at an enable pin.
      - 3.08 to 3.14 mW
    * - Sign-off total, with the specification's figure
      - 6.50 mW (7.99 to 8.00 in 1.0)
-     - 6.08 to 6.15 mW
+     - 6.08 to 6.14 mW
 
 Each bank macro is read for one line in four, 128 times in 1,000 cycles, and
 never written in the sustained window, because writes leave the cache as it is.

@@ -824,7 +824,7 @@ its 807 pins take 194 um of the 253 um edge.
 
 Each signal port has a buffer of its own beside its pin, inserted after global
 placement, and the net between the two is closed to every later repair. Left
-open, setup repair on the 1.1 layout had replaced ``in_header[5]``'s buffer by
+open, setup repair on the layout of cb3b9b1 had replaced ``in_header[5]``'s buffer by
 two inverters 51 um inside the die, so that the pin drove 6.1 fF of bare wire.
 A timing model gives a port one lumped capacitance and cannot time such a wire
 as the layout does, and the models' check found the SS model's setup there

@@ -20,6 +20,28 @@ is built. Area is standard-cell area after the stage, without the macros'
      - Area (um2)
      - Record
    * - Release 1.1, ``make signoff`` with ``--release`` on a clean checkout
+     - f6797da
+     - GDS, SIGNOFF PASS with the release bars, every own check passing
+     - +69.7 (sign-off)
+     - 0
+     - +8.0 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,300
+     - release_1.1.rst
+   * - Port buffers kept at their pins, working build, whole sign-off with
+       ``--record``
+     - f6797da, working build
+     - GDS, SIGNOFF PASS, goals 6 of 6, every own check passing
+     - +69.7 (sign-off)
+     - 0
+     - +8.0 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,300
+     - release_1.1.rst
+   * - First 1.1 candidate, ``make signoff`` with ``--release`` on a clean
+       checkout
      - cb3b9b1
      - GDS, SIGNOFF PASS with the release bars, model check failed at two
        ports
