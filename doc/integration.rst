@@ -10,7 +10,7 @@ and the supplies enter from above on M9. What is seen at the ports is specified
 in the Perthite-WUE interface, which these notes do not repeat.
 
 Figures are those of the layout of release 1.1, as rebuilt by ``make signoff``
-on a clean checkout of the release commit f6797da (run record Release 1.1), unless a
+on a clean checkout of the release commit d904bcc (run record Release 1.1), unless a
 table names another run. Release 1.1 keeps 1.0's outline, pins and grid. Its
 clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
@@ -483,7 +483,7 @@ corner. Every endpoint must keep sign-off's slack, and every input the slack
 that the project's constraints give it, within 1 ps. A file that sources
 another file or calls ``at_mean_arrival`` or ``mean_clock_arrival`` fails
 before it is timed. The largest differences on the 1.1 layout were these
-(``make check-views`` in the release run of f6797da).
+(``make check-views`` in the release run of d904bcc).
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +591,7 @@ for the model's own error (4.6 ps at the ports timed against ``ring_clk``, the
 ring ports and the ring clock's scan output ``scan_out[47]``, since the check's
 wrapper drives that clock 2.6 ps late into the model's lumped pin). The models are
 written with a gate's inputs on one net timed one at a time, as sign-off times
-them. In the release run of f6797da every one of the 3,132 figures of each
+them. In the release run of d904bcc every one of the 3,132 figures of each
 model lay within its window. The largest gaps between the SS model and the
 layout at sign-off's parasitics were 17.0 ps in setup (``ring_in[1]``), 10.9
 ps in hold (``in_header[27]``) and 14.2 ps in clock to output

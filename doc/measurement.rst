@@ -5,7 +5,7 @@ The engine's latencies and throughput were measured in simulation of the RTL,
 and its idle ratio, power and IR drop on the layout of release 1.1, whose
 clock gates are nested and whose bank macros are clocked only in their access
 cycles. ``make signoff`` rebuilt that layout on a clean checkout of the release
-commit f6797da (run record Release 1.1), with the same final DEF as the
+commit d904bcc (run record Release 1.1), with the same final DEF as the
 working build on which the figures were first taken. Release 1.0's figures, from the run
 record Release 1.0, are given beside them where they changed. Each row names its run. Figures that
 rest on the SRAM models are estimates. The macros have typical timing views,

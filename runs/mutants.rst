@@ -28,7 +28,7 @@ Release 1.1
 The nested clock gates change the RTL, and so the draw. Sign-off's mutant
 check on commit 752c5b1 (``signoff run --only mutants,coverage``) caught 27 of
 30, and 20 of 20 in control logic, against the thresholds of 26 and 14. The
-release run of f6797da, on the same RTL, gave the same counts and survivors.
+release run of d904bcc, on the same RTL, gave the same counts and survivors.
 
 .. code-block:: text
 

@@ -1,17 +1,17 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``wue`` is commit f6797da, a clock power revision of release
+Release 1.1 of ``wue`` is commit d904bcc, a clock power revision of release
 1.0 (commit 59c7071) in the same frozen outline. The clock gates are nested
 under a root gate that closes in idle, a lookup gate stands above the bank
 gates, and each bank macro is clocked by a gate of its own that opens only in
 the macro's access cycles (the Perthite-WUE specification, section Clock
 gating and idle; review rows CG-1 to CG-6). ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of f6797da rebuilt the layout
+SIGNOFF_FLAGS=--release`` on a clean checkout of d904bcc rebuilt the layout
 from synthesis to GDS, wrote the hand-off views, ran the whole sign-off in both
 modes at SS, TT and FF with the release bars, and ran every check of the
-project's own, in 104 minutes on 8 cores, part of it beside another whole
-sign-off run on the same machine (runs/signoff/make_signoff_f6797da.txt)::
+project's own, in 93 minutes on 8 cores, the first ten of them beside a CI
+run on the same machine (runs/signoff/make_signoff_d904bcc.txt)::
 
     PASS  lock         3 of 3 items passed, 1 s
     PASS  rebuilt      4 of 4 items passed, 7 s
@@ -23,16 +23,26 @@ Every own check passed, the timing models' check among them (``make
 check-models``: 3,132 figures of each model compared, none outside its port's
 window), and ``make signoff`` ended with status 0. The final DEF has the same
 checksum as the working build's (bf4b7d91...), on which runs/signoff.csv was
-renewed with ``--record`` (SIGNOFF PASS, goals 6 of 6), and the views built
-in the run equal the committed ones.
+renewed with ``--record`` at f6797da (SIGNOFF PASS, goals 6 of 6), and the
+views built in the run equal the committed ones.
+
+The release run of the commit before, f6797da, gave the same verdict, the same
+final DEF, the same views and the same figures, every own check passing, in
+104 minutes beside the ``--record`` run (runs/signoff/make_signoff_f6797da.txt).
+CI on f6797da failed, however: the equivalence of the placed netlist stopped
+when its script took the scan outputs off a copy of the layout, because the
+layout now keeps each port's net from repairs and the database refuses to
+remove a port on a kept net. d904bcc clears that flag in the script's unsaved
+copy and changes nothing else; CI passed on it in 10 minutes.
 
 The first candidate for 1.1, commit cb3b9b1, is described at the end of this
 record: its release run also gave SIGNOFF PASS, but the models' check failed
-at two ports. f6797da differs from it in four things, none in the RTL: the
+at two ports. d904bcc differs from it in these things, none in the RTL: the
 layout keeps each port's buffer beside its pin, the models are written with a
 gate's inputs on one net timed one at a time, the models' check gives its ring
 clock allowance to every port timed against ``ring_clk``, and the hand-off
-SPEF is the layout extracted as sign-off extracts it.
+SPEF is the layout extracted as sign-off extracts it, and the equivalence
+step's netlist script takes the scan outputs off a kept net.
 
 Release 1.0 against 1.1
 -----------------------
@@ -42,7 +52,7 @@ Release 1.0 against 1.1
 
    * - Figure
      - 1.0 (59c7071)
-     - 1.1 (f6797da)
+     - 1.1 (d904bcc)
    * - Power, sustained window at TT
      - 146.0 mW
      - 134.1 mW (goal at most 136)
@@ -108,9 +118,8 @@ Release 1.0 against 1.1
      - 27 of 30, 20 of 20
    * - Release run time
      - 65 min
-     - 104 min (the views step now extracts the layout and resolves four
-       constraint files, and the views' check times them; part of the run
-       shared the machine with another whole sign-off run)
+     - 93 min (the views step now extracts the layout and resolves four
+       constraint files, and the views' check times them)
 
 The power figures are sign-off's power check, the idle figures ``make
 idle-ratio``, the bank macro's clock share ``make check-gating``, and the
@@ -129,7 +138,7 @@ with the port budgets resolved against the reference register that sign-off's
 helper picks on sign-off's own extraction, which the views step repeats.
 ``make check-constraints`` reads each file in a plain OpenSTA session with the
 hand-off netlist and sign-off's libraries and parasitics. In the release run
-of f6797da every endpoint's slack matched sign-off's within 0.0005 ps in all
+of d904bcc every endpoint's slack matched sign-off's within 0.0005 ps in all
 four files (77,487 to 77,582 endpoints), and every input's slack matched the
 project constraints' within 0.0007 ps in ``func`` and 0.0078 ps in ``shift``
 (1 ps allowed).
@@ -141,7 +150,7 @@ to 10 ps, 2 ps above the other ends (20 hold buffers on the layout of
 cb3b9b1). Before, in release 1.0,
 the worst hold of both modes at FF was +7.5 ps at bank macro ``wd_in[38]``.
 After, the worst hold is +8.0 ps at a scan input, and no macro pin is among
-the ten worst hold paths of either mode at FF (release run of f6797da). The bank macros are now clocked
+the ten worst hold paths of either mode at FF (release run of d904bcc). The bank macros are now clocked
 through their own gates, 28 to 37 ps after their bank's registers at FF (CG-4),
 which this margin covers.
 
@@ -175,7 +184,7 @@ check found one more port 0.1 ps outside, ``scan_out[47]`` clock to output,
 ring clock's scan output, timed against ``ring_clk``, which the wrapper drives
 2.6 ps late, and the check gave that allowance only to ports named ``ring_*``.
 Commit c0d8053 gives it to every port timed against ``ring_clk``. In the
-release run of f6797da every figure of both models lies inside its window.
+release run of d904bcc every figure of both models lies inside its window.
 
 First candidate, cb3b9b1
 ------------------------
@@ -195,7 +204,7 @@ top (R3-3 above)::
     check-models: cpl_ready hold at ff: layout 140.3 ps, flow's extraction 138.5 ps, model 147.9 ps,
       outside the window of 136.5 to 142.3 ps
 
-Its figures were close to f6797da's: setup ``func`` +67.3 / +208.5 / +277.1 ps
+Its figures were close to d904bcc's: setup ``func`` +67.3 / +208.5 / +277.1 ps
 and hold +29.3 / +16.5 / +8.3 ps at SS / TT / FF, ``shift`` hold +17.6 /
 +12.3 / +8.3 ps, 134.1 mW, idle ratio 3.9% (0.816 of 20.920 mW), ``clk``
 insertion 326.9 to 358.0 ps and skew 31.1 ps at SS, clock slew 33.6 ps,

@@ -20,8 +20,20 @@ is built. Area is standard-cell area after the stage, without the macros'
      - Area (um2)
      - Record
    * - Release 1.1, ``make signoff`` with ``--release`` on a clean checkout
+     - d904bcc
+     - GDS, SIGNOFF PASS with the release bars, every own check passing,
+       final DEF as f6797da's
+     - +69.7 (sign-off)
+     - 0
+     - +8.0 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,300
+     - release_1.1.rst
+   * - ``make signoff`` with ``--release`` on a clean checkout
      - f6797da
-     - GDS, SIGNOFF PASS with the release bars, every own check passing
+     - GDS, SIGNOFF PASS with the release bars, every own check passing; CI
+       failed at the equivalence of the placed netlist
      - +69.7 (sign-off)
      - 0
      - +8.0 at FF (func and shift)
