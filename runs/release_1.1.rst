@@ -223,5 +223,5 @@ models' clock to output arcs carry no derate; the timing models are written
 from the flow's extraction, whose gaps to sign-off's reach 18.6 ps at a port
 (``ring_in[1]`` setup at SS), so a top that wants sign-off's figures at the
 ports times the netlist with the hand-off SPEF; four branches and one mutant
-are out of reach of the testbench; sign-off's RTL check rests 1,687 of 57,322
+are out of reach of the testbench; sign-off's RTL check rests 1,697 of 57,322
 compare points on random cycles.
