@@ -843,6 +843,78 @@ is densest there. M6 and M8 run the same way, so narrow M7 straps at a pitch of
 along the whole overlap, wider than the PDK allows M7 across its direction.
 These power figures are estimates.
 
+Reads past a table's end
+------------------------
+
+Five reads in the RTL can index past the end of their table, though no reachable state gives such an index: the
+read pointers of the three-entry skid buffers count 0 to 2, and the completion queue's read pointer and head index
+stay below ``N_TRACKERS``. Release 1.1 left these reads unknown, so its netlist gives some entry there, and the
+equivalence check had to treat the RTL's unknowns as free. From release 1.2 on each such read gives zero, as a
+one-hot AND-OR read gives it. Zero costs no logic in a read built from decoded selects, passes through the
+inbound check as a clean word with no error, and makes the index's reach a matter of the read alone. The list is
+that of synthesis, which warns at each read that can pass an end (SV-276), and the strict equivalence of the RTL
+with its netlist proves it complete, since an unknown left in any compared cone fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Read
+     - Table
+     - Index
+   * - Ingress
+     - inbound head (data, check, byte enables, header)
+     - 3 skid entries of 512, 64, 64 and 48 bits
+     - ``in_rd``, 2 bits
+   * - Ingress
+     - ownership head
+     - 3 skid entries of 51 bits
+     - ``own_rd``, 2 bits
+   * - Ingress
+     - set interlock picks (``write_held``, ``own_held``, ``own_conflict_early``)
+     - 3 entries of 1 bit each
+     - ``in_rd``, ``own_rd``
+   * - Tracker
+     - completion queue head (``head_idx_q`` load)
+     - 60 slots of 6 bits
+     - ``queue_rd``, 6 bits
+   * - Tracker
+     - word buffer load (``writer``, ``status``, ``home_tag``)
+     - 60 entries of 3, 2 and 8 bits
+     - ``head_idx_q``, 6 bits
+
+The header read port of the tracker was already guarded and is unchanged.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 takes the change into the signed-off layout of release 1.1 by a functional ECO, and a new layout of the
+1.2 RTL from synthesis is not the 1.2 layout. The start is 1.1's routed database, rebuilt from a copy of 1.1's RTL
+(``start/rtl``) with this repository's flow, whose stages up to the finished layout are those of 1.1; the build
+stops unless the rebuilt final DEF has 1.1's checksum.
+
+The patch is found by script on the start netlist (``scripts/eco_patch.py``). For every bit of every read in the
+list, the cells that take an entry and a net that depends on the index are the read's legs. Each leg is evaluated
+by its cell function with the index past the end, and a leg that still passes an entry there is mended by giving
+one or two of its select inputs a gated copy of their net: the net OR the out-of-range flag, or AND the in-range
+flag, whichever makes the leg act as if its entries held zero. Legs that share a net and a kind of gate share the
+gate. A read whose legs can't be mended so is gated at its output instead. Each index gets one in-range flag (an
+OR of the index bits' inverted outputs) and its inverse. No start cell is removed or resized, so the old logic
+stays in place and only pins of start cells move to new nets.
+
+The stage (``flow/functional_eco.tcl``) takes the fill out, locks every start cell, applies the patch, places the
+new cells at the middle of their nets and legalizes them into free sites. The touched nets, those whose pins
+differ from the start, lose their wires and are routed again alone. Where a scene misses the margins of the
+layout's ECO stage (10 ps of setup, 8 ps of hold), a repair round follows in which every start cell and every
+untouched net is kept from the repair, so it can only size and buffer the patch. The fill is then put back, and
+the stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does. The stage fails if a start
+cell moved, went or changed its master.
+
+Estimate for the plan: about 180 cells added (176 patch cells and a few buffers), none removed, resized or moved,
+and about 330 nets routed again, against 85,089 start cells and 78,001 signal nets. The patch puts a gate on the
+select of the inbound head, so the worst setup path at SS (``u_ingress.in_rd`` to the staging write word, +69.7 ps
+in 1.1) loses about 20 to 45 ps. The tree of ``clk`` is not touched.
+
 Protocol models
 ---------------
 
