@@ -1,4 +1,7 @@
-lassign $argv out_dir n_trackers threads
+lassign $argv out_dir n_trackers threads rtl_dir
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 file mkdir $out_dir
@@ -31,7 +34,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
-read_rtl -top wue -parameter N_TRACKERS=$n_trackers [glob rtl/*.sv]
+read_rtl -top wue -parameter N_TRACKERS=$n_trackers [glob $rtl_dir/*.sv]
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
