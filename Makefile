@@ -1,6 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD := build/wue
+BUILD ?= build/wue
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -12,7 +12,11 @@ LIBERTY_LVT := $(subst _RVT_,_LVT_,$(LIBERTY_RVT))
 LIBERTY_SLVT := $(subst _RVT_,_SLVT_,$(LIBERTY_RVT))
 LIBERTY_MACROS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+# release 1.1 rebuilt, the start of release 1.2's functional ECO
+START := build/start
+START_RTL := start/rtl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/func.sdc
 
 SHELL := /bin/bash
@@ -37,7 +41,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc,N_TRACKERS=$(N_TRACKERS)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc,N_TRACKERS=$(N_TRACKERS) RTL_DIR=$(RTL_DIR)))
 $(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
 $(eval $(call stamp,global_place,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard $(FLOW_HOOKS)/global_place.tcl)))
 $(eval $(call stamp,place,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place.tcl)))
@@ -48,7 +52,7 @@ synth: $(BUILD)/synth/wue.v
 $(BUILD)/synth/wue.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth/stages
 	mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $(BUILD)/synth $(N_TRACKERS) $(SYNTH_THREADS) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(SYNTHESIZE) $(BUILD)/synth $(N_TRACKERS) $(SYNTH_THREADS) $(RTL_DIR) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # layout stages
 floorplan: $(BUILD)/floorplan.odb
@@ -92,6 +96,46 @@ $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	$(call eq_run,$(EQ_DIR))
 	touch $@
+
+# The ECO's final netlist against the synthesis of the same RTL, register by register. That synthesis is first
+# proved against the RTL as CI proves its placed netlist, so the two proofs take the final netlist to the RTL with
+# no unknown left free. The start netlist of release 1.1 must fail the second proof.
+ECO_EQ_DIR := $(BUILD)/equivalence/eco
+ECO_EQ_JOB := tools/eqcheck/eco_job.yaml
+
+.PHONY: equivalence-eco equivalence-eco-bad
+
+equivalence-eco: $(ECO_EQ_DIR)/pass
+
+$(ECO_EQ_DIR)/reference/pass: $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB) scripts/drop_scan_outputs.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call eq_reference,$(@D)/in)
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(@D)/in/net.v
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(@D)/job.yaml
+	$(call eq_run,$(@D))
+	touch $@
+
+$(ECO_EQ_DIR)/pass: $(ECO_EQ_DIR)/reference/pass $(BUILD)/final/wue.def $(ECO_EQ_JOB)
+	rm -rf $(ECO_EQ_DIR)/final
+	mkdir -p $(ECO_EQ_DIR)/final/in
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/final/in/reference.v
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/final/in)
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/final/job.yaml
+	$(call eq_run,$(ECO_EQ_DIR)/final)
+	touch $@
+
+equivalence-eco-bad: $(BUILD)/synth/wue.v $(START)/final/wue.def $(ECO_EQ_JOB)
+	rm -rf $(ECO_EQ_DIR)/bad
+	mkdir -p $(ECO_EQ_DIR)/bad/in
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
+	WUE_BUILD=$(START) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
+	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "equivalence-eco-bad: exit $$status, not 1"; exit 1; }
+	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
+	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
 # floorplan and scan targets of the placed design
 CHECK_STAGE ?= place
@@ -168,9 +212,47 @@ $(BUILD)/route.odb: $(STAMPS)/route
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
+# The finished layout of a release is that of its flow from synthesis on (LAYOUT=flow) or, from release 1.2 on, a
+# functional ECO on the routed layout of release 1.1 (LAYOUT=eco; doc/plan.rst, Functional ECO).
+LAYOUT ?= eco
+
+ifeq ($(LAYOUT),flow)
 $(BUILD)/final/wue.def: $(STAMPS)/final
 	mkdir -p $(BUILD)/final
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
+else
+# The start is release 1.1 rebuilt from its RTL (start/rtl) and the flow of this repository, whose layout stages
+# are those of 1.1, and must give 1.1's final DEF to the byte (start/final.sha256).
+ECO_DIR := $(BUILD)/eco_functional
+
+.PHONY: start
+start: $(START)/final/wue.def
+
+$(START)/final/wue.def: FORCE
+	$(MAKE) $@ BUILD=$(START) RTL_DIR=$(START_RTL) LAYOUT=flow
+	sha256sum -c start/final.sha256
+
+$(START)/final/wue.v $(START)/final.odb: $(START)/final/wue.def ;
+
+ECO_LIBERTY := $(LIBERTY_RVT) $(LIBERTY_LVT) $(LIBERTY_SLVT)
+# states in which the register-paired proof found an earlier patch apart from the synthesis, replayed by the script
+ECO_WITNESS := $(sort $(wildcard eco/witness/*.tsv))
+$(eval $(call stamp,eco_patch,$(START)/final/wue.v $(BUILD)/synth/wue.v scripts/eco_patch.py $(ECO_WITNESS),))
+$(eval $(call stamp,functional_eco,$(START)/final/wue.def $(ECO_DIR)/patch.tcl $(FLOW_LATE) flow/functional_eco.tcl \
+  constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
+
+$(ECO_DIR)/patch.tcl: $(STAMPS)/eco_patch
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --netlist $(START)/final/wue.v --reference $(BUILD)/synth/wue.v \
+	  $(if $(ECO_WITNESS),--witness $(ECO_WITNESS)) --liberty $(ECO_LIBERTY) --tcl $@ \
+	  --report $(ECO_DIR)/patch.txt 2>&1 | tee $(ECO_DIR)/patch.log
+
+$(BUILD)/final/wue.def: $(STAMPS)/functional_eco
+	mkdir -p $(BUILD)/final
+	sha256sum -c start/final.sha256
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(START) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  $(PNR) flow/functional_eco.tcl 2>&1 | tee $(BUILD)/final.log
+endif
 
 $(BUILD)/final/wue.gds: $(BUILD)/final/wue.def flow/gds.py
 	klayout -zz -rd design=$(BUILD)/final/wue.def -rd platform=$(PLATFORM) -rd output=$@ -r flow/gds.py 2>&1 \
@@ -670,7 +752,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
+own-checks: equivalence-eco equivalence-eco-bad own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final

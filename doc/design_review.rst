@@ -215,6 +215,116 @@ setup and hold. The findings are about the plan's figures and margins.
        root is replaced by the nested structure.
      -
 
+Reads past a table's end and the ECO of release 1.2
+---------------------------------------------------
+
+The list of reads past a table's end, their defined value and the functional
+ECO (the specification, sections Reads past a table's end and Functional ECO)
+were given, with the specification alone, to a reviewer who had no part in
+them. The reviewer compared the first ECO netlist with the synthesis of the
+1.2 RTL by a bit-parallel simulation of both from random register states, with
+each index forced past its end, read both DEFs cell by cell and net by net,
+and read the timing reports of the ECO stage. The list was found complete, the
+guards right and unseen at the ports, the new cells legal and every start cell
+in place, and no scan pin moved. The findings are about the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-1
+     - With ``in_rd`` at 3 the first ECO loaded ones into every bit of
+       ``l1_line``, ``l1_tag`` and ``l1_writer``, since the patch script
+       judged a gated leg against the same gated leg with zero entries, so a
+       gate that made the leg constant passed.
+     - High
+     - A gated leg must now give what the ungated leg gives with every entry
+       zero, and every register that an index reaches is compared with the
+       synthesis of the 1.2 RTL before the patch is written.
+     - ``make equivalence-eco``
+   * - R5-2
+     - The set interlock picks (``write_held``, ``own_held``,
+       ``own_conflict_early``) pick compares, not registers, and the script
+       left them out without a word. With ``own_rd`` at 3 the first ECO never
+       granted the ownership port, where the 1.2 synthesis grants it in 637 of
+       1,024 random states.
+     - High
+     - The script's second stage mends, against the 1.2 synthesis, every
+       register that still differs with an index past its end, by gating select
+       pins in its cone, and fails where it can't.
+     - ``make equivalence-eco``
+   * - R5-3
+     - Nothing in the ECO proved the patch: the script's sampled evaluation
+       was its only check, and an equivalence of the final netlist against the
+       RTL had no answer after 12 minutes.
+     - Medium
+     - ``make equivalence-eco`` proves the synthesis of the 1.2 RTL against
+       the RTL, then the final netlist against that synthesis with registers
+       paired by name, and is one of the own checks of ``make signoff``. The
+       start netlist fails the second proof (``make equivalence-eco-bad``).
+     - ``make equivalence-eco``, ``make equivalence-eco-bad``
+   * - R5-4
+     - Worst setup at SS on the flow's extraction fell from +54.4 to +11.1 ps,
+       and the ten worst paths run through the patch: one in-range flag drives
+       168 gates and about 1,100 pins.
+     - Medium
+     - Open. Sign-off's slack check at SS stays the guard, and the worst paths
+       before and after are recorded with the release.
+     - Sign-off's slack check
+   * - R5-5
+     - The router changed the wires of 30 nets whose pins the patch left
+       alone, a gated clock net among them (a 3 nm shift of one patch, same
+       length), so the stage's 323 rerouted nets fell short of sign-off's 353.
+     - Low
+     - The specification states that detailed routing may patch neighbouring
+       nets. Sign-off's frozen check gives the count, and the clock tree's
+       cells, places and sinks are kept by it.
+     - Sign-off's frozen check
+   * - R5-6
+     - Every start cell was written FIXED, since the stage locked them and
+       never unlocked them.
+     - Low
+     - Each start cell gets its saved status back before the DEF is written.
+     - Reading the final DEF
+   * - R5-7
+     - The checksum guarded the start DEF, but the stage read the start
+       database and the patch script the start netlist.
+     - Low
+     - The netlist has a checksum too, and the stage writes the DEF of the
+       database that it reads and compares it with 1.1's checksum.
+     - ``make final``
+   * - R5-8
+     - Synthesis warns once for each array, not for each read, and warns at
+       guarded reads too, so its warnings do not show the list complete.
+     - Low
+     - Text corrected: the strict equivalence of the 1.2 RTL with its
+       synthesis is the completeness proof, and a reading of every read with a
+       variable index found no other.
+     - CI's equivalence
+   * - R5-9
+     - The requirements ask that an ECO leave the frozen design's RTL and
+       scripts as they are, carry its RTL change as a patch in eco/ applied to
+       a copy, and have its own sign-off configuration. Here rtl/ holds the 1.2
+       RTL, start/rtl the 1.1 copy, and the frozen table is in the block's own
+       configuration.
+     - Medium
+     - None in this release: the job for 1.2 asks for rtl/ to hold the 1.2 RTL
+       and for the frozen table in the block's configuration. Listed as open.
+     -
+   * - R5-10
+     - The script's evaluation samples random states, so a leg or register
+       that rare states alone show (a 10-bit key match) can be judged right by
+       chance.
+     - Low
+     - The script replays the states in which a proof found the netlists
+       apart, and the register-paired proof, not the script, decides.
+     - ``make equivalence-eco``
+
 Lesser items
 ------------
 

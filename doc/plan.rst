@@ -851,9 +851,9 @@ read pointers of the three-entry skid buffers count 0 to 2, and the completion q
 stay below ``N_TRACKERS``. Release 1.1 left these reads unknown, so its netlist gives some entry there, and the
 equivalence check had to treat the RTL's unknowns as free. From release 1.2 on each such read gives zero, as a
 one-hot AND-OR read gives it. Zero costs no logic in a read built from decoded selects, passes through the
-inbound check as a clean word with no error, and makes the index's reach a matter of the read alone. The list is
-that of synthesis, which warns at each read that can pass an end (SV-276), and the strict equivalence of the RTL
-with its netlist proves it complete, since an unknown left in any compared cone fails it.
+inbound check as a clean word with no error, and makes the index's reach a matter of the read alone. The list comes
+from a reading of every read with a variable index in the RTL. The strict equivalence of the RTL with its netlist
+proves it complete, since an unknown left in any compared cone fails it.
 
 .. list-table::
    :header-rows: 1
@@ -897,18 +897,27 @@ The patch is found by script on the start netlist (``scripts/eco_patch.py``). Fo
 list, the cells that take an entry and a net that depends on the index are the read's legs. Each leg is evaluated
 by its cell function with the index past the end, and a leg that still passes an entry there is mended by giving
 one or two of its select inputs a gated copy of their net: the net OR the out-of-range flag, or AND the in-range
-flag, whichever makes the leg act as if its entries held zero. Legs that share a net and a kind of gate share the
-gate. A read whose legs can't be mended so is gated at its output instead. Each index gets one in-range flag (an
-OR of the index bits' inverted outputs) and its inverse. No start cell is removed or resized, so the old logic
-stays in place and only pins of start cells move to new nets.
+flag, whichever makes the leg give what the unmended leg gives with every entry zero. Legs that share a net and a
+kind of gate share the gate. A read whose legs can't be mended so is gated at its output instead. In a second
+stage, every register and clock gate enable that an index reaches is evaluated in the patched start netlist and in
+the synthesis of the 1.2 RTL, register by register, with that index past its end and the others in range. Where
+one still differs (the set interlock picks, whose entries are compares, and reads merged into a multiplexer with
+another source), a gate on a select pin or net in its cone is added, the one that mends most first, and the script
+fails if none does. Each index gets one in-range flag (an OR of the index bits' inverted outputs) and its inverse.
+No start cell is removed or resized, so the old logic stays in place and only pins of start cells move to new
+nets. The script's evaluation samples random states and the states in which a proof found the netlists apart; the
+proof decides. ``make equivalence-eco`` proves the synthesis of the 1.2 RTL against the RTL and then the final
+netlist against that synthesis with every register paired by name, and the start netlist must fail the second
+proof.
 
 The stage (``flow/functional_eco.tcl``) takes the fill out, locks every start cell, applies the patch, places the
 new cells at the middle of their nets and legalizes them into free sites. The touched nets, those whose pins
 differ from the start, lose their wires and are routed again alone. Where a scene misses the margins of the
 layout's ECO stage (10 ps of setup, 8 ps of hold), a repair round follows in which every start cell and every
-untouched net is kept from the repair, so it can only size and buffer the patch. The fill is then put back, and
-the stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does. The stage fails if a start
-cell moved, went or changed its master.
+untouched net is kept from the repair, so it can only size and buffer the patch. Detailed routing may still patch
+the wires of a neighbouring net. The fill is then put back, each start cell gets its placement status back, and the
+stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does. The stage fails if a start cell
+moved, went or changed its master, or if the database that it reads does not give 1.1's DEF.
 
 Estimate for the plan: about 180 cells added (176 patch cells and a few buffers), none removed, resized or moved,
 and about 330 nets routed again, against 85,089 start cells and 78,001 signal nets. The patch puts a gate on the
