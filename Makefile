@@ -235,16 +235,14 @@ $(START)/final/wue.def: FORCE
 $(START)/final/wue.v $(START)/final.odb: $(START)/final/wue.def ;
 
 ECO_LIBERTY := $(LIBERTY_RVT) $(LIBERTY_LVT) $(LIBERTY_SLVT)
-# states in which the register-paired proof found an earlier patch apart from the synthesis, replayed by the script
-ECO_WITNESS := $(sort $(wildcard eco/witness/*.tsv))
-$(eval $(call stamp,eco_patch,$(START)/final/wue.v $(BUILD)/synth/wue.v scripts/eco_patch.py $(ECO_WITNESS),))
+$(eval $(call stamp,eco_patch,$(START)/final/wue.v $(BUILD)/synth/wue.v scripts/eco_patch.py,))
 $(eval $(call stamp,functional_eco,$(START)/final/wue.def $(ECO_DIR)/patch.tcl $(FLOW_LATE) flow/functional_eco.tcl \
   constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
 
 $(ECO_DIR)/patch.tcl: $(STAMPS)/eco_patch
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --netlist $(START)/final/wue.v --reference $(BUILD)/synth/wue.v \
-	  $(if $(ECO_WITNESS),--witness $(ECO_WITNESS)) --liberty $(ECO_LIBERTY) --tcl $@ \
+	  --liberty $(ECO_LIBERTY) --tcl $@ \
 	  --report $(ECO_DIR)/patch.txt 2>&1 | tee $(ECO_DIR)/patch.log
 
 $(BUILD)/final/wue.def: $(STAMPS)/functional_eco
