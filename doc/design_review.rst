@@ -254,9 +254,11 @@ in place, and no scan pin moved. The findings are about the patch.
        granted the ownership port, where the 1.2 synthesis grants it in 637 of
        1,024 random states.
      - High
-     - The script's second stage mends, against the 1.2 synthesis, every
-       register that still differs with an index past its end, by gating select
-       pins in its cone, and fails where it can't.
+     - Open. The script's second stage mends, against the 1.2 synthesis,
+       every register that still differs with an index past its end, by gating
+       select pins in its cone, and fails where it can't. It does not yet mend
+       every register: the picks differ only where a 10-bit key matches, which
+       its random states rarely give (runs/eco_1.2.rst).
      - ``make equivalence-eco``
    * - R5-3
      - Nothing in the ECO proved the patch: the script's sampled evaluation
@@ -321,8 +323,8 @@ in place, and no scan pin moved. The findings are about the patch.
        that rare states alone show (a 10-bit key match) can be judged right by
        chance.
      - Low
-     - The script replays the states in which a proof found the netlists
-       apart, and the register-paired proof, not the script, decides.
+     - Open. The register-paired proof, not the script, decides. Its
+       differences come with partial states, so the script can't replay them.
      - ``make equivalence-eco``
 
 Lesser items

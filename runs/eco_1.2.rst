@@ -4,7 +4,7 @@ Functional ECO of release 1.2, first runs
 Release 1.2 defines every read past a table's end as zero and takes the change
 into the routed layout of release 1.1 by a functional ECO (doc/plan.rst,
 Reads past a table's end). This record covers the runs of the working build
-up to commit 88a65bc. No release run of 1.2 has been made.
+up to commit 7a2395f. No release run of 1.2 has been made.
 
 Start and RTL
 -------------
@@ -79,13 +79,51 @@ Second patch script
 
 The script now judges a mended leg against the unmended one with every entry
 zero, and then compares each register that an index reaches with the
-synthesis of the 1.2 RTL, adding gated select pins until none differs. On the
-``in_rd`` index it reaches no difference in 48 random states, but 44 registers
-(``in_count`` and the grant logic) still differ in 64, since the picks differ
-only where a 10-bit key matches, which random states rarely give. On the
-``own_rd`` index it mends one bit at a time. No complete patch has been found,
-so ``make final`` stops at the script and no 1.2 layout, views or sign-off
-figures exist yet.
+synthesis of the 1.2 RTL, adding gated select pins until none differs (the
+script of commit 7a2395f, run from a working copy that differed from it only by
+an unused replay of proof states). The legs of the data, check, byte enable and tracker reads are mended
+as before. Of the registers that each index reaches, these differed after the
+leg mends and after the second stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Registers and gates reached
+     - Differ after the leg mends
+     - Differ after the second stage
+   * - ``in_rd``
+     - 790
+     - 94
+     - 0 in 48 random states, 44 in 64 (``in_count`` and the grant logic)
+   * - ``own_rd``
+     - 153
+     - 43
+     - 5 (``alloc_idx_q`` among them), where no single gate helps
+   * - ``queue_rd``
+     - 12
+     - 0
+     - 0
+   * - ``head_idx_q``
+     - 44
+     - 0
+     - 0
+
+The gates found for ``in_rd`` sit on the sources of the header multiplexer's
+selects (``_106058_``, ``_106054_``, ``remap9164``), and for ``own_rd`` on two
+whole select nets. Written anyway, that patch had 131 new cells and moved
+1,140 pins. Applied to the start database without placement, its netlist
+failed the register-paired proof against the synthesis of the 1.2 RTL with 146
+points apart, led by ``granted_corrected``: the set interlock picks differ only
+where a 10-bit key matches, which random states rarely give, and the proof's
+differences come with partial states that the script can't replay. The search
+also took 15 to 25 minutes a run and went astray in two of four variants.
+
+No complete patch has been found, so ``make final`` stops at the script, and
+no 1.2 layout, views or sign-off figures exist yet. The next attempt is a patch
+for the picks and the header multiplexer from the structure of their legs, in
+which every entry select of the read is gated at its source, with the proof
+deciding each step.
 
 Open
 ----

@@ -19,6 +19,17 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - First functional ECO of release 1.2 on the rebuilt 1.1 layout, working build
+     - 88a65bc (patch script before R5-1)
+     - GDS inputs; frozen check 6 of 6; the register-paired proof failed (148
+       points), so the patch was wrong
+     - +11.1 (flow's extraction; start +54.4)
+     - 0
+     - +8.4 at FF (flow's extraction)
+     - none over capacity
+     - 0 (router)
+     - not read
+     - eco_1.2.rst
    * - Release 1.1, ``make signoff`` with ``--release`` on a clean checkout
      - d904bcc
      - GDS, SIGNOFF PASS with the release bars, every own check passing,
