@@ -119,6 +119,14 @@ where a 10-bit key matches, which random states rarely give, and the proof's
 differences come with partial states that the script can't replay. The search
 also took 15 to 25 minutes a run and went astray in two of four variants.
 
+A further variant held a quarter of its states low and a quarter high, so that
+key compares match. It left 1 register differing on ``in_rd`` and none on
+``own_rd`` by its own count, with 132 new cells and 1,047 moved pins, but its
+netlist still failed the proof with 128 points apart, and a uniform sampling of
+64 states found 59 registers apart at ``in_rd`` 3 (``alloc_onehot_q`` among
+them), none with every index in range. The sampled search misses what it does
+not draw, in both directions.
+
 No complete patch has been found, so ``make final`` stops at the script, and
 no 1.2 layout, views or sign-off figures exist yet. The next attempt is a patch
 for the picks and the header multiplexer from the structure of their legs, in
