@@ -19,7 +19,9 @@ EQUIVALENT). The same proof of the 1.1 RTL against its netlist, without
 don't-care, gave no answer after 15 minutes, and so did the 1.2 RTL against
 the 1.1 final netlist without hints. Sign-off's function checks on the 1.2 RTL
 (``make ci-function``) passed: lock, design, bench (15 of 15), coverage and
-mutants, with the same three survivors as 1.1 (11, 14 and 26).
+mutants, with the same three survivors as 1.1 (11, 14 and 26). Branch
+coverage is 97.14% against 1.1's 99.01%, since the guards' branches past the end
+are out of reach, and line coverage 99.57%.
 
 Register-paired proofs against the synthesis of the 1.2 RTL
 -----------------------------------------------------------

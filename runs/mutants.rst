@@ -51,3 +51,13 @@ them apart. ``make check-gating`` catches both: its bad cases
 ``gating: miss, gate u_gate_root has a clock edge with no child gate
 enabled``. Survivor 26 is survivor 25 of the 1.0 draw, renumbered, and stays
 out of reach for the reason given above.
+
+Release 1.2 RTL
+---------------
+
+On the RTL that defines the reads past a table's end, sign-off's function
+checks (``make ci-function`` on the working build, commit 02aedcf's RTL) kill
+27 of 30 mutants and 20 of 20 in control logic, with the same survivors 11, 14
+and 26. Branch coverage falls from 99.01% to 97.14%, and line coverage is
+99.57%: the new guards' branches for an index past the end are out of reach of
+the testbench, as the indexes never pass the end from reset.
