@@ -893,36 +893,62 @@ Release 1.2 takes the change into the signed-off layout of release 1.1 by a func
 (``start/rtl``) with this repository's flow, whose stages up to the finished layout are those of 1.1; the build
 stops unless the rebuilt final DEF has 1.1's checksum.
 
-The patch is found by script on the start netlist (``scripts/eco_patch.py``). For every bit of every read in the
-list, the cells that take an entry and a net that depends on the index are the read's legs. Each leg is evaluated
-by its cell function with the index past the end, and a leg that still passes an entry there is mended by giving
-one or two of its select inputs a gated copy of their net: the net OR the out-of-range flag, or AND the in-range
-flag, whichever makes the leg give what the unmended leg gives with every entry zero. Legs that share a net and a
-kind of gate share the gate. A read whose legs can't be mended so is gated at its output instead. In a second
-stage, every register and clock gate enable that an index reaches is evaluated in the patched start netlist and in
-the synthesis of the 1.2 RTL, register by register, with that index past its end and the others in range. Where
-one still differs (the set interlock picks, whose entries are compares, and reads merged into a multiplexer with
-another source), a gate on a select pin or net in its cone is added, the one that mends most first, and the script
-fails if none does. Each index gets one in-range flag (an OR of the index bits' inverted outputs) and its inverse.
+The patch is found by script (``scripts/eco_patch.py``), which compares the start netlist with a synthesis of the
+1.2 RTL. Both are simulated on the same 16,384 states, with every register, memory output and input port given
+the same value in both by name and scan_en held at 0, so that each net has a signature. The states come in
+classes: uniform draws, sparse and dense ones, and a class in which all registers of a group (one name but for
+its last index) are 0 or 1 together, so that the compares of two tables (the set interlock's keys, the
+ownership conflict's 37-bit line) match often and priority chains reach their far ends. The index registers are
+always drawn uniformly, so each index is past its end in about a quarter of the states.
+
+1. Gating at the read. A start net that gives what a net of the synthesis gives wherever a read's index is in
+   range, and something else past its end, where the synthesis net is constant, is the read's output there. It
+   is gated with the index's in-range flag (AND with the flag, or OR with its inverse) and all of its loads move
+   to the gated copy, so everything behind it sees the defined value. Only the first such nets along each path
+   are gated in a round; rounds go on until none is left, and a round that makes a compare point apart that was
+   equal is undone for the nets behind that point. The flag is one OR of the index's high bits' inverted
+   outputs, and its inverse.
+2. Cone copy. Where a read is merged into later logic (the inbound header into the L1 multiplexer with the
+   ownership head, the set interlock picks into the grants), there is no read output to gate. A start net that
+   lies behind a read past an end that step 1 did not gate is untrusted: the cells that first bring an index and
+   its table together give untrusted nets, and so does every cell with an untrusted input, while a gated read
+   gives a trusted net. Every compare point (a register's data pin, a clock gate's enable, a memory's input or
+   an output port) whose net is untrusted, or that is still apart in the simulation, takes its function from a
+   copy of the synthesis's cells, back to trusted start nets with the same signature and the same registers,
+   memories and ports behind them, and exercised (at least 24 ones and 24 zeros); the start net with the fewest
+   loads is taken.
+
 No start cell is removed or resized, so the old logic stays in place and only pins of start cells move to new
-nets. The script's evaluation samples random states and the states in which a proof found the netlists apart; the
-proof decides. ``make equivalence-eco`` proves the synthesis of the 1.2 RTL against the RTL and then the final
+nets; old cells whose loads have all moved are left without load. The signatures only choose the patch, and the
+proof decides: ``make equivalence-eco`` proves the synthesis of the 1.2 RTL against the RTL and then the final
 netlist against that synthesis with every register paired by name, and the start netlist must fail the second
 proof.
 
-The stage (``flow/functional_eco.tcl``) takes the fill out, locks every start cell, applies the patch, places the
-new cells at the middle of their nets and legalizes them into free sites. The touched nets, those whose pins
-differ from the start, lose their wires and are routed again alone. Where a scene misses the margins of the
-layout's ECO stage (10 ps of setup, 8 ps of hold), a repair round follows in which every start cell and every
-untouched net is kept from the repair, so it can only size and buffer the patch. Detailed routing may still patch
-the wires of a neighbouring net. The fill is then put back, each start cell gets its placement status back, and the
-stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does. The stage fails if a start cell
-moved, went or changed its master, or if the database that it reads does not give 1.1's DEF.
+Rare cases are what a sampled search misses, and the untrusted rule is what closes them: a point behind an ungated
+read is copied whether the samples show it apart or not. Without the rule, a point whose difference needs the
+ownership index past its end together with a 37-bit match (``u_ingress.in_held``, ``u_ingress.granted_*``,
+``u_tracker.alloc_*``) passed the simulation and failed the proof.
 
-Estimate for the plan: about 180 cells added (176 patch cells and a few buffers), none removed, resized or moved,
-and about 330 nets routed again, against 85,089 start cells and 78,001 signal nets. The patch puts a gate on the
-select of the inbound head, so the worst setup path at SS (``u_ingress.in_rd`` to the staging write word, +69.7 ps
-in 1.1) loses about 20 to 45 ps. The tree of ``clk`` is not touched.
+The stage (``flow/functional_eco.tcl``) takes the fill out, locks every start cell, applies the patch and places
+the new cells: each starts at the middle of its nets (each net counted once at the middle of its placed pins,
+nets of more than 32 pins left out while a cell has others), cells whose nets reach no placed cell wait for a
+later pass, so a copied cone grows from the start cells that it reads, and two passes over all new cells even
+the cones out before they are legalized into free sites. An electrical repair of the touched nets follows before
+routing, with every start cell and every untouched net kept from it, so that the in-range flags and the copies'
+wide nets get buffers. The touched nets, those whose pins differ from the start, lose their wires and are routed
+again alone. Where a scene misses the margins of the layout's ECO stage (10 ps of setup, 8 ps of hold), a repair
+round follows in which every start cell and every untouched net is kept from the repair, so it can only size and
+buffer the patch. Detailed routing may still patch the wires of a neighbouring net. The fill is then put back,
+each start cell gets its placement status back, and the stage writes the final DEF, netlist, parasitics and GDS
+as the finishing stage does. The stage fails if a start cell moved, went or changed its master, or if the
+database that it reads does not give 1.1's DEF.
+
+Estimate for the plan: the patch script gives 1,236 cells (8 for the flags, 715 read gates and 513 copied cells)
+and moves 1,794 pins of start cells; with the buffers of the electrical repair, about 1,300 to 1,400 cells are
+added, none removed, resized or moved, and about 2,500 nets are routed again, against 85,089 start cells and
+78,001 signal nets. The read gates and the flag's buffers lie on the inbound head, so the worst setup path at SS
+(``u_ingress.in_rd`` to the staging write word, +69.7 ps in 1.1) loses about 20 to 45 ps. The tree of ``clk`` is
+not touched.
 
 Protocol models
 ---------------

@@ -1,21 +1,52 @@
 #!/usr/bin/env python3
-"""Gate-level patch of the functional ECO of release 1.2, found on the start netlist (doc/plan.rst, Functional
-ECO), written as Tcl for the layout tool with a report.
+"""Gate-level patch of the functional ECO of release 1.2 (doc/plan.rst, Functional ECO), found by comparing the
+start netlist with a synthesis of the 1.2 RTL, written as Tcl for the layout tool with a report.
+
+Both netlists are simulated on the same states: every register, memory output and input port takes the same
+value in both by name, scan_en is 0, and each net gets a signature of SAMPLES bits. The states are drawn in
+classes (CLASSES): uniform, sparse, dense, and by group, where all registers of a group are 0 or 1 together, so
+that the compares of two tables match often; the index registers are always uniform. A compare point is a
+register's data pin, a clock gate's enable, a memory's input pin or an output port. The patch has two steps.
+
+1. Gating at the read: a start net that gives what a net of the synthesis gives wherever a read's index is in
+   range, and differs past its end, where the synthesis net is constant, is gated there (AND with the in-range
+   flag, or OR with its inverse) and all its loads move to the gated copy. Only the first such nets along each
+   path are gated in a round, and rounds go on until no candidate is left; a round that makes a compare point
+   apart that was equal before is undone for the nets behind that point.
+2. Cone copy: a start net is untrusted if it lies behind a read past an end that step 1 did not gate: the cells
+   that first bring an index and its table together give untrusted nets, and so does every cell with an
+   untrusted input, while a gated read gives a trusted net. Every compare point that is still apart in the
+   simulation, or whose net is untrusted, takes its function from a copy of the synthesis's cells, back to
+   trusted start nets that stand in for a synthesis net: the same signature, the same registers, memories and
+   ports behind them, and exercised (at least EXERCISED ones and zeros).
+
+No start cell is removed or resized. The signatures only choose the patch; the register-paired proof of the
+final netlist against the synthesis (make equivalence-eco) decides.
 
 Usage: eco_patch.py --netlist START.v --reference SYNTH.v --liberty LIB... --tcl PATCH.tcl --report REPORT.txt
+       [--map MAP.json]
 """
 import argparse
-import itertools
-import os
 import gzip
 import random
 import re
 import sys
+
+sys.setrecursionlimit(100000)
 from collections import defaultdict
 
-SEQUENTIAL = ('SDF', 'DFF', 'ICG', 'fake')
-OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN'}
-SAMPLES = 48
+SAMPLES = 16384
+# classes of samples: (first sample, last sample + 1, AND or OR of how many uniform draws); a sparse or dense
+# class makes compares match and priority chains reach their far ends, which uniform draws almost never do
+CLASSES = [(0, 2048, 'and', 1), (2048, 4096, 'and', 4), (4096, 6144, 'or', 4), (6144, 7168, 'and', 6),
+           (7168, 8192, 'or', 6), (8192, 16384, 'group', None)]
+# In the group class, the registers of a group (one name but for its last index) are all 0 in a quarter of the
+# samples and all 1 in another quarter, drawn anew for each group, so that compares of two groups match often.
+EXERCISED = 24
+OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
+MACROS = ('fakeram', 'fakeregfile')
+PHYSICAL = ('FILLER', 'TAPCELL', 'DECAP')
+CONSTANTS = {'scan_en': 0}
 
 
 def fail(message):
@@ -23,33 +54,41 @@ def fail(message):
     sys.exit(1)
 
 
-# the reads past an end, as the plan lists them: name, entry registers of bit b and entry k, index registers,
-# table size and width
-def sites():
-    ingress = 'u_ingress.g_in_entry[{k}].entry_{field}[{b}]$_DFF_P_'
-    in_rd = ['u_ingress.in_rd[0]$_DFFE_PP_', 'u_ingress.in_rd[1]$_DFFE_PP_']
-    own_rd = ['u_ingress.own_rd[0]$_DFFE_PP_', 'u_ingress.own_rd[1]$_DFFE_PP_']
-    queue_rd = [f'u_tracker.queue_rd[{j}]$_DFFE_PP_' for j in range(6)]
-    head_idx = [f'u_tracker.head_idx_q[{j}]$_DFFE_PP_' for j in range(6)]
-    table = []
-    for field, width in (('data', 512), ('check', 64), ('byte_en', 64), ('header', 48)):
-        table.append((f'in_head_{field}', lambda k, b, f=field: ingress.format(k=k, field=f, b=b), in_rd, 3, width))
-    table.append(('own_head', lambda k, b: f'u_ingress.g_own_entry[{k}].entry_request[{b}]$_DFF_P_', own_rd, 3, 51))
-    table.append(('queue_head', lambda k, b: f'u_tracker.queue_slot[{k}][{b}]$_DFFE_PP_', queue_rd, 60, 6))
-    table.append(('head_writer', lambda k, b: f'u_tracker.g_entry[{k}].entry_writer[{b}]$_DFF_P_', head_idx, 60, 3))
-    table.append(('head_status', lambda k, b: f'u_tracker.status[{k}][{b}]$_DFFE_PP_', head_idx, 60, 2))
-    table.append(('head_home_tag', lambda k, b: f'u_tracker.g_entry[{k}].entry_home_tag[{b}]$_DFF_P_', head_idx, 60, 8))
-    return table
+def is_register(master):
+    return master.startswith(('DFF', 'SDF'))
+
+
+def is_gate(master):
+    return master.startswith('ICG')
+
+
+def is_macro(master):
+    return master.startswith(MACROS)
+
+
+def is_output(master, pin):
+    return pin in OUTPUT_PINS or (is_macro(master) and pin.startswith('rd_out['))
+
+
+# the reads past an end, as the plan lists them: index registers, table size and the table's registers
+SITES = [
+    ('in_rd', [f'u_ingress.in_rd[{j}]$_DFFE_PP_' for j in range(2)], 3, re.compile(r'u_ingress\.g_in_entry\[')),
+    ('own_rd', [f'u_ingress.own_rd[{j}]$_DFFE_PP_' for j in range(2)], 3, re.compile(r'u_ingress\.g_own_entry\[')),
+    ('queue_rd', [f'u_tracker.queue_rd[{j}]$_DFFE_PP_' for j in range(6)], 60,
+     re.compile(r'u_tracker\.queue_slot\[')),
+    ('head_idx', [f'u_tracker.head_idx_q[{j}]$_DFFE_PP_' for j in range(6)], 60,
+     re.compile(r'u_tracker\.(g_entry\[\d+\]\.entry_(writer|home_tag)|status)\[')),
+]
 
 
 def read_liberty(paths):
     functions = {}
     for path in paths:
         text = (gzip.open(path, 'rt') if path.endswith('.gz') else open(path)).read()
-        starts = [m for m in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)]
+        starts = list(re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text))
         for n, match in enumerate(starts):
             body = text[match.end():starts[n + 1].start() if n + 1 < len(starts) else len(text)]
-            for pin in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s*\}', body, re.S):
+            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s*\}', body, re.S):
                 function = re.search(r'function\s*:\s*"([^"]+)"', pin.group(2))
                 if function:
                     functions.setdefault(match.group(1), {})[pin.group(1)] = compile_function(function.group(1))
@@ -57,543 +96,562 @@ def read_liberty(paths):
 
 
 def compile_function(text):
-    expression = re.sub(r'(\w+)\s*\'', r'(not \1)', text)
-    expression = expression.replace('!', ' not ').replace('*', ' and ').replace('&', ' and ')
-    expression = expression.replace('+', ' or ').replace('|', ' or ').replace('^', ' != ')
+    if text.strip() in ('0', '1'):
+        value = -1 if text.strip() == '1' else 0
+        return compile(str(value), text, 'eval')
+    expression = re.sub(r'(\w+)\s*\'', r'(~\1)', text)
+    expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
+    if re.search(r'\w\s+\w', expression):
+        fail(f'Liberty function with an implicit AND: {text}')
     return compile(expression.strip(), text, 'eval')
+
+
+def unescape(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith('\\') else name
 
 
 def read_netlist(path):
     text = open(path).read()
-    body = text[text.index(');', text.index('module ')) + 2:]
+    header_end = text.index(');', text.index('module ')) + 2
+    body = text[header_end:]
+    inputs, outputs = [], []
+    for kind, width, names in re.findall(r'^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);', body, re.M):
+        for name in names.split(','):
+            name = unescape(name)
+            if width:
+                high, low = map(int, width[1:-1].split(':'))
+                bits = [f'{name}[{i}]' for i in range(min(high, low), max(high, low) + 1)]
+            else:
+                bits = [name]
+            (inputs if kind == 'input' else outputs).extend(bits)
     cells = {}
     for match in re.finditer(r'^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);', body, re.M | re.S):
         master, name, connections = match.groups()
-        if master in ('input', 'output', 'wire', 'assign', 'inout'):
+        if master in ('input', 'output', 'wire', 'assign', 'inout', 'module') or master.startswith(PHYSICAL):
             continue
-        pins = {pin: net.strip().lstrip('\\').strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', connections)}
-        cells[name.lstrip('\\')] = (master, pins)
-    return cells
+        pins = {}
+        for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
+            net = net.strip()
+            if net.startswith('{'):
+                parts = [unescape(n) for n in net.strip('{} \n').split(',')]
+                for i, part in enumerate(reversed(parts)):
+                    if part:
+                        pins[f'{pin}[{i}]'] = part
+            elif net:
+                pins[pin] = unescape(net)
+        cells[unescape(name)] = (master, pins)
+    if re.search(r'^\s*assign\b', body, re.M):
+        fail(f'{path}: assign statements are not read')
+    return inputs, outputs, cells
 
 
 class Netlist:
-    def __init__(self, cells, functions):
-        self.cells = cells
+    def __init__(self, path, functions):
+        self.inputs, self.outputs, self.cells = read_netlist(path)
         self.functions = functions
         self.driver = {}
         self.loads = defaultdict(list)
-        for name, (master, pins) in cells.items():
+        for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
-                if not net:
-                    continue
-                if pin in OUTPUT_PINS:
+                if is_output(master, pin):
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
 
-    def register_output(self, name):
-        if name not in self.cells:
-            fail(f'register {name} is not in the start netlist')
-        master, pins = self.cells[name]
-        if 'QN' in pins:
-            return pins['QN'], True
-        fail(f'register {name} ({master}) has no QN output')
-
-    def is_stage(self, master):
-        return master.startswith(('BUF', 'INV', 'HB'))
-
-    def leaves(self, net, memo):
-        if net in memo:
-            return memo[net]
-        memo[net] = frozenset()
+    def leaf_key(self, net):
+        """the name under which a net that no logic drives takes its value, the same in both netlists"""
+        if net in ("1'b0", "1'b1"):
+            return None
         found = self.driver.get(net)
-        if found is None or self.cells[found[0]][0].startswith(SEQUENTIAL):
-            result = frozenset([net])
-        else:
-            master, pins = self.cells[found[0]]
-            result = frozenset().union(*[self.leaves(v, memo) for k, v in pins.items() if k not in OUTPUT_PINS])
-        memo[net] = result
-        return result
+        if found is None:
+            return ('port', net)
+        name, pin = found
+        master = self.cells[name][0]
+        if is_register(master):
+            return ('reg', name)
+        if is_macro(master):
+            return ('macro', name, pin)
+        if is_gate(master):
+            return ('gclk', name)
+        return None
 
-    def value(self, net, env, memo, draw):
-        if net in env:
-            return env[net]
-        if net in memo:
-            return memo[net]
-        if net == "1'b0":
-            return 0
-        if net == "1'b1":
-            return 1
-        found = self.driver.get(net)
-        if found is None or self.cells[found[0]][0].startswith(SEQUENTIAL):
-            result = draw(net)
-        else:
-            name, pin = found
+    def order(self):
+        """combinational cells in an order in which every cell comes after the drivers of its inputs"""
+        pending = {}
+        users = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            if is_register(master) or is_macro(master) or is_gate(master):
+                continue
+            count = 0
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    continue
+                if self.leaf_key(net) is None and net not in ("1'b0", "1'b1"):
+                    count += 1
+                    users[net].append(name)
+            pending[name] = count
+        ready = sorted(n for n, c in pending.items() if c == 0)
+        result = []
+        while ready:
+            name = ready.pop()
+            result.append(name)
             master, pins = self.cells[name]
-            function = self.functions.get(master, {}).get(pin)
-            if function is None:
-                fail(f'no Liberty function for {master} pin {pin}')
-            inputs = {k: bool(self.value(v, env, memo, draw)) for k, v in pins.items() if k not in OUTPUT_PINS}
-            result = int(eval(function, {}, inputs))
-        memo[net] = result
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    for user in users.get(net, []):
+                        pending[user] -= 1
+                        if pending[user] == 0:
+                            ready.append(user)
+        if len(result) != len(pending):
+            fail(f'{len(pending) - len(result)} cells are on a combinational loop or undriven net')
         return result
 
-    def stage_loads(self, net):
-        """loads of a net through buffers and inverters, with the inversion on the way"""
-        found = []
-        todo = [(net, False)]
-        while todo:
-            current, inverted = todo.pop()
-            for name, pin in self.loads.get(current, []):
-                master, pins = self.cells[name]
-                if self.is_stage(master) and not master.startswith(SEQUENTIAL):
-                    todo.append((pins['Y'], inverted != master.startswith('INV')))
-                elif not master.startswith(SEQUENTIAL):
-                    found.append((name, pin, current, inverted))
+    def points(self):
+        """compare points: (kind, name) -> (cell, pin) or port net"""
+        found = {}
+        for name, (master, pins) in self.cells.items():
+            if is_register(master) and 'D' in pins:
+                found[('reg', name)] = (name, 'D')
+            elif is_gate(master) and 'ENA' in pins:
+                found[('gate', name)] = (name, 'ENA')
+            elif is_macro(master):
+                for pin, net in pins.items():
+                    if not is_output(master, pin) and pin != 'clk':
+                        found[('macro', name, pin)] = (name, pin)
+        for port in self.outputs:
+            if not port.startswith('scan_out'):
+                found[('out', port)] = (None, port)
         return found
 
+    def point_net(self, point):
+        cell, pin = point
+        if cell is None:
+            return pin
+        return self.cells[cell][1].get(pin)
 
-class Site:
-    def __init__(self, netlist, name, entry, index, size, width):
+
+class Simulation:
+    """signatures of every net, and the leaves that lie behind each"""
+
+    def __init__(self, netlist, leaf_values, leaf_bits):
         self.netlist = netlist
-        self.name = name
-        self.size = size
-        self.width = width
-        self.index = [netlist.register_output(r) for r in index]
-        self.entries = [[netlist.register_output(entry(k, b)) for k in range(size)] for b in range(width)]
-        self.out_of_range = list(range(size, 2 ** len(index)))
-        self.index_nets = {net for net, _ in self.index}
+        self.sig = {"1'b0": 0, "1'b1": MASK}
+        self.support = {"1'b0": 0, "1'b1": 0}
+        for net in list(netlist.driver) + list(netlist.loads) + netlist.inputs:
+            key = netlist.leaf_key(net)
+            if key is not None and net not in self.sig:
+                self.sig[net] = leaf_values(key)
+                self.support[net] = leaf_bits(key)
+        self.order = netlist.order()
+        self.evaluate(self.order)
 
-    def index_env(self, value):
-        return {net: (1 - ((value >> j) & 1)) if inverted else ((value >> j) & 1)
-                for j, (net, inverted) in enumerate(self.index)}
-
-    def zero_env(self, bit):
-        return {net: 1 if inverted else 0 for net, inverted in self.entries[bit]}
-
-
-def random_draw(rng):
-    cache = {}
-
-    def draw(net):
-        if net not in cache:
-            cache[net] = rng.randint(0, 1)
-        return cache[net]
-    return draw
-
-
-def leg_cells(netlist, site, bit, memo):
-    """cells that take an entry bit of this read and a net that hangs on the index"""
-    legs = {}
-    for entry_net, _ in site.entries[bit]:
-        for name, pin, net, inverted in netlist.stage_loads(entry_net):
+    def evaluate(self, order):
+        netlist = self.netlist
+        for name in order:
             master, pins = netlist.cells[name]
-            selects = [p for p, n in pins.items() if p not in OUTPUT_PINS and n
-                       and netlist.leaves(n, memo) & site.index_nets]
-            if selects:
-                legs[name] = selects
-    return legs
-
-
-def cell_output(netlist, name):
-    master, pins = netlist.cells[name]
-    outs = [n for p, n in pins.items() if p in OUTPUT_PINS]
-    return outs[0]
-
-
-def leg_wrong(netlist, site, bit, name, forced, rng):
-    """whether the leg, with pins forced at the out-of-range indexes, still passes an entry there"""
-    master, pins = netlist.cells[name]
-    output = cell_output(netlist, name)
-    for index in site.out_of_range:
-        for _ in range(SAMPLES):
-            draw = random_draw(rng)
-            env = site.index_env(index)
-            values = []
-            for zero in (False, True):
-                local = dict(env)
-                if zero:
-                    local.update(site.zero_env(bit))
-                memo = {}
-                # The forced pins stand for their gated copies, on the patched side alone: the leg must give what
-                # the unpatched leg gives when every entry holds zero.
-                inputs = {}
+            if master.startswith(('TIEHI', 'TIELO')):
                 for pin, net in pins.items():
-                    if pin in OUTPUT_PINS or not net:
-                        continue
-                    if pin in forced and not zero:
-                        inputs[pin] = forced[pin]
-                    else:
-                        inputs[pin] = netlist.value(net, local, memo, draw)
-                function = netlist.functions[master][[p for p in pins if p in OUTPUT_PINS][0]]
-                values.append(int(eval(function, {}, {k: bool(v) for k, v in inputs.items()})))
-            if values[0] != values[1]:
-                return True
-    return False
-
-
-def read_outputs(netlist, site, bit, memo):
-    """nets whose cone holds every entry of the bit and nothing but entries and the index"""
-    allowed = {net for net, _ in site.entries[bit]} | site.index_nets
-    entries = {net for net, _ in site.entries[bit]}
-    good = []
-    frontier = [site.entries[bit][0][0]]
-    seen = set(frontier)
-    for _ in range(16):
-        following = []
-        for net in frontier:
-            for name, pin in netlist.loads.get(net, []):
-                master, pins = netlist.cells[name]
-                if master.startswith(SEQUENTIAL):
-                    continue
-                out = cell_output(netlist, name)
-                if out in seen:
-                    continue
-                seen.add(out)
-                cone = netlist.leaves(out, memo)
-                if cone <= allowed:
-                    following.append(out)
-                    if entries <= cone:
-                        good.append(out)
-        frontier = following
-    # the last such net on the way, which reads the others
-    return good[-1] if good else None
-
-
-def output_polarity(netlist, site, bit, net, rng):
-    seen = set()
-    for index in range(site.size):
-        for _ in range(8):
-            draw = random_draw(rng)
-            env = site.index_env(index)
-            values = []
-            for k, (entry, inverted) in enumerate(site.entries[bit]):
-                env[entry] = draw(entry)
-            picked, inverted = site.entries[bit][index]
-            entry_value = (1 - env[picked]) if inverted else env[picked]
-            seen.add('true' if netlist.value(net, env, {}, draw) == entry_value else 'inverse')
-    if len(seen) != 1:
-        return None
-    return seen.pop()
-
-
-class Oracle:
-    """registers' next state in the patched start netlist against the synthesis of the new RTL, by name"""
-    def __init__(self, start, reference, index_regs, rng, other_indexes=()):
-        self.other_indexes = [(regs, size) for regs, size in other_indexes if regs != index_regs]
-        self.start = start
-        self.reference = reference
-        self.rng = rng
-        self.index_regs = index_regs
-        self.start_leaves = self.leaf_names(start)
-        self.reference_leaves = self.leaf_names(reference)
-        memo = {}
-        index_nets = {start.register_output(r)[0] for r in index_regs}
-        self.targets = []
-        for name, (master, pins) in start.cells.items():
-            if name not in reference.cells:
+                    self.sig[net] = MASK if master.startswith('TIEHI') else 0
+                    self.support[net] = 0
                 continue
-            pin = 'D' if master.startswith(('SDF', 'DFF')) else 'ENA' if master.startswith('ICG') else None
-            if pin and pins.get(pin) and start.leaves(pins[pin], memo) & index_nets:
-                if pin not in reference.cells[name][1]:
-                    fail(f'{name} has no pin {pin} in the reference netlist')
-                self.targets.append((name, pin))
-
-    @staticmethod
-    def leaf_names(netlist):
-        names = {}
-        for name, (master, pins) in netlist.cells.items():
-            if master.startswith(SEQUENTIAL):
-                for pin, net in pins.items():
-                    if pin in ('QN', 'Q', 'GCLK') and net:
-                        names[net] = (name, pin)
-        return names
-
-    def differing(self, targets, values, trials):
-        """the targets whose value differs in some trial; a trial draws one state for all of them"""
-        found = set()
-        self.misses = 0
-        for trial in range(trials):
-            state = {'scan_en': 0}
-            for j, register in enumerate(self.index_regs):
-                state[register] = (values[trial % len(values)] >> j) & 1
-            # the other indexes stay in range, so that only this one's reads are judged
-            for regs, size in self.other_indexes:
-                value = self.rng.randrange(size)
-                for j, register in enumerate(regs):
-                    state[register] = (value >> j) & 1
-
-            def drawer(leaves):
-                def draw(net):
-                    key = leaves.get(net, (net, None))
-                    if key[0] not in state:
-                        state[key[0]] = self.rng.randint(0, 1)
-                    return 1 - state[key[0]] if key[1] == 'QN' else state[key[0]]
-                return draw
-            ours_memo, theirs_memo = {}, {}
-            ours_draw, theirs_draw = drawer(self.start_leaves), drawer(self.reference_leaves)
-            for name, pin in targets:
-                ours = self.start.value(self.start.cells[name][1][pin], {}, ours_memo, ours_draw)
-                theirs = self.reference.value(self.reference.cells[name][1][pin], {}, theirs_memo, theirs_draw)
-                if ours != theirs:
-                    found.add((name, pin))
-                    self.misses += 1
-        return [t for t in targets if t in found]
-
-    def mismatches(self, targets, values, trials):
-        """the number of targets and trials that differ, which falls as a mend that needs several gates comes on"""
-        self.misses = 0
-        self.rng.seed(7)
-        self.differing(targets, values, trials)
-        return self.misses
+            functions = netlist.functions.get(master)
+            if functions is None:
+                fail(f'no Liberty function for {master}')
+            env = {}
+            support = 0
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS:
+                    if net not in self.sig:
+                        fail(f'{name}/{pin}: net {net} has no value')
+                    env[pin] = self.sig[net]
+                    support |= self.support[net]
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    if pin not in functions:
+                        fail(f'no Liberty function for {master} pin {pin}')
+                    self.sig[net] = eval(functions[pin], {}, env) & MASK
+                    self.support[net] = support
 
 
-def forced_pins(netlist, overlay, group):
-    """replaces the net of each pin gated by this index by the level that its gate gives past the end; the gates of
-    other indexes pass their nets, since those indexes stay in range; returns the old nets"""
-    old = {}
-    for (cell, pin), (kind, index) in overlay.items():
-        if index != group:
-            continue
-        old[(cell, pin)] = netlist.cells[cell][1][pin]
-        netlist.cells[cell][1][pin] = "1'b1" if kind == 'or' else "1'b0"
-    return old
+MASK = (1 << SAMPLES) - 1
 
 
-def restore_pins(netlist, old):
-    for (cell, pin), net in old.items():
-        netlist.cells[cell][1][pin] = net
+def popcount(value):
+    return bin(value).count('1')
+
+
+def exercised(value):
+    ones = popcount(value)
+    return ones >= EXERCISED and SAMPLES - ones >= EXERCISED
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
+    parser.add_argument('--reference', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
-    parser.add_argument('--reference', required=True)
+    parser.add_argument('--map', help='where to write which start net stands in for which synthesis net (JSON)')
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
-    rng = random.Random(args.seed)
-
-    netlist = Netlist(read_netlist(args.netlist), read_liberty(args.liberty))
-    memo = {}
+    global SAMPLES, MASK
+    MASK = (1 << SAMPLES) - 1
     report = []
-    gates = {}           # (net, kind, flag) -> new net; kind 'or' takes the out-of-range flag, 'and' the in-range one
-    rewires = []         # (cell, pin, new net key)
-    output_gates = []    # (site, bit, net, kind)
-    flags_needed = set()
-    counts = defaultdict(lambda: defaultdict(int))
-    for name, entry, index, size, width in sites():
-        site = Site(netlist, name, entry, index, size, width)
-        for bit in range(width):
-            legs = leg_cells(netlist, site, bit, memo)
-            wrong = [leg for leg in sorted(legs) if leg_wrong(netlist, site, bit, leg, {}, rng)]
-            if not wrong:
-                counts[name]['right'] += 1
-                continue
-            mends = []
-            for leg in wrong:
-                found = None
-                for size_ in range(1, min(3, len(legs[leg])) + 1):
-                    for chosen in itertools.combinations(legs[leg], size_):
-                        for kinds in itertools.product(('or', 'and'), repeat=size_):
-                            forced = {pin: 1 if kind == 'or' else 0 for pin, kind in zip(chosen, kinds)}
-                            if not leg_wrong(netlist, site, bit, leg, forced, rng):
-                                found = list(zip(chosen, kinds))
-                                break
-                        if found:
-                            break
-                    if found:
-                        break
-                if found is None:
-                    mends = None
-                    break
-                mends += [(leg, pin, kind) for pin, kind in found]
-            if mends is not None:
-                for leg, pin, kind in mends:
-                    net = netlist.cells[leg][1][pin]
-                    gates.setdefault((net, kind, name), None)
-                    rewires.append((leg, pin, (net, kind, name)))
-                flags_needed.add(name)
-                counts[name]['legs'] += 1
-                counts[name]['legs mended'] += len(mends)
-                continue
-            out = read_outputs(netlist, site, bit, memo)
-            if out is None:
-                counts[name]['left to the reference'] += 1
-                continue
-            polarity = output_polarity(netlist, site, bit, out, rng)
-            if polarity is None:
-                fail(f'{name} bit {bit}: the read net {out} is neither the entry nor its inverse')
-            output_gates.append((name, bit, out, 'and' if polarity == 'true' else 'or'))
-            flags_needed.add(name)
-            counts[name]['outputs'] += 1
-        report.append(f'{name}: {width} bits, ' + ', '.join(f'{k} {v}' for k, v in sorted(counts[name].items())))
 
-    # The registers that each index reaches are compared with the synthesis of the new RTL, with the index past
-    # the end and the leg mends above in force. Where some still differ (the set interlock picks, whose entries are
-    # compares and not registers), a select pin in their cones whose gated copy removes differences is added, the
-    # one that removes most first, until none is left.
-    reference = Netlist(read_netlist(args.reference), netlist.functions)
-    group_of = {name: tuple(index) for name, entry, index, size, width in sites()}
-    overlay = {(leg, pin): (key[1], group_of[key[2]]) for leg, pin, key in rewires}
-    index_sets = []
-    for name, entry, index, size, width in sites():
-        if index not in [i for i, _, _ in index_sets]:
-            index_sets.append((index, size, name))
-    extra = []
-    for index, size, name in index_sets:
-        group = tuple(index)
-        oracle = Oracle(netlist, reference, index, rng, [(i, z) for i, z, _ in index_sets])
-        values = list(range(size, 2 ** len(index)))
-        old = forced_pins(netlist, overlay, group)
-        left = oracle.differing(oracle.targets, values, 48)
-        restore_pins(netlist, old)
-        report.append(f'{name} index: {len(oracle.targets)} registers and gates reached, {len(left)} differ '
-                      f'from the reference after the leg mends')
-        index_nets = {netlist.register_output(r)[0] for r in index}
-        cone_size = {}
+    functions = read_liberty(args.liberty)
+    start = Netlist(args.netlist, functions)
+    synth = Netlist(args.reference, functions)
+    print(f'eco-patch: start {len(start.cells)} cells, synthesis {len(synth.cells)} cells', flush=True)
 
-        def size_of(target):
-            if target not in cone_size:
-                cone_size[target] = len(netlist.leaves(netlist.cells[target[0]][1][target[1]], memo))
-            return cone_size[target]
-        def pair_mend(first):
-            near = []
-            frontier = [netlist.cells[first[0]][1][first[1]]]
-            for _ in range(4):
-                following = []
-                for net in frontier:
-                    found = netlist.driver.get(net)
-                    if found is None or netlist.cells[found[0]][0].startswith(SEQUENTIAL):
-                        continue
-                    for k, v in netlist.cells[found[0]][1].items():
-                        if k in OUTPUT_PINS or not v or v.startswith("1'b") or v in near:
-                            continue
-                        if netlist.leaves(v, memo) & index_nets:
-                            near.append(v)
-                        following.append(v)
-                frontier = following
-            near = near[:12]
-            for a, b in itertools.combinations(near, 2):
-                for kinds in itertools.product(('or', 'and'), repeat=2):
-                    trial = dict(overlay)
-                    for net, kind in zip((a, b), kinds):
-                        trial.update({(cell, pin): (kind, group) for cell, pin in netlist.loads[net]})
-                    old = forced_pins(netlist, trial, group)
-                    fixed = not oracle.differing([first], values, 16)
-                    after = oracle.differing(oracle.targets, values, 24) if fixed else None
-                    restore_pins(netlist, old)
-                    if fixed and len(after) < len(left):
-                        return (trial, after, [(a, kinds[0]), (b, kinds[1])])
-            return None
+    rng = random.Random(args.seed)
+    index_registers = {r for _, index, _, _ in SITES for r in index}
+    group_modes = {}
+    values = {}
+    bits = {}
 
-        rejected = set()
-        old = forced_pins(netlist, overlay, group)
-        all_misses = oracle.mismatches(oracle.targets, values, 24)
-        restore_pins(netlist, old)
-        while left:
-            # the registers with the smallest cones first, where a pick's control is found before the data it steers
-            probe = sorted(left, key=size_of)[:16]
-            candidates = set()
-            for cell, pin in probe:
-                stack = [netlist.cells[cell][1][pin]]
-                seen = set()
-                while stack:
-                    net = stack.pop()
-                    if net in seen:
-                        continue
-                    seen.add(net)
-                    found = netlist.driver.get(net)
-                    if found is None or netlist.cells[found[0]][0].startswith(SEQUENTIAL):
-                        continue
-                    master, pins = netlist.cells[found[0]]
-                    inputs = [(k, v) for k, v in pins.items() if k not in OUTPUT_PINS and v and not v.startswith("1'b")]
-                    # a cell that takes the index is a leg of a read, and each of its inputs may take the gate
-                    if not netlist.is_stage(master) and any(netlist.leaves(v, memo) & index_nets for k, v in inputs):
-                        candidates |= {(found[0], k) for k, v in inputs if (found[0], k) not in overlay}
-                    stack += [v for k, v in inputs]
-            scored = []
-            probe_misses = oracle.mismatches(probe, values, 16)
-            # a gate on one pin; gates on whole nets come in pairs below
-            moves = sorted(((cell, pin),) for cell, pin in candidates)
-            for move in moves:
-                for kind in ('or', 'and'):
-                    if (move, kind) in rejected:
-                        continue
-                    old = forced_pins(netlist, {**overlay, **{load: (kind, group) for load in move}}, group)
-                    oracle.rng.seed(7)
-                    remaining = len(oracle.differing(probe, values, 16))
-                    misses = oracle.misses
-                    restore_pins(netlist, old)
-                    if (remaining, misses) < (len(probe), probe_misses):
-                        scored.append((remaining, misses, len(move), move, kind))
-            accepted = False
-            # a gate that mends whole registers comes first; one that only lowers the mismatches comes where none
-            # does, as a mend that needs two gates shows
-            for remaining, misses, _, move, kind in sorted(scored)[:8]:
-                old = forced_pins(netlist, {**overlay, **{load: (kind, group) for load in move}}, group)
-                misses = oracle.mismatches(oracle.targets, values, 24)
-                after = oracle.differing(oracle.targets, values, 48)
-                restore_pins(netlist, old)
-                if len(after) <= len(left) and (len(after), misses) < (len(left), all_misses):
-                    accepted = True
-                    all_misses = misses
-                    break
-                rejected.add((move, kind))
-            if not accepted:
-                # two select nets at once, each gated for all its loads: the nets near the first register left
-                pair = None
-                ordered = sorted(left, key=size_of)
-                for first in [ordered[-1], ordered[len(ordered) // 2], ordered[0]]:
-                    pair = pair or pair_mend(first)
-                if pair:
-                    trial, after, nets = pair
-                    for net, kind in nets:
-                        for cell, pin in netlist.loads[net]:
-                            if (cell, pin) not in overlay:
-                                overlay[(cell, pin)] = (kind, group)
-                                gates.setdefault((net, kind, name), None)
-                                rewires.append((cell, pin, (net, kind, name)))
-                        extra.append(f'net {net} ({kind})')
-                    flags_needed.add(name)
-                    print(f'eco-patch: {name} index: {len(left)} differ, nets {nets} gated, {len(after)} left', flush=True)
-                    old = forced_pins(netlist, overlay, group)
-                    all_misses = oracle.mismatches(oracle.targets, values, 24)
-                    restore_pins(netlist, old)
-                    left = after
+    def leaf_values(key):
+        if key[0] == 'port' and key[1] in CONSTANTS:
+            return MASK if CONSTANTS[key[1]] else 0
+        if key not in values:
+            uniform = key[0] == 'reg' and key[1] in index_registers
+            value = 0
+            for first, last, kind, draws in CLASSES:
+                width = last - first
+                part = rng.getrandbits(width)
+                if kind == 'group' and not uniform:
+                    if key[0] == 'reg':
+                        group = ('reg', re.sub(r'\[\d+\](\$\w+)?$', '', key[1]))
+                    elif key[0] == 'port':
+                        group = ('port', re.sub(r'\[\d+\]$', '', key[1]))
+                    else:
+                        group = key[:2]
+                    if group not in group_modes:
+                        group_modes[group] = (rng.getrandbits(width), rng.getrandbits(width))
+                    level, constant = group_modes[group]
+                    value |= ((part & ~constant) | (level & constant)) << first
                     continue
-                if os.environ.get('ECO_PATCH_DEBUG'):
-                    print(f'eco-patch: {name} index: {len(left)} registers still differ, written anyway', flush=True)
-                    break
-                fail(f'{name} index: {len(left)} registers still differ, such as {left[0][0]}, and no gated pin '
-                     'in their cones lowers that count')
-            print(f'eco-patch: {name} index: {len(left)} differ, {len(move)} pins from {move[0][0]}/{move[0][1]} '
-                  f'gated ({kind}), {len(after)} left', flush=True)
-            for cell, pin in move:
-                overlay[(cell, pin)] = (kind, group)
-                net = netlist.cells[cell][1][pin]
-                gates.setdefault((net, kind, name), None)
-                rewires.append((cell, pin, (net, kind, name)))
-            flags_needed.add(name)
-            extra.append(f'{move[0][0]}/{move[0][1]} and {len(move) - 1} more ({kind})')
-            left = after
-        old = forced_pins(netlist, overlay, group)
-        check = oracle.differing(oracle.targets, values, 64)
-        restore_pins(netlist, old)
-        if check and os.environ.get('ECO_PATCH_DEBUG'):
-            print(f'eco-patch: {name} index: {len(check)} registers differ after the patch, such as {check[0][0]}')
-        elif check:
-            fail(f'{name} index: {len(check)} registers differ from the reference after the patch, such as {check[0][0]}')
-    report.append('pins mended against the reference: ' + (', '.join(extra) if extra else 'none'))
+                for _ in range(0 if uniform else draws - 1):
+                    part = (part & rng.getrandbits(width)) if kind == 'and' else (part | rng.getrandbits(width))
+                value |= part << first
+            values[key] = value
+        return values[key]
 
-    # flags: the in-range flag is the OR of the inverted outputs of the index bits that are all high past the end,
-    # and the out-of-range flag its inverse
-    lines = ['# generated by scripts/eco_patch.py from the start netlist; do not edit',
-             'set block [ord::get_db_block]', 'set db [ord::get_db]',
+    def leaf_bits(key):
+        if key not in bits:
+            bits[key] = 1 << len(bits)
+        return bits[key]
+
+    # a register's value is its state, and its QN output the inverse
+    def start_leaf(key):
+        value = leaf_values(key)
+        return (~value & MASK) if key[0] == 'reg' else value
+
+    # the leaves are keyed the same in both netlists; registers give their QN pin
+    for key in sorted({k for nl in (start, synth) for n in list(nl.driver) + nl.inputs
+                       for k in [nl.leaf_key(n)] if k is not None}, key=str):
+        leaf_values(key)
+        leaf_bits(key)
+
+    one = Simulation(start, start_leaf, leaf_bits)
+    two = Simulation(synth, start_leaf, leaf_bits)
+
+    # index and table masks, and the samples in which each index is in range
+    site_masks = {}
+    for site, index, size, table in SITES:
+        index_bits = 0
+        in_range = 0
+        for j, register in enumerate(index):
+            if ('reg', register) not in bits:
+                fail(f'index register {register} is in neither netlist')
+            index_bits |= bits[('reg', register)]
+        states = [values[('reg', r)] for r in index]
+        for sample in range(SAMPLES):
+            v = sum(((states[j] >> sample) & 1) << j for j in range(len(index)))
+            if v < size:
+                in_range |= 1 << sample
+        table_bits = 0
+        for key, bit in bits.items():
+            if key[0] == 'reg' and table.match(key[1]):
+                table_bits |= bit
+        if not table_bits:
+            fail(f'{site}: no table register matches')
+        site_masks[site] = (index_bits, table_bits, in_range)
+        report.append(f'{site}: index past its end in {SAMPLES - popcount(in_range)} of {SAMPLES} samples')
+
+    points_one = start.points()
+    points_two = synth.points()
+    common = sorted(set(points_one) & set(points_two), key=str)
+    missing = sorted(set(points_two) - set(points_one), key=str)
+    if missing:
+        fail(f'{len(missing)} compare points of the synthesis are not in the start netlist, such as {missing[0]}')
+
+    def apart(sim):
+        result = []
+        for point in common:
+            a = sim.sig[point_net(sim.netlist, point)]
+            b = two.sig[synth.point_net(points_two[point])]
+            if a != b:
+                result.append(point)
+        return result
+
+    def point_net(netlist, point):
+        cell, pin = points_one[point]
+        if cell is None:
+            return pin
+        return netlist.cells[cell][1].get(pin)
+
+    before = apart(one)
+    report.append(f'compare points {len(common)}, apart in the start netlist {len(before)}')
+    print(f'eco-patch: {report[-1]}', flush=True)
+
+    # --- step 1: gating at the read ---
+    cells_new = []          # (name, master, {pin: net}, output pin, output net)
+    rewires = []            # (cell, pin, new net)
+    counter = [0]
+
+    def new_cell(master, inputs, output_pin='Y'):
+        counter[0] += 1
+        name = f'eco_{counter[0]}'
+        net = f'eco_n{counter[0]}'
+        cells_new.append((name, master, dict(inputs), {output_pin: net}))
+        return name, net
+
+    flags = {}
+
+    def flag(site, kind):
+        """the in-range flag of an index (an OR of its high bits' QN outputs), or its inverse"""
+        if (site, kind) in flags:
+            return flags[(site, kind)]
+        _, index, size, _ = next(s for s in SITES if s[0] == site)
+        high = [j for j in range(len(index)) if all((v >> j) & 1 for v in range(size, 2 ** len(index)))]
+        if any(all((v >> j) & 1 for j in high) != (v >= size) for v in range(2 ** len(index))):
+            fail(f'{site}: the indexes past the end are not those whose bits {high} are all high')
+        qn = [start.cells[index[j]][1]['QN'] for j in high]
+        master = {2: 'OR2x2_ASAP7_75t_R', 4: 'OR4x1_ASAP7_75t_R'}[len(qn)]
+        _, inside = new_cell(master, dict(zip('ABCD', qn)))
+        _, outside = new_cell('INVx1_ASAP7_75t_R', {'A': inside})
+        flags[(site, 'in')] = inside
+        flags[(site, 'out')] = outside
+        return flags[(site, kind)]
+
+    # the start netlist as patched so far: a copy of its cells with the patch's cells and moved pins
+    def patched_simulation():
+        net_list = Netlist.__new__(Netlist)
+        net_list.inputs, net_list.outputs = start.inputs, start.outputs
+        net_list.functions = functions
+        net_list.cells = {n: (m, dict(p)) for n, (m, p) in start.cells.items()}
+        for cell, pin, net in rewires:
+            net_list.cells[cell][1][pin] = net
+        for name, master, inputs, outputs in cells_new:
+            pins = dict(inputs)
+            pins.update(outputs)
+            net_list.cells[name] = (master, pins)
+        net_list.driver = {}
+        net_list.loads = defaultdict(list)
+        for name, (master, pins) in net_list.cells.items():
+            for pin, net in pins.items():
+                if is_output(master, pin):
+                    net_list.driver[net] = (name, pin)
+                else:
+                    net_list.loads[net].append((name, pin))
+        return net_list, Simulation(net_list, start_leaf, leaf_bits)
+
+    current, sim = start, one
+    gated = {}
+    banned = set()
+    equal_before = set(common) - set(before)
+    for round_ in range(8):
+        # start nets that the index makes wrong past the end only, keyed by what they give in range
+        found = []
+        by_site = {}
+        for site, (index_bits, table_bits, in_range) in site_masks.items():
+            table = defaultdict(list)
+            for net, support in sim.support.items():
+                if net in gated or net in banned or not (support & index_bits and support & table_bits):
+                    continue
+                value = sim.sig[net]
+                if value & ~in_range & MASK and exercised(value & in_range):
+                    table[(value & in_range, support)].append(net)
+            by_site[site] = table
+        for net, value in two.sig.items():
+            support = two.support[net]
+            for site, (index_bits, table_bits, in_range) in site_masks.items():
+                outside = value & ~in_range & MASK
+                if outside not in (0, ~in_range & MASK) or not support & index_bits:
+                    continue
+                for candidate in by_site[site].get((value & in_range, support), []):
+                    if sim.sig[candidate] == value:
+                        continue
+                    found.append((candidate, site, 'and' if outside == 0 else 'or', net))
+        candidates = {}
+        for net, site, kind, reference in found:
+            candidates.setdefault(net, (site, kind, reference))
+        if not candidates:
+            break
+        # only the first candidates along each path: a candidate behind another waits for a later round
+        behind = {}
+        for name in current.order():
+            master, pins = current.cells[name]
+            reach = any(behind.get(n) or n in candidates for p, n in pins.items() if p not in OUTPUT_PINS)
+            for p, n in pins.items():
+                if p in OUTPUT_PINS:
+                    behind[n] = reach
+        first = sorted(n for n in candidates if not behind.get(n))
+        added = []
+        for net in first:
+            site, kind, reference = candidates[net]
+            loads = list(current.loads.get(net, []))
+            master = 'AND2x2_ASAP7_75t_R' if kind == 'and' else 'OR2x2_ASAP7_75t_R'
+            _, new = new_cell(master, {'A': net, 'B': flag(site, 'in' if kind == 'and' else 'out')})
+            gated[net] = (new, site, kind, loads, reference)
+            for cell, pin in loads:
+                rewires.append((cell, pin, new))
+            added.append(net)
+        current, sim = patched_simulation()
+        now = apart(sim)
+        worse = [p for p in now if p in equal_before]
+        print(f'eco-patch: gating round {round_ + 1}: {len(first)} nets gated, {len(now)} points apart, '
+              f'{len(worse)} made apart', flush=True)
+        if worse:
+            # undo the gates behind the points made apart, and keep those nets from gating
+            cone = set()
+            points_now = current.points()
+            todo = [current.point_net(points_now[p]) for p in worse]
+            while todo:
+                net = todo.pop()
+                if net in cone:
+                    continue
+                cone.add(net)
+                found_driver = current.driver.get(net)
+                if found_driver and current.leaf_key(net) is None:
+                    master, pins = current.cells[found_driver[0]]
+                    todo.extend(n for p, n in pins.items() if p not in OUTPUT_PINS)
+            undo = [n for n in added if n in cone]
+            for net in undo:
+                new, site, kind, loads, reference = gated.pop(net)
+                banned.add(net)
+                rewires[:] = [r for r in rewires if r[2] != new]
+                cells_new[:] = [c for c in cells_new if new not in c[3].values()]
+            current, sim = patched_simulation()
+            now = apart(sim)
+            print(f'eco-patch: {len(undo)} gates undone, {len(now)} points apart', flush=True)
+    after_gating = apart(sim)
+    report.append(f'step 1: {len(gated)} start nets gated at the read, {len(after_gating)} points still apart')
+
+    # --- step 2: cone copy from the synthesis ---
+
+    # A start net is trusted to stand in for a synthesis net unless it lies behind a read past an end that the
+    # patch has not gated: the cells that first bring an index and its table together (the read's legs) give
+    # untrusted nets, and so does every cell with an untrusted input, but a gated read gives a trusted net.
+    def sites_of(support):
+        return {site for site, (i, t, _) in site_masks.items() if support & i and support & t}
+
+    gated_outputs = {v[0] for v in gated.values()}
+    trusted = {}
+    for name in current.order():
+        master, pins = current.cells[name]
+        inputs = [n for p, n in pins.items() if p not in OUTPUT_PINS]
+        before_sites = set().union(*[sites_of(sim.support[n]) for n in inputs]) if inputs else set()
+        inputs_trusted = all(trusted.get(n, True) for n in inputs)
+        for p, n in pins.items():
+            if p in OUTPUT_PINS:
+                here = sites_of(sim.support[n])
+                trusted[n] = (not here or n in gated_outputs
+                              or (inputs_trusted and here <= before_sites))
+    report.append(f'start nets behind an ungated read, not taken: {sum(1 for v in trusted.values() if not v)}')
+    point_names = {p: ':'.join(p[1:]) for p in common}
+    # every point still apart in the simulation, and every point behind an ungated read, takes a copy
+    behind_read = {p for p in common if not trusted.get(point_net(current, p), True)}
+    todo_points = sorted(set(after_gating) | behind_read, key=str)
+    report.append(f'compare points behind an ungated read: {len(behind_read)}, of them apart in the simulation '
+                  f'{len(behind_read & set(after_gating))}; apart and not behind one: '
+                  f'{len(set(after_gating) - behind_read)}')
+    index = defaultdict(list)
+    for net, value in sim.sig.items():
+        if net in ("1'b0", "1'b1") or not exercised(value) or not trusted.get(net, True):
+            continue
+        index[(value, sim.support[net])].append(net)
+    for key in index:
+        index[key].sort(key=lambda n: (len(current.loads.get(n, [])), n))
+
+    realized = {}
+    copied = [0]
+    constants = {}
+
+    def constant(value):
+        if value not in constants:
+            master = 'TIEHIx1_ASAP7_75t_R' if value else 'TIELOx1_ASAP7_75t_R'
+            _, constants[value] = new_cell(master, {}, 'H' if value else 'L')
+        return constants[value]
+
+    def realize(net):
+        key = net
+        if key in realized:
+            return realized[key]
+        if net in ("1'b0", "1'b1"):
+            return constant(net == "1'b1")
+        leaf = synth.leaf_key(net)
+        if leaf is not None:
+            if leaf[0] == 'reg':
+                result = start.cells[leaf[1]][1]['QN']
+            elif leaf[0] == 'port':
+                result = leaf[1]
+            elif leaf[0] == 'macro':
+                result = start.cells[leaf[1]][1][leaf[2]]
+            else:
+                fail(f'synthesis net {net} comes from a clock gate')
+            realized[key] = result
+            return result
+        value, support = two.sig[net], two.support[net]
+        if exercised(value):
+            for candidate in index.get((value, support), []):
+                realized[key] = candidate
+                return candidate
+        name, pin = synth.driver[net]
+        master, pins = synth.cells[name]
+        inputs = {p: realize(n) for p, n in pins.items() if p not in OUTPUT_PINS}
+        outputs = {p: None for p in pins if p in OUTPUT_PINS}
+        counter[0] += 1
+        copy = f'eco_{counter[0]}'
+        for p in outputs:
+            outputs[p] = f'eco_n{counter[0]}_{p}'
+        cells_new.append((copy, master, inputs, outputs))
+        copied[0] += 1
+        for p, n in pins.items():
+            if p in OUTPUT_PINS:
+                realized[n] = outputs[p]
+        return realized[key]
+
+    port_rewires = 0
+    for point in todo_points:
+        target = realize(synth.point_net(points_two[point]))
+        cell, pin = points_one[point]
+        if cell is None:
+            # an output port: its buffer beside the pin takes the new function
+            found_driver = current.driver.get(pin)
+            if not found_driver or not current.cells[found_driver[0]][0].startswith(('BUF', 'HB')):
+                fail(f'output {pin} is not driven by a buffer')
+            cell, pin = found_driver[0], 'A'
+            port_rewires += 1
+        rewires.append((cell, pin, target))
+    current, sim = patched_simulation()
+    final = apart(sim)
+    report.append(f'step 2: {len(todo_points)} compare points take a copy of the synthesis, '
+                  f'{copied[0]} cells copied ({port_rewires} output ports)')
+    report.append(f'after the patch: {len(final)} compare points apart in the simulation')
+    if final:
+        report.append('apart: ' + ', '.join(point_names[p] for p in final[:10]))
+
+    # --- the Tcl ---
+    new_nets = set()
+    for name, master, inputs, outputs in cells_new:
+        new_nets.update(outputs.values())
+    lines = ['# generated by scripts/eco_patch.py: the functional ECO of release 1.2 (doc/plan.rst, Functional ECO)',
+             'set block [ord::get_db_block]',
              'proc eco_cell {name master} {',
-             '  set m [$::db findMaster $master]',
+             '  set m [[ord::get_db] findMaster $master]',
              '  if {$m eq "NULL"} { error "eco: no master $master" }',
              '  return [odb::dbInst_create $::block $m $name]',
              '}',
@@ -615,73 +673,33 @@ def main():
              '  return $term',
              '}',
              'set eco_cells {}', 'set eco_nets {}', 'set eco_rewired {}']
-    count = 0
-
-    def cell(master, inputs, output_name):
-        nonlocal count
-        count += 1
-        name = f'eco_{count}'
+    for name, master, inputs, outputs in cells_new:
+        for net in outputs.values():
+            lines.append(f'lappend eco_nets [eco_net {{{net}}}]')
+    for name, master, inputs, outputs in cells_new:
         lines.append(f'set c [eco_cell {name} {master}]')
-        lines.append(f'lappend eco_cells $c')
-        for pin, net in inputs.items():
-            lines.append(f'[$c findITerm {pin}] connect {net}')
-        lines.append(f'set n [eco_net {output_name}]')
-        lines.append(f'lappend eco_nets $n')
-        lines.append(f'[$c findITerm Y] connect $n')
-        return output_name
-
-    flag_nets = {}
-    for name, entry, index, size, width in sites():
-        if name not in flags_needed:
-            continue
-        site = Site(netlist, name, entry, index, size, width)
-        high = [j for j in range(len(index)) if all((v >> j) & 1 for v in site.out_of_range)]
-        # a range past the end of this kind ends at the top of the index, so it is the bits that are all high there
-        if any(all((v >> j) & 1 for j in high) != (v >= size) for v in range(2 ** len(index))):
-            fail(f'{name}: the indexes past the end are not those whose bits {high} are all high')
-        qn = [site.index[j][0] for j in high]
-        base = index[0].split('[')[0].replace('.', '_')
-        if base in flag_nets:
-            flag_nets[name] = flag_nets[base]
-            continue
-        master = {2: 'OR2x2_ASAP7_75t_R', 4: 'OR4x1_ASAP7_75t_R'}[len(qn)]
-        pins = dict(zip(['A', 'B', 'C', 'D'], [f'[old_net {{{n}}}]' for n in qn]))
-        inside = cell(master, pins, f'eco_{base}_in_range')
-        outside = cell('INVx1_ASAP7_75t_R', {'A': f'[$block findNet {inside}]'}, f'eco_{base}_past_end')
-        flag_nets[base] = (inside, outside)
-        flag_nets[name] = flag_nets[base]
-
-    gated = {}
-    for (net, kind, name) in sorted(gates):
-        inside, outside = flag_nets[name]
-        master = 'OR2x2_ASAP7_75t_R' if kind == 'or' else 'AND2x2_ASAP7_75t_R'
-        flag = outside if kind == 'or' else inside
-        gated[(net, kind, name)] = cell(master, {'A': f'[old_net {{{net}}}]', 'B': f'[$block findNet {flag}]'},
-                                       f'eco_gated_{len(gated) + 1}')
-    for leg, pin, key in rewires:
-        lines.append(f'set t [pin_of {{{leg}}} {pin}]')
+        lines.append('lappend eco_cells $c')
+        for pin, net in list(inputs.items()) + list(outputs.items()):
+            lines.append(f'[$c findITerm {pin}] connect [old_net {{{net}}}]')
+    for cell, pin, net in rewires:
+        lines.append(f'set t [pin_of {{{cell}}} {pin}]')
         lines.append('lappend eco_rewired [[$t getNet] getName]')
-        lines.append(f'$t disconnect')
-        lines.append(f'$t connect [$block findNet {gated[key]}]')
-    for name, bit, net, kind in output_gates:
-        inside, outside = flag_nets[name]
-        master = 'OR2x2_ASAP7_75t_R' if kind == 'or' else 'AND2x2_ASAP7_75t_R'
-        flag = outside if kind == 'or' else inside
-        loads = list(netlist.loads.get(net, []))
-        new = cell(master, {'A': f'[old_net {{{net}}}]', 'B': f'[$block findNet {flag}]'}, f'eco_read_{name}_{bit}')
-        for leg, pin in loads:
-            lines.append(f'set t [pin_of {{{leg}}} {pin}]')
-            lines.append('lappend eco_rewired [[$t getNet] getName]')
-            lines.append('$t disconnect')
-            lines.append(f'$t connect [$block findNet {new}]')
-    lines.append(f'puts "eco: patch of {count} cells, {len(rewires)} leg pins and {len(output_gates)} read outputs"')
+        lines.append('$t disconnect')
+        lines.append(f'$t connect [old_net {{{net}}}]')
+    lines.append(f'puts "eco: patch of {len(cells_new)} cells and {len(rewires)} moved pins"')
     open(args.tcl, 'w').write('\n'.join(lines) + '\n')
+    if args.map:
+        import json
+        json.dump({'realized': [[k, v] for k, v in realized.items()],
+                   'gated': {k: list(v[:3]) + [v[4]] for k, v in gated.items()}}, open(args.map, 'w'))
 
-    report.append(f'new cells {count}: flags {2 * len(set(v for v in flag_nets.values()))}, '
-                  f'gated select nets {len(gated)}, gated read outputs {len(output_gates)}')
-    report.append(f'leg pins moved to gated nets {len(rewires)}')
+    report.append(f'new cells {len(cells_new)}: flags {len(flags)}, read gates {len(gated)}, '
+                  f'copied {copied[0]}, ties {len(constants)}')
+    report.append(f'start pins moved {len(rewires)}')
     open(args.report, 'w').write('\n'.join(report) + '\n')
     print('\n'.join(f'eco-patch: {line}' for line in report))
+    if final:
+        fail(f'{len(final)} compare points are still apart in the simulation')
 
 
 if __name__ == '__main__':
