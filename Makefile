@@ -243,7 +243,7 @@ $(ECO_DIR)/patch.tcl: $(STAMPS)/eco_patch
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --netlist $(START)/final/wue.v --reference $(BUILD)/synth/wue.v \
 	  --liberty $(ECO_LIBERTY) --tcl $@ \
-	  --report $(ECO_DIR)/patch.txt 2>&1 | tee $(ECO_DIR)/patch.log
+	  --report $(ECO_DIR)/patch.txt --map $(ECO_DIR)/map.json 2>&1 | tee $(ECO_DIR)/patch.log
 
 $(BUILD)/final/wue.def: $(STAMPS)/functional_eco
 	mkdir -p $(BUILD)/final

@@ -75,34 +75,114 @@ foreach inst [$block getInsts] {
 # the patch: new cells, new nets and moved pins, as the patch script wrote them
 source $::env(ECO_PATCH)
 
-# Each new cell starts at the middle of the cells on its nets and is then legalized into free sites.
+# Each new cell starts at the middle of its nets, each net counted once at the middle of its placed pins, and is
+# then legalized into free sites. Nets of more than 32 pins (the in-range flags before buffering) are left out
+# of a cell's middle while it has others. Cells whose nets reach no placed cell wait for a later pass, so that a
+# copied cone grows from the start cells that it reads, and two passes over all new cells then even it out.
+proc net_middle {net inst} {
+  set xs {}
+  set ys {}
+  foreach other [$net getITerms] {
+    set peer [$other getInst]
+    if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+    lassign [$peer getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+proc cell_middle {inst} {
+  set small {}
+  set large {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set middle [net_middle $net $inst]
+    if {![llength $middle]} continue
+    if {[llength [$net getITerms]] > 32} {
+      lappend large $middle
+    } else {
+      lappend small $middle
+    }
+  }
+  set points [expr {[llength $small] ? $small : $large}]
+  if {![llength $points]} {
+    return {}
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
 proc place_new {cells} {
-  foreach inst $cells {
-    set xs {}
-    set ys {}
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
-        lassign [$peer getLocation] x y
-        lappend xs $x
-        lappend ys $y
+  set pending $cells
+  set pass 0
+  while {[llength $pending]} {
+    incr pass
+    set found {}
+    set rest {}
+    foreach inst $pending {
+      set middle [cell_middle $inst]
+      if {[llength $middle]} {
+        lappend found $inst $middle
+      } else {
+        lappend rest $inst
       }
     }
-    if {![llength $xs]} {
-      error "eco: [$inst getName] has no placed neighbour"
+    if {![llength $found]} {
+      error "eco: [llength $rest] new cells reach no placed cell, such as [[lindex $rest 0] getName]"
     }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    foreach {inst middle} $found {
+      $inst setLocation {*}$middle
+      $inst setPlacementStatus PLACED
+    }
+    puts "eco: placement pass $pass: [expr {[llength $found] / 2}] new cells placed, [llength $rest] waiting"
+    set pending $rest
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $cells {
+      set middle [cell_middle $inst]
+      $inst setLocation {*}$middle
+    }
   }
 }
 place_new $eco_cells
 detailed_placement
 check_placement
+
+# Electrical repair of the patch before it is routed: the in-range flags and the copied cones' wide nets get
+# buffers. Every start cell and every net that the patch leaves alone is kept from it.
+proc keep_start {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 1
+  }
+  foreach net [touched_nets] {
+    $net setDoNotTouch 0
+  }
+}
+proc release_start {} {
+  foreach inst [$::block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach net $::kept_nets {
+    $net setDoNotTouch 1
+  }
+}
 
 proc touched_nets {} {
   set touched {}
@@ -127,6 +207,15 @@ proc reroute {nets report} {
   global_route -end_incremental -congestion_report_file $::build/reports/${report}_congestion.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::build/reports/${report}_drc.rpt
 }
+keep_start
+estimate_parasitics -placement
+repair_design
+hook repair_design
+detailed_placement
+check_placement
+release_start
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $start_cells]}] new cells after the electrical repair"
+
 set touched [touched_nets]
 puts "eco: [llength $touched] nets touched by the patch"
 reroute $touched functional_eco
