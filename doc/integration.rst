@@ -16,6 +16,28 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Release 1.2
+-----------
+
+Release 1.2 changes the block's function only where a table is read past its
+end: the inbound and ownership skid heads and their set interlock picks, the
+completion queue's head and the word buffer's load now give zero there, as the
+Perthite-WUE plan, section Reads past a table's end, defines. The design never
+makes those indexes, so nothing that the ports can see changes, and the
+locked testbench passes unchanged. The change is taken into the routed layout
+of release 1.1 by a functional ECO (the plan, section Functional ECO): every
+cell of 1.1 keeps its master, place and orientation, new cells go into free
+sites, and only the nets whose pins changed are routed again. For a top:
+
+- The outline, pins, pin order, supplies, blockages and abstract are those of
+  1.1, and sign-off's frozen check holds the ports, pins, pin order, outline,
+  placement and clock tree to 1.1's routed database.
+- The clock tree is 1.1's, so the clock insertion delays and skew that the
+  Clocks section gives stand.
+- The netlist, GDS, SPEF and both timing models are renewed from the ECO's
+  layout. A model's figures move only at ports whose paths the patch touches.
+- The constraints are unchanged.
+
 Outline
 -------
 
