@@ -1,10 +1,10 @@
-Functional ECO of release 1.2, first runs
-=========================================
+Functional ECO of release 1.2, working runs
+==========================================
 
 Release 1.2 defines every read past a table's end as zero and takes the change
 into the routed layout of release 1.1 by a functional ECO (doc/plan.rst,
 Reads past a table's end). This record covers the runs of the working build
-up to commit 7a2395f. No release run of 1.2 has been made.
+up to commit f7d132f; the release run has a record of its own (runs/release_1.2.rst).
 
 Start and RTL
 -------------
@@ -129,17 +129,125 @@ netlist still failed the proof with 128 points apart, and a uniform sampling of
 them), none with every index in range. The sampled search misses what it does
 not draw, in both directions.
 
-No complete patch has been found, so ``make final`` stops at the script, and
-no 1.2 layout, views or sign-off figures exist yet. The next attempt is a patch
-for the picks and the header multiplexer from the structure of their legs, in
-which every entry select of the read is gated at its source, with the proof
-deciding each step.
+None of these three searches found a complete patch, so ``make final`` stopped
+at the script.
+
+Read gating and cone copy (commit f7eca16)
+------------------------------------------
+
+The fourth script compares the two netlists as a whole, not leg by leg. Both
+are simulated on 16,384 shared states in classes (uniform, sparse, dense, and
+grouped, where each group of registers is all 0 or all 1 in half of the
+states), with the index registers always uniform. Step 1 gates, with the
+index's in-range flag, each start net that gives what a synthesis net gives
+wherever the index is in range and differs past the end, where the synthesis
+net is constant; step 2 copies the synthesis's cells for each compare point
+that is still apart, back to start nets that stand in for synthesis nets.
+
+The first runs of the fourth script, each checked by the register-paired proof
+on the start database with the patch applied and no placement (probe runs,
+under 2 minutes each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - New cells
+     - Proof
+   * - 4,096 uniform states, any matching start net taken
+     - 1,132
+     - NOT-EQUIVALENT, 10 points (``granted_corrected``, ``in_held``,
+       ``alloc_onehot_q``, ``alloc_idx_q``)
+   * - Sparse and dense classes added (8,192 states)
+     - 1,117
+     - NOT-EQUIVALENT, 5 points
+   * - The proof's partial states (the leaves that it names) fed back as
+       samples, the rest drawn
+     - 1,114
+     - NOT-EQUIVALENT, 7 points; the partial states did not show the
+       difference again in the simulation
+   * - Points the proof found apart copied without start nets behind an index
+       and its table, two rounds
+     - 1,730 and 2,370
+     - NOT-EQUIVALENT, 2 and 3 points
+   * - The proof's difference waves (complete states) fed back as samples, nine
+       rounds
+     - 1,113 to 1,125
+     - NOT-EQUIVALENT, 1 to 6 points each round
+   * - Grouped class added (16,384 states)
+     - 1,118
+     - NOT-EQUIVALENT, 1 point (``alloc_onehot_q[9]``)
+   * - Only trusted start nets stand in (untrusted: behind a read that step 1
+       did not gate)
+     - 1,231
+     - NOT-EQUIVALENT, 1 point (``granted_corrected[3]``), not apart in the
+       samples
+   * - Every compare point behind an ungated read copied, apart in the samples
+       or not (the committed script)
+     - 1,236
+     - EQUIVALENT
+
+The differences that the proof found each needed the ownership index past its
+end together with a rare compare: a 37-bit match of an inbound header with an
+ownership entry behind a held entry, or a priority chain reaching its far end.
+The samples rarely drew them, and each state fed back mended one stand-in and
+left its neighbours. What closed the patch is structural: which points are
+copied follows from the netlist, not from the samples. The waves replay did
+not stay in the script.
+
+The committed script gives 715 read gates, 8 flag cells and 513 copied cells
+for 157 compare points (155 apart in the samples, 2 more behind an ungated
+read), and moves 1,794 pins of start cells (``build/wue/eco_functional/patch.txt``).
+
+ECO stage on the patch (commit 55317ee)
+---------------------------------------
+
+``make final`` on the working build: the stage placed the 1,236 patch cells in
+two passes, buffered the flags in its electrical repair (20 buffers), routed
+3,024 touched nets, and ran its repair round, since the patch left setup at SS
+at −140.1 ps (total −29.7 ns, 512 endpoints). The round resized 109 patch cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start
+     - ECO of 55317ee
+   * - Worst setup at SS, flow's extraction
+     - +54.4 ps
+     - +8.1 ps (−140.1 ps before the repair round)
+   * - Worst hold at FF, func and shift
+     - +8.4 ps, +8.3 ps
+     - +8.4 ps, +8.3 ps
+   * - Worst setup in shift at SS
+     - +6.29 ns
+     - +6.29 ns
+   * - Router DRC and antenna faults
+     - 0
+     - 0
+   * - Cells added, removed, resized, moved
+     - 
+     - 1,256, 0, 0, 0
+   * - Nets rerouted
+     - 
+     - 3,024
+
+The worst path at SS still runs from ``u_ingress.in_rd[0]`` to the staging write
+word (``stg_wr_word[119]``), and now passes two patch gates: the read gate
+``eco_715`` behind the read's first XNOR and ``eco_719`` on the word's data pin,
+which a later gating round added where the correction, not the read, differed.
+The two cost 67 ps on that path. The repair round's margin of 10 ps was missed
+by 1.9 ps.
+
+``make equivalence-eco`` on that build: the synthesis of the 1.2 RTL against the
+RTL EQUIVALENT, and the final netlist against the synthesis with registers
+paired by name EQUIVALENT (46 s for both). Sign-off's frozen check
+(``signoff run --only frozen``) passed 6 of 6 in 307 s. The abstract and pin
+order written from the ECO's layout equal 1.1's byte for byte; both timing
+models are new.
 
 Open
 ----
 
-- A complete patch for the inbound header, the ownership head and the three
-  picks, proved by ``make equivalence-eco``.
-- The release run of 1.2 and its record.
-- R5-4: the setup margin at SS that the patch leaves.
+- R5-4: the setup margin at SS that the patch leaves (release record).
 - R5-9: the layout of the change against the requirements' rule for an ECO.
