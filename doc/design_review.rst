@@ -254,11 +254,13 @@ in place, and no scan pin moved. The findings are about the patch.
        granted the ownership port, where the 1.2 synthesis grants it in 637 of
        1,024 random states.
      - High
-     - Open. The script's second stage mends, against the 1.2 synthesis,
-       every register that still differs with an index past its end, by gating
-       select pins in its cone, and fails where it can't. It does not yet mend
-       every register: the picks differ only where a 10-bit key matches, which
-       its random states rarely give (runs/eco_1.2.rst).
+     - The patch script was written anew. Reads with an output of their own
+       are gated there, and every compare point behind a read that has none
+       (the picks and the header multiplexer among them) takes a copy of the
+       1.2 synthesis's cells, back to start nets that no ungated read reaches;
+       which points are copied follows from the netlist, not from sampled
+       states. The register-paired proof of the final netlist against the
+       1.2 synthesis is EQUIVALENT (runs/eco_1.2.rst, commit 55317ee).
      - ``make equivalence-eco``
    * - R5-3
      - Nothing in the ECO proved the patch: the script's sampled evaluation
@@ -323,8 +325,12 @@ in place, and no scan pin moved. The findings are about the patch.
        that rare states alone show (a 10-bit key match) can be judged right by
        chance.
      - Low
-     - Open. The register-paired proof, not the script, decides. Its
-       differences come with partial states, so the script can't replay them.
+     - The samples now choose only which start net stands in for a synthesis
+       net, and only among nets that no ungated read reaches; every point
+       behind an ungated read is copied, apart in the samples or not. A
+       grouped class of states makes compares of two tables match. A wrong
+       stand-in that the samples still miss would fail the proof, which
+       decides (runs/eco_1.2.rst).
      - ``make equivalence-eco``
 
 Lesser items
