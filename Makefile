@@ -26,7 +26,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture picture-final equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
+.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
 
 all: place
 
@@ -76,6 +76,13 @@ $(BUILD)/pictures/final.png: $(BUILD)/final/wue.def flow/picture.tcl
 	mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_NETS=Clock PICTURE=$@ openroad -exit flow/picture.tcl
 	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/final_small.png
+
+# the finished design with the functional ECO's patch cells highlighted
+picture-eco: $(BUILD)/pictures/eco.png
+$(BUILD)/pictures/eco.png: $(BUILD)/final/wue.def flow/picture.tcl
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT='eco_*' PICTURE=$@ openroad -exit flow/picture.tcl
+	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/eco_small.png
 
 $(BUILD)/pictures/place.png: $(BUILD)/place.odb flow/picture.tcl
 	mkdir -p $(BUILD)/pictures

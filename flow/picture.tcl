@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and pins, without the grid
+# cells, macros and pins, without the grid; PICTURE_HIGHLIGHT names cells (a pattern) to highlight
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -22,6 +22,10 @@ set view {
     foreach kind $::env(PICTURE_NETS) {
       gui::set_display_controls "Nets/$kind" visible true
     }
+  }
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
   }
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
