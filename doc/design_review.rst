@@ -275,10 +275,17 @@ in place, and no scan pin moved. The findings are about the patch.
    * - R5-4
      - Worst setup at SS on the flow's extraction fell from +54.4 to +11.1 ps,
        and the ten worst paths run through the patch: one in-range flag drives
-       168 gates and about 1,100 pins.
+       168 gates and about 1,100 pins. (First patch; for the released one the
+       flow's figure is +8.1 ps.)
      - Medium
-     - Open. Sign-off's slack check at SS stays the guard, and the worst paths
-       before and after are recorded with the release.
+     - The first patch is replaced; the finding stands for the new one, whose
+       read gates are on every inbound head bit. Sign-off's slack check at SS
+       is the guard: +19.1 ps in the release run of 311be53, against +69.7 ps
+       in 1.1 and the plan's estimated loss of 20 to 45 ps. The worst path
+       passes two read gates, and the ten worst paths before and after are
+       in runs/release_1.2.rst. Recovering the margin would mean gating the
+       staging word's correction once instead of twice, a new patch; listed
+       as open.
      - Sign-off's slack check
    * - R5-5
      - The router changed the wires of 30 nets whose pins the patch left

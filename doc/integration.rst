@@ -35,7 +35,14 @@ sites, and only the nets whose pins changed are routed again. For a top:
 - The clock tree is 1.1's, so the clock insertion delays and skew that the
   Clocks section gives stand.
 - The netlist, GDS, SPEF and both timing models are renewed from the ECO's
-  layout. A model's figures move only at ports whose paths the patch touches.
+  layout. Compared value by value with 1.1's (``scripts/compare_models.py``
+  on the committed models of d904bcc and 311be53), 196 ports of the SS model
+  and 56 of the FF model change by more than 1 ps anywhere in their tables.
+  The largest changes are at ``in_valid`` (76.7 ps at SS, 25.8 ps at FF),
+  ``own_req_valid`` (32.2 and 11.3 ps), ``scan_out[30]`` and a few
+  ``out_data`` and ``in_header`` bits, and the SS model's tables of
+  ``out_data[382]``, ``out_data[450]`` and ``scan_out[40]`` have another
+  size. A top that timed against 1.1's models must time again.
 - The constraints are unchanged.
 
 Outline

@@ -1,5 +1,5 @@
 Functional ECO of release 1.2, working runs
-==========================================
+===========================================
 
 Release 1.2 defines every read past a table's end as zero and takes the change
 into the routed layout of release 1.1 by a functional ECO (doc/plan.rst,

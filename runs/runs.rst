@@ -19,6 +19,29 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 1.2, ``make signoff`` with ``--release`` on a clean checkout
+     - 311be53
+     - GDS, SIGNOFF PASS with the release bars (31 passed, frozen 6 of 6),
+       every own check passing, final DEF as the working build's
+     - +19.1 (sign-off)
+     - 0
+     - +8.0 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,428
+     - release_1.2.rst
+   * - Functional ECO of release 1.2 (read gating and cone copy), working
+       build, whole sign-off with ``--record``
+     - 55317ee to f7d132f, working build
+     - GDS, SIGNOFF PASS with the frozen check 6 of 6; both ECO proofs
+       EQUIVALENT; every own check passing
+     - +19.1 (sign-off; +8.1 on the flow's extraction, start +54.4)
+     - 0
+     - +8.0 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,428
+     - eco_1.2.rst
    * - First functional ECO of release 1.2 on the rebuilt 1.1 layout, working build
      - 88a65bc (patch script before R5-1)
      - GDS inputs; frozen check 6 of 6; the register-paired proof failed (148
