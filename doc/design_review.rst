@@ -324,7 +324,7 @@ in place, and no scan pin moved. The findings are about the patch.
        RTL, start/rtl the 1.1 copy, and the frozen table is in the block's own
        configuration.
      - Medium
-     - None in this release: the job for 1.2 asks for rtl/ to hold the 1.2 RTL
+     - None in this release: the change request for 1.2 asks for rtl/ to hold the 1.2 RTL
        and for the frozen table in the block's configuration. Listed as open.
      -
    * - R5-10
