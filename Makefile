@@ -1,6 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD ?= build/wue
+BUILD ?= build/eco
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -12,11 +12,16 @@ LIBERTY_LVT := $(subst _RVT_,_LVT_,$(LIBERTY_RVT))
 LIBERTY_SLVT := $(subst _RVT_,_SLVT_,$(LIBERTY_RVT))
 LIBERTY_MACROS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-RTL_DIR ?= rtl
-# release 1.1 rebuilt, the start of release 1.2's functional ECO
-START := build/start
-START_RTL := start/rtl
-RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The frozen design is release 1.1, built by the layout flow from rtl/ in build/wue. The release is a functional
+# ECO on its routed database, and its RTL is a copy of rtl/ with the change of eco/ applied (doc/plan.rst,
+# Functional ECO).
+FROZEN := build/wue
+FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
+ECO_CHANGE := eco/reads_past_end.patch
+ECO_RTL := build/eco/rtl
+RTL_DIR ?= $(ECO_RTL)
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
+SIGNOFF_CONFIG := $(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml)
 FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/func.sdc
 
 SHELL := /bin/bash
@@ -28,7 +33,30 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
 
-all: place
+all: frozen
+
+# the release's RTL: a copy of rtl/ with the change applied, its file list for simulation, and its sign-off sources
+RTL_LIST := $(BUILD)/rtl.f
+
+$(ECO_RTL)/.patched: $(FROZEN_RTL) $(ECO_CHANGE)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(dir $(ECO_RTL))
+	cp -r rtl $(ECO_RTL)
+	patch -s -p1 -d $(dir $(ECO_RTL)) --no-backup-if-mismatch < $(ECO_CHANGE)
+	touch $@
+
+$(patsubst rtl/%,$(ECO_RTL)/%,$(FROZEN_RTL)): $(ECO_RTL)/.patched ;
+
+$(RTL_LIST): tb/sim.f $(RTL)
+	mkdir -p $(@D)
+	sed 's|^rtl/|$(RTL_DIR)/|' tb/sim.f > $@
+
+$(dir $(ECO_RTL))design.json: design.json $(ECO_RTL)/.patched
+	sed 's|"rtl/|"$(ECO_RTL)/|' design.json > $@
+	! grep -q '"rtl/' $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/.patched $(dir $(ECO_RTL))design.json
 
 # content stamps
 # A stamp lists the checksums of a step's inputs and settings and is rewritten only when they change, so a step
@@ -133,16 +161,29 @@ $(ECO_EQ_DIR)/pass: $(ECO_EQ_DIR)/reference/pass $(BUILD)/final/wue.def $(ECO_EQ
 	$(call eq_run,$(ECO_EQ_DIR)/final)
 	touch $@
 
-equivalence-eco-bad: $(BUILD)/synth/wue.v $(START)/final/wue.def $(ECO_EQ_JOB)
+equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	rm -rf $(ECO_EQ_DIR)/bad
 	mkdir -p $(ECO_EQ_DIR)/bad/in
 	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
-	WUE_BUILD=$(START) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
+	WUE_BUILD=$(FROZEN) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
 	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
 	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
 	  test $$status -eq 1 || { echo "equivalence-eco-bad: exit $$status, not 1"; exit 1; }
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+
+# no cell of the finished netlist drives nothing, taps, fill and ties aside, and the same on a netlist with one
+# such gate, which it must reject
+.PHONY: check-loadless check-loadless-bad
+
+check-loadless: $(BUILD)/final/wue.def
+	mkdir -p $(BUILD)/loadless
+	python3 scripts/loadless_cells.py --netlist $(BUILD)/final/wue.v | tee $(BUILD)/loadless/loadless.txt
+
+check-loadless-bad:
+	mkdir -p $(BUILD)/loadless
+	! python3 scripts/loadless_cells.py --netlist tests/cases/loadless_bad/wue.v > $(BUILD)/loadless/bad.txt
+	grep '^loadless-cells: u_stale (AND2x2_ASAP7_75t_R) drives nothing' $(BUILD)/loadless/bad.txt
 
 # floorplan and scan targets of the placed design
 CHECK_STAGE ?= place
@@ -159,7 +200,7 @@ check-floorplan-bad:
 
 # constraints and taps before routing
 early: $(BUILD)/$(CHECK_STAGE).odb
-	signoff run signoff/wue.toml --early $(BUILD)/$(CHECK_STAGE).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE).def
 
 # what CI runs: synthesis through global placement, its checks and the equivalence of its netlist
 ci-flow:
@@ -180,14 +221,15 @@ ci-flow:
 	$(MAKE) check-macro-power-bad
 	$(MAKE) check-views-bad
 	$(MAKE) check-clocks-bad
+	$(MAKE) check-loadless-bad
 
 # function checks of sign-off on the RTL: lock, design, bench, mutants and, from RTL freeze on, coverage
 SIGNOFF_JOBS ?= 6
-ci-function:
-	signoff run signoff/wue.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+ci-function: eco-rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 # the test command: function checks beside the layout flow through global placement
-ci:
+ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
 clean:
@@ -219,44 +261,64 @@ $(BUILD)/route.odb: $(STAMPS)/route
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 
-# The finished layout of a release is that of its flow from synthesis on (LAYOUT=flow) or, from release 1.2 on, a
-# functional ECO on the routed layout of release 1.1 (LAYOUT=eco; doc/plan.rst, Functional ECO).
-LAYOUT ?= eco
+# The frozen design's finished layout is that of its flow from synthesis on (LAYOUT=flow). The release's is a
+# functional ECO on that routed layout (LAYOUT=eco; doc/plan.rst, Functional ECO).
+LAYOUT ?= $(if $(filter rtl,$(RTL_DIR)),flow,eco)
 
 ifeq ($(LAYOUT),flow)
 $(BUILD)/final/wue.def: $(STAMPS)/final
 	mkdir -p $(BUILD)/final
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
 else
-# The start is release 1.1 rebuilt from its RTL (start/rtl) and the flow of this repository, whose layout stages
-# are those of 1.1, and must give 1.1's final DEF to the byte (start/final.sha256).
+# The frozen design is rebuilt by its own flow and must give release 1.1's final DEF and netlist to the byte.
 ECO_DIR := $(BUILD)/eco_functional
 
-.PHONY: start
-start: $(START)/final/wue.def
+.PHONY: frozen
+frozen: $(FROZEN)/final/wue.def
 
-$(START)/final/wue.def: FORCE
-	$(MAKE) $@ BUILD=$(START) RTL_DIR=$(START_RTL) LAYOUT=flow
-	sha256sum -c start/final.sha256
+$(FROZEN)/final/wue.def: FORCE
+	$(MAKE) $@ BUILD=$(FROZEN) RTL_DIR=rtl LAYOUT=flow
+	sha256sum -c eco/start.sha256
 
-$(START)/final/wue.v $(START)/final.odb: $(START)/final/wue.def ;
+$(FROZEN)/final/wue.v $(FROZEN)/final.odb $(FROZEN)/final/wue.spef: $(FROZEN)/final/wue.def ;
 
 ECO_LIBERTY := $(LIBERTY_RVT) $(LIBERTY_LVT) $(LIBERTY_SLVT)
-$(eval $(call stamp,eco_patch,$(START)/final/wue.v $(BUILD)/synth/wue.v scripts/eco_patch.py,))
-$(eval $(call stamp,functional_eco,$(START)/final/wue.def $(ECO_DIR)/patch.tcl $(FLOW_LATE) flow/functional_eco.tcl \
+$(eval $(call stamp,start_timing,$(FROZEN)/final/wue.def $(FLOW_LATE) eco/start_timing.tcl,))
+$(eval $(call stamp,eco_patch,$(FROZEN)/final/wue.v $(BUILD)/synth/wue.v $(ECO_DIR)/start_timing.tsv \
+  scripts/eco_patch.py,))
+$(eval $(call stamp,functional_eco,$(FROZEN)/final/wue.def $(ECO_DIR)/patch.tcl $(FLOW_LATE) eco/functional_eco.tcl \
   constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
+
+# slack and arrival at the start's pins, at the slow corner on the flow's extraction
+$(ECO_DIR)/start_timing.tsv: $(STAMPS)/start_timing
+	mkdir -p $(ECO_DIR)
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) ECO_START=$(FROZEN) ECO_TIMING=$@ $(PNR) eco/start_timing.tcl 2>&1 \
+	  | tee $(ECO_DIR)/start_timing.log
 
 $(ECO_DIR)/patch.tcl: $(STAMPS)/eco_patch
 	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py --netlist $(START)/final/wue.v --reference $(BUILD)/synth/wue.v \
-	  --liberty $(ECO_LIBERTY) --tcl $@ \
-	  --report $(ECO_DIR)/patch.txt --map $(ECO_DIR)/map.json 2>&1 | tee $(ECO_DIR)/patch.log
+	python3 scripts/eco_patch.py --netlist $(FROZEN)/final/wue.v --reference $(BUILD)/synth/wue.v \
+	  --timing $(ECO_DIR)/start_timing.tsv --liberty $(ECO_LIBERTY) --tcl $@ \
+	  --report $(ECO_DIR)/patch.txt --map $(ECO_DIR)/map.json --removed $(ECO_DIR)/removed.txt 2>&1 | tee $(ECO_DIR)/patch.log
 
-$(BUILD)/final/wue.def: $(STAMPS)/functional_eco
+# The start cells that the patch removes are except entries of the ECO's [frozen] table, in a file that its
+# configuration includes; the committed file must be the patch's own (make eco-removed renews it).
+ECO_REMOVED := eco/removed_cells.toml
+
+$(ECO_DIR)/removed_cells.toml: $(ECO_DIR)/patch.tcl scripts/frozen_except.py
+	python3 scripts/frozen_except.py --removed $(ECO_DIR)/removed.txt --out $@
+
+.PHONY: eco-removed
+eco-removed: $(ECO_DIR)/removed_cells.toml
+	cp $< $(ECO_REMOVED)
+
+$(BUILD)/final/wue.def: $(STAMPS)/functional_eco $(ECO_DIR)/removed_cells.toml
 	mkdir -p $(BUILD)/final
-	sha256sum -c start/final.sha256
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(START) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	  $(PNR) flow/functional_eco.tcl 2>&1 | tee $(BUILD)/final.log
+	sha256sum -c eco/start.sha256
+	cmp $(ECO_DIR)/removed_cells.toml $(ECO_REMOVED) \
+	  || { echo 'eco: $(ECO_REMOVED) is not the patch'"'"'s list of removed cells; make eco-removed renews it'; exit 1; }
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FROZEN) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  $(PNR) eco/functional_eco.tcl 2>&1 | tee $(BUILD)/final.log
 endif
 
 $(BUILD)/final/wue.gds: $(BUILD)/final/wue.def flow/gds.py
@@ -273,16 +335,16 @@ RESET_X_SEED ?= 1
 
 .PHONY: check-reset-x check-reset-x-bad check-scan check-scan-bad
 
-check-reset-x:
+check-reset-x: $(RTL_LIST)
 	mkdir -p $(RESET_X_DIR)
-	{ sed '/^tb\//d' tb/sim.f; echo tests/reset_x/wue_reset_x_tb.sv; } > $(RESET_X_DIR)/sim.f
+	{ sed '/^tb\//d' $(RTL_LIST); echo tests/reset_x/wue_reset_x_tb.sv; } > $(RESET_X_DIR)/sim.f
 	$(call simulate,$(RESET_X_DIR)/sim.f,wue_reset_x_tb,$(RESET_X_SEED)) 2>&1 | tee $(RESET_X_DIR)/sim.log
 
 # the same on a copy of the RTL whose in_ready has no reset, which it must reject
-check-reset-x-bad:
+check-reset-x-bad: $(RTL)
 	rm -rf $(RESET_X_DIR)/bad
 	mkdir -p $(RESET_X_DIR)/bad
-	cp -r rtl $(RESET_X_DIR)/bad/
+	cp -r $(RTL_DIR) $(RESET_X_DIR)/bad/rtl
 	patch -s -p1 -d $(RESET_X_DIR)/bad < tests/cases/reset_x_bad/in_ready_no_reset.patch
 	{ sed -e '/^tb\//d' -e 's|^rtl/|$(RESET_X_DIR)/bad/rtl/|' tb/sim.f; echo tests/reset_x/wue_reset_x_tb.sv; } > $(RESET_X_DIR)/bad/sim.f
 	! $(call simulate,$(RESET_X_DIR)/bad/sim.f,wue_reset_x_tb,$(RESET_X_SEED)) > $(RESET_X_DIR)/bad/sim.log 2>&1
@@ -419,7 +481,7 @@ check-abstract: $(VIEWS)/wue.lef
 # Port timing of the routed layout, one session a corner. The first reads sign-off's libraries, parasitics and
 # constraints and must give sign-off's slack at every endpoint. The second reads the flow's parasitics, which the
 # models were written from. Both read sign-off's copy of the flop libraries, as sign-off does.
-SIGNOFF_OUT ?= build/signoff/wue
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 PORT_TIMING := $(BUILD)/port_timing
 TIMING_LEF := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
@@ -588,9 +650,9 @@ check-macro-power-bad:
 	  $(POWER_DIR)/bad/macro_power.txt
 
 # window times from the workload run on the RTL
-$(POWER_DIR)/workload.log: $(RTL) $(BENCH_FILES)
+$(POWER_DIR)/workload.log: $(RTL_LIST) $(BENCH_FILES)
 	mkdir -p $(POWER_DIR)
-	$(call simulate,tb/sim.f,wue_tb,1) +test=workload > $@
+	$(call simulate,$(RTL_LIST),wue_tb,1) +test=workload > $@
 
 $(POWER_DIR)/sim.f: $(BUILD)/final/wue_logic.v $(SCAN_DIR)/cells.v tb/sim.f
 	{ printf '%s\n' $(SCAN_DIR)/cells.v $(PLATFORM)/verilog/stdcell/empty.v models/fakeram_256x128.sv \
@@ -619,9 +681,9 @@ LATENCY_SEED ?= 1
 
 .PHONY: check-latency check-latency-bad
 
-check-latency:
+check-latency: $(RTL_LIST)
 	mkdir -p $(LATENCY_DIR)
-	{ cat tb/sim.f; echo tb/wue_latency_monitor.sv; } > $(LATENCY_DIR)/sim.f
+	{ cat $(RTL_LIST); echo tb/wue_latency_monitor.sv; } > $(LATENCY_DIR)/sim.f
 	$(call simulate,$(LATENCY_DIR)/sim.f,wue_tb,$(LATENCY_SEED)) +test=workload 2>&1 | tee $(LATENCY_DIR)/workload.log
 	$(call simulate,$(LATENCY_DIR)/sim.f,wue_tb,$(LATENCY_SEED)) +test=random +seed=1 2>&1 | tee $(LATENCY_DIR)/random.log
 	python3 scripts/latency.py $(LATENCY_DIR)/workload.log $(LATENCY_DIR)/random.log | tee $(LATENCY_DIR)/latency.txt
@@ -645,10 +707,10 @@ GATING_FILES := $(addprefix tests/gating/,wue_gating_pkg.sv wue_gating_count.sv 
 
 .PHONY: check-gating check-gating-bad
 
-check-gating:
+check-gating: $(RTL_LIST)
 	mkdir -p $(GATING_DIR)
 	rm -f $(GATING_DIR)/workload.trace
-	{ cat tb/sim.f; printf '%s\n' $(GATING_FILES); } > $(GATING_DIR)/sim.f
+	{ cat $(RTL_LIST); printf '%s\n' $(GATING_FILES); } > $(GATING_DIR)/sim.f
 	$(call simulate,$(GATING_DIR)/sim.f,wue_tb,$(GATING_SEED)) +test=workload \
 	  +gating_trace=$(GATING_DIR)/workload.trace 2>&1 | tee $(GATING_DIR)/workload.log
 	$(call simulate,$(GATING_DIR)/sim.f,wue_tb,$(GATING_SEED)) +test=random +seed=1 2>&1 | tee $(GATING_DIR)/random.log
@@ -673,12 +735,12 @@ GATING_FAULT_staging_request := s/= stg_wr_en | stg_rd_en;/= ~(stg_wr_en | stg_r
 GATING_SOURCE_lookup_request := wue_lookup.sv
 GATING_FAULT_lookup_request := /assign gate_request =/s/;/ | 1'b1;/
 
-$(GATING_BAD)/%/sim.f: FORCE
+$(GATING_BAD)/%/sim.f: $(RTL) FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/
+	cp -r $(RTL_DIR) $(@D)/rtl
 	sed -i "$(GATING_FAULT_$*)" $(@D)/rtl/$(GATING_SOURCE_$*)
-	! cmp -s rtl/$(GATING_SOURCE_$*) $(@D)/rtl/$(GATING_SOURCE_$*)
+	! cmp -s $(RTL_DIR)/$(GATING_SOURCE_$*) $(@D)/rtl/$(GATING_SOURCE_$*)
 	{ sed 's|^rtl/|$(@D)/rtl/|' tb/sim.f; printf '%s\n' $(GATING_FILES); } > $@
 
 check-gating-bad: $(addprefix $(GATING_BAD)/,$(addsuffix /sim.f,macro_gate bank_gate regs_request staging_request \
@@ -747,9 +809,9 @@ signoff:
 	exit $$status
 
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run:
+signoff-run: eco-rtl
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/wue.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
 # worst setup path of each mode at SS and worst hold path at FF, from the sign-off run's reports
 worst-paths:
@@ -757,7 +819,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco equivalence-eco-bad own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
+own-checks: equivalence-eco equivalence-eco-bad check-loadless own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final

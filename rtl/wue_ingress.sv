@@ -150,24 +150,11 @@ module wue_ingress
   logic [47:0]  in_head_header;
   logic [50:0]  own_head;
 
-  // The read pointers stay below DEPTH from reset on; a read past the end gives zero, as a one-hot AND-OR read
-  // gives it, since the netlist is compared from every state.
-  always_comb begin
-    in_head_data = '0;
-    in_head_check = '0;
-    in_head_byte_en = '0;
-    in_head_header = '0;
-    own_head = '0;
-    if (int'(in_rd) < DEPTH) begin
-      in_head_data = in_entry_data[in_rd];
-      in_head_check = in_entry_check[in_rd];
-      in_head_byte_en = in_entry_byte_en[in_rd];
-      in_head_header = in_entry_header[in_rd];
-    end
-    if (int'(own_rd) < DEPTH) begin
-      own_head = own_entry[own_rd];
-    end
-  end
+  assign in_head_data = in_entry_data[in_rd];
+  assign in_head_check = in_entry_check[in_rd];
+  assign in_head_byte_en = in_entry_byte_en[in_rd];
+  assign in_head_header = in_entry_header[in_rd];
+  assign own_head = own_entry[own_rd];
 
   // inbound check and correction of the head
   logic [511:0] corrected_data;
@@ -226,16 +213,9 @@ module wue_ingress
         end
       end
     end
-    write_held = 1'b0;
-    own_held = 1'b0;
-    own_conflict_early = 1'b0;
-    if (int'(in_rd) < DEPTH) begin
-      write_held = in_entry_blocked[in_rd];
-    end
-    if (int'(own_rd) < DEPTH) begin
-      own_held = own_entry_blocked[own_rd];
-      own_conflict_early = own_entry_conflict[own_rd];
-    end
+    write_held = in_entry_blocked[in_rd];
+    own_held = own_entry_blocked[own_rd];
+    own_conflict_early = own_entry_conflict[own_rd];
   end
 
   // arbitration, alternating when both ports can go

@@ -683,39 +683,17 @@ module wue_tracker
     end
   end
 
-  // Reads past the end of a table give zero, as a one-hot AND-OR read gives it. The queue's read pointer and the
-  // head index stay below N from reset on, but the netlist is compared from every state.
-  logic [IW-1:0] queue_head;
-  logic [2:0]    head_writer;
-  logic [1:0]    head_status;
-  logic [7:0]    head_home_tag;
-
-  always_comb begin
-    queue_head = '0;
-    head_writer = '0;
-    head_status = '0;
-    head_home_tag = '0;
-    if (int'(queue_rd) < N) begin
-      queue_head = queue_slot[queue_rd];
-    end
-    if (int'(head_idx_q) < N) begin
-      head_writer = writer[head_idx_q];
-      head_status = status[head_idx_q];
-      head_home_tag = home_tag[head_idx_q];
-    end
-  end
-
   always_ff @(posedge unit_clk) begin
     if (queue_push) begin
       queue_slot[queue_wr] <= push_idx_q;
     end
     if (queue_pop) begin
-      head_idx_q <= queue_head;
+      head_idx_q <= queue_slot[queue_rd];
     end else if (queue_bypass) begin
       head_idx_q <= push_idx_q;
     end
     if (word_push) begin
-      word_buffer[word_wr] <= {head_idx_q, head_writer, head_status, head_home_tag};
+      word_buffer[word_wr] <= {head_idx_q, writer[head_idx_q], status[head_idx_q], home_tag[head_idx_q]};
     end
     if (cpl_advance) begin
       {cpl_idx_q, cpl_word_q} <= word_buffer[word_rd];

@@ -40,14 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Release 1.2 is a functional ECO on the routed layout of release 1.1, rebuilt from its RTL and flow (doc/plan.rst,
-# Functional ECO). The patch adds cells and moves pins of start cells to new nets; no start cell moves, goes or
-# changes its master.
-[frozen]
-start = "build/start/final/wue.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the reads past a table's end are defined as zero by an ECO on the signed-off layout of release 1.1"
-
 # sustained window of the workload run gives the activity for power
 [power]
 workload = "test=workload"
