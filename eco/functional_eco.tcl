@@ -1,6 +1,3 @@
-# Functional ECO of release 1.2 on the routed database of release 1.1 (doc/plan.rst, Functional ECO).
-# Every start cell keeps its master, place and orientation; the patch's cells are placed into the gaps that the
-# fill leaves, the nets that the patch touches are repaired and routed again, and the fill is put back.
 source flow/common.tcl
 source flow/corners.tcl
 set start $::env(ECO_START)
@@ -10,7 +7,7 @@ routing_layers
 # the database read must be the start whose DEF has release 1.1's checksum
 file mkdir $build/eco_functional
 write_def $build/eco_functional/start.def
-set expected [lindex [split [string trim [exec grep {final/wue.def} start/final.sha256]]] 0]
+set expected [lindex [split [string trim [exec grep {final/wue.def} eco/start.sha256]]] 0]
 set actual [lindex [exec sha256sum $build/eco_functional/start.def] 0]
 if {$actual ne $expected} {
   error "eco: the start database gives DEF $actual, not release 1.1's $expected"
@@ -74,6 +71,56 @@ foreach inst [$block getInsts] {
 
 # the patch: new cells, new nets and moved pins, as the patch script wrote them
 source $::env(ECO_PATCH)
+
+# Start cells that drive nothing after the patch go, with the nets that they alone drove. A listed cell that still
+# drives a load stops the stage.
+set removed_nets 0
+set removed_outputs {}
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no start cell $name to remove"
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL" || ![$term isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {[lsearch -exact $eco_removed [$peer getName]] < 0} {
+        error "eco: $name still drives [$peer getName]/[[$other getMTerm] getName]"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      error "eco: $name still drives a port"
+    }
+    lappend removed_outputs [$net getName]
+  }
+  odb::dbInst_destroy $inst
+}
+foreach name [lsort -unique $removed_outputs] {
+  set net [$block findNet $name]
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  }
+}
+puts "eco: [llength $eco_removed] start cells removed with $removed_nets nets"
+
+# Each pin of a start cell that is on a start net after the patch must stay on it: repairs may buffer only the
+# patch's own nets.
+proc start_pin_nets {} {
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set pins "[$inst getName]/[[$term getMTerm] getName]" [$net getName]
+    }
+  }
+  return $pins
+}
+set patched_pins [start_pin_nets]
 
 # Each new cell starts at the middle of its nets, each net counted once at the middle of its placed pins, and is
 # then legalized into free sites. Nets of more than 32 pins (the in-range flags before buffering) are left out
@@ -154,11 +201,85 @@ proc place_new {cells} {
   }
 }
 place_new $eco_cells
+
+# A wide net of the patch (the in-range flags, the buffered index bits) gets a tree of strong buffers: its sinks
+# are halved along the longer side of their box until each group has at most 16, and each group takes a buffer at
+# its middle. Electrical repair alone strings buffers one after another on such a net, which leaves its far end
+# late.
+set tree_buffers 0
+proc sink_middle {terms} {
+  set x 0.0
+  set y 0.0
+  foreach term $terms {
+    set box [[$term getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $terms])}] [expr {round($y / [llength $terms])}]]
+}
+proc split_sinks {terms} {
+  if {[llength $terms] <= 16} {
+    return [list $terms]
+  }
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    set box [[$term getInst] getBBox]
+    lappend xs [list $term [expr {[$box xMin] + [$box xMax]}]]
+    lappend ys [list $term [expr {[$box yMin] + [$box yMax]}]]
+  }
+  set xs [lsort -integer -index 1 $xs]
+  set ys [lsort -integer -index 1 $ys]
+  set order [expr {[lindex $xs end 1] - [lindex $xs 0 1] > [lindex $ys end 1] - [lindex $ys 0 1] ? $xs : $ys}]
+  set half [expr {[llength $order] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $order 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 0]
+  }
+  foreach item [lrange $order $half end] {
+    lappend high [lindex $item 0]
+  }
+  return [concat [split_sinks $low] [split_sinks $high]]
+}
+proc fanout_tree {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks $term
+    }
+  }
+  if {[llength $sinks] <= 16} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  foreach group [split_sinks $sinks] {
+    incr ::tree_buffers
+    set buffer [odb::dbInst_create $::block $master eco_tree_$::tree_buffers]
+    set branch [odb::dbNet_create $::block eco_tree_n$::tree_buffers]
+    $branch setSigType SIGNAL
+    foreach term $group {
+      $term disconnect
+      $term connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}[sink_middle $group]
+    $buffer setPlacementStatus PLACED
+  }
+  fanout_tree $net
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $start_pins [$net getName]]} {
+    fanout_tree $net
+  }
+}
+puts "eco: $tree_buffers buffers in the trees of the patch's wide nets"
 detailed_placement
 check_placement
 
 # Electrical repair of the patch before it is routed: the in-range flags and the copied cones' wide nets get
-# buffers. Every start cell and every net that the patch leaves alone is kept from it.
+# buffers. Every start cell and every start net is kept from it, so it can only size and buffer the patch's nets.
 proc keep_start {} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_cells [$inst getName]]} {
@@ -166,10 +287,7 @@ proc keep_start {} {
     }
   }
   foreach net [$::block getNets] {
-    $net setDoNotTouch 1
-  }
-  foreach net [touched_nets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [dict exists $::start_pins [$net getName]]
   }
 }
 proc release_start {} {
@@ -207,14 +325,32 @@ proc reroute {nets report} {
   global_route -end_incremental -congestion_report_file $::build/reports/${report}_congestion.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::build/reports/${report}_drc.rpt
 }
+# The touched nets are routed globally first, and repaired against those routes as the layout flow repairs after
+# its global route.
 keep_start
-estimate_parasitics -placement
+set touched [touched_nets]
+global_route -start_incremental
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/functional_eco_global_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 hook repair_design
 detailed_placement
 check_placement
+global_route -end_incremental -congestion_report_file $build/reports/functional_eco_repaired_congestion.rpt
 release_start
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $start_cells]}] new cells after the electrical repair"
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "eco: $new_cells new cells after the electrical repair"
 
 set touched [touched_nets]
 puts "eco: [llength $touched] nets touched by the patch"
@@ -239,17 +375,7 @@ foreach scene [get_scenes] {
   }
 }
 if {$failing} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 1
-  }
-  foreach net $touched {
-    $net setDoNotTouch 0
-  }
+  keep_start
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -329,14 +455,30 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
+set unlisted 0
 foreach name [dict keys $start_cells] {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
-    puts "eco: start cell $name removed"
+    if {[lsearch -exact $eco_removed $name] < 0} {
+      incr unlisted
+      puts "eco: start cell $name removed, which the patch does not list"
+    }
   }
 }
-if {$moved || $resized || $removed} {
-  error "eco: $moved start cells moved, $resized resized and $removed removed"
+if {$moved || $resized || $unlisted || $removed != [llength $eco_removed]} {
+  error "eco: $moved start cells moved, $resized resized, $removed removed of [llength $eco_removed] listed"
+}
+set moved_pins 0
+dict for {pin net} [start_pin_nets] {
+  if {![dict exists $patched_pins $pin]} continue
+  set before [dict get $patched_pins $pin]
+  if {$net ne $before && [dict exists $start_pins $before]} {
+    incr moved_pins
+    puts "eco: start pin $pin moved from start net $before to $net"
+  }
+}
+if {$moved_pins} {
+  error "eco: $moved_pins start pins left their start nets in the repairs"
 }
 set touched [touched_nets]
 puts "eco: $added cells added, [llength $touched] nets rerouted"

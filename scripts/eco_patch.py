@@ -1,32 +1,6 @@
 #!/usr/bin/env python3
-"""Gate-level patch of the functional ECO of release 1.2 (doc/plan.rst, Functional ECO), found by comparing the
-start netlist with a synthesis of the 1.2 RTL, written as Tcl for the layout tool with a report.
-
-Both netlists are simulated on the same states: every register, memory output and input port takes the same
-value in both by name, scan_en is 0, and each net gets a signature of SAMPLES bits. The states are drawn in
-classes (CLASSES): uniform, sparse, dense, and by group, where all registers of a group are 0 or 1 together, so
-that the compares of two tables match often; the index registers are always uniform. A compare point is a
-register's data pin, a clock gate's enable, a memory's input pin or an output port. The patch has two steps.
-
-1. Gating at the read: a start net that gives what a net of the synthesis gives wherever a read's index is in
-   range, and differs past its end, where the synthesis net is constant, is gated there (AND with the in-range
-   flag, or OR with its inverse) and all its loads move to the gated copy. Only the first such nets along each
-   path are gated in a round, and rounds go on until no candidate is left; a round that makes a compare point
-   apart that was equal before is undone for the nets behind that point.
-2. Cone copy: a start net is untrusted if it lies behind a read past an end that step 1 did not gate: the cells
-   that first bring an index and its table together give untrusted nets, and so does every cell with an
-   untrusted input, while a gated read gives a trusted net. Every compare point that is still apart in the
-   simulation, or whose net is untrusted, takes its function from a copy of the synthesis's cells, back to
-   trusted start nets that stand in for a synthesis net: the same signature, the same registers, memories and
-   ports behind them, and exercised (at least EXERCISED ones and zeros).
-
-No start cell is removed or resized. The signatures only choose the patch; the register-paired proof of the
-final netlist against the synthesis (make equivalence-eco) decides.
-
-Usage: eco_patch.py --netlist START.v --reference SYNTH.v --liberty LIB... --tcl PATCH.tcl --report REPORT.txt
-       [--map MAP.json]
-"""
 import argparse
+from itertools import combinations, product
 import gzip
 import random
 import re
@@ -47,6 +21,16 @@ OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
 MACROS = ('fakeram', 'fakeregfile')
 PHYSICAL = ('FILLER', 'TAPCELL', 'DECAP')
 CONSTANTS = {'scan_en': 0}
+# cost model of a read gate, ps: one gate's delay, and the delay of the in-range flag (its gate and buffer tree) and
+# of a buffered index bit behind the index register's output
+GATE_PS = 30.0
+FLAG_PS = 130.0
+BIT_PS = 100.0
+# the legs of an index bit that cost most, below this, are driven by a buffer of their own without a tree
+FAST_SINKS = 16
+FAST_BELOW_PS = 60.0
+# a copied cone never loads a start net with less slack than this, ps; it reads a clone of the net's driver
+CLONE_BELOW_PS = 150.0
 
 
 def fail(message):
@@ -291,6 +275,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--reference', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--timing', required=True, help='arrival, required time and slack of the start\'s pins (TSV)')
+    parser.add_argument('--removed', help='where to write the start cells that the patch removes, one a line')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--map', help='where to write which start net stands in for which synthesis net (JSON)')
@@ -301,6 +287,17 @@ def main():
     report = []
 
     functions = read_liberty(args.liberty)
+    timing = {}
+    with open(args.timing) as table:
+        if next(table).split('\t')[0] != 'pin':
+            fail(f'{args.timing}: no header line')
+        for line in table:
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 4:
+                fail(f'{args.timing}: line not understood: {line.strip()}')
+            timing[fields[0].replace('\\[', '[').replace('\\]', ']')] = tuple(float(f) for f in fields[1:])
+    if not timing:
+        fail(f'{args.timing}: no pins')
     start = Netlist(args.netlist, functions)
     synth = Netlist(args.reference, functions)
     print(f'eco-patch: start {len(start.cells)} cells, synthesis {len(synth.cells)} cells', flush=True)
@@ -421,7 +418,7 @@ def main():
     flags = {}
 
     def flag(site, kind):
-        """the in-range flag of an index (an OR of its high bits' QN outputs), or its inverse"""
+        """the in-range flag of an index (an OR of its high bits' QN outputs), or its inverse behind it"""
         if (site, kind) in flags:
             return flags[(site, kind)]
         _, index, size, _ = next(s for s in SITES if s[0] == site)
@@ -429,12 +426,37 @@ def main():
         if any(all((v >> j) & 1 for j in high) != (v >= size) for v in range(2 ** len(index))):
             fail(f'{site}: the indexes past the end are not those whose bits {high} are all high')
         qn = [start.cells[index[j]][1]['QN'] for j in high]
-        master = {2: 'OR2x2_ASAP7_75t_R', 4: 'OR4x1_ASAP7_75t_R'}[len(qn)]
-        _, inside = new_cell(master, dict(zip('ABCD', qn)))
-        _, outside = new_cell('INVx1_ASAP7_75t_R', {'A': inside})
-        flags[(site, 'in')] = inside
-        flags[(site, 'out')] = outside
+        if kind == 'in':
+            master = {2: 'OR2x2_ASAP7_75t_SL', 4: 'OR4x1_ASAP7_75t_SL'}[len(qn)]
+            _, flags[(site, kind)] = new_cell(master, dict(zip('ABCD', qn)))
+        else:
+            _, flags[(site, kind)] = new_cell('INVx2_ASAP7_75t_SL', {'A': flag(site, 'in')})
         return flags[(site, kind)]
+
+    def pin_timing(cell, pin):
+        return timing.get(f'{cell}/{pin}')
+
+    def net_slack(net):
+        found = start.driver.get(net)
+        if found is None:
+            return float('inf')
+        found = pin_timing(*found)
+        return found[2] if found else float('inf')
+
+    def net_arrival(net):
+        found = start.driver.get(net)
+        if found is None:
+            return 0.0 if net in start.inputs else float('inf')
+        found = pin_timing(*found)
+        return found[0] if found else float('inf')
+
+    # the flag's arrival: the latest index register output plus the flag's gate and tree
+    flag_arrival = {}
+    for site, index, _, _ in SITES:
+        arrivals = [pin_timing(register, 'QN') for register in index]
+        if None in arrivals:
+            fail(f'{site}: an index register has no timing')
+        flag_arrival[site] = max(a[0] for a in arrivals) + FLAG_PS
 
     # the start netlist as patched so far: a copy of its cells with the patch's cells and moved pins
     def patched_simulation():
@@ -458,11 +480,106 @@ def main():
                     net_list.loads[net].append((name, pin))
         return net_list, Simulation(net_list, start_leaf, leaf_bits)
 
+    # The cheapest point to give a read output its constant past the end: None for the output itself, or the legs
+    # of its driver, each with the value that it is forced to there. Legs come from the table alone and selects
+    # from the index alone; the forced legs must give the constant in every sample past the end.
+    leg_gates = {}
+
+    def gating_point(net, site, kind):
+        index_bits, table_bits, in_range = site_masks[site]
+        outside = ~in_range & MASK
+        cell, output = current.driver[net]
+        master, pins = current.cells[cell]
+        if cell not in start.cells or not functions.get(master) or len(functions[master]) != 1:
+            return None
+        legs = []
+        for pin, leg in pins.items():
+            if pin in OUTPUT_PINS:
+                continue
+            support = sim.support[leg]
+            if support & index_bits and support & table_bits:
+                return None
+            if support & table_bits:
+                legs.append(pin)
+        output_timing = pin_timing(cell, output)
+        if not legs or output_timing is None:
+            return None
+        want = (sim.sig[net] & in_range) | (outside if kind == 'or' else 0)
+        env = {p: sim.sig[n] for p, n in pins.items() if p not in OUTPUT_PINS}
+        # A leg is forced by an AND or an OR with the in-range flag or its inverse, or with one bit of the index
+        # where the cell's own selects already set the other indexes apart: a bit is a buffered register output,
+        # and arrives before the flag.
+        index = next(s[1] for s in SITES if s[0] == site)
+        options = [('and', ('flag', 'in'), in_range), ('or', ('flag', 'out'), outside)]
+        for bit in range(len(index)):
+            low = one.sig[start.cells[index[bit]][1]['QN']]
+            for high, value in ((0, low), (1, ~low & MASK)):
+                options += [('and', ('bit', bit, high), value), ('or', ('bit', bit, high), value)]
+        best = None
+        for size in range(1, min(2, len(legs)) + 1):
+            for chosen in combinations(legs, size):
+                for picks in product(options, repeat=size):
+                    trial = dict(env)
+                    for pin, (operation, source, value) in zip(chosen, picks):
+                        trial[pin] = (env[pin] & value) if operation == 'and' else (env[pin] | value)
+                    if eval(functions[master][output], {}, trial) & MASK != want:
+                        continue
+                    costs = []
+                    for pin, (operation, source, value) in zip(chosen, picks):
+                        found = pin_timing(cell, pin)
+                        if found is None:
+                            break
+                        arrival, required, _ = found
+                        costs.append(required - max(arrival, source_arrival(site, source)) - GATE_PS)
+                    else:
+                        if best is None or min(costs) > best[0]:
+                            best = (min(costs), [(pin, pick[0], pick[1]) for pin, pick in zip(chosen, picks)])
+            if best is not None:
+                break
+        if best is None or best[0] <= output_timing[2] - GATE_PS:
+            return None
+        return best[1]
+
+    def source_arrival(site, source):
+        if source[0] == 'flag':
+            return flag_arrival[site]
+        index = next(s[1] for s in SITES if s[0] == site)
+        return pin_timing(index[source[1]], 'QN')[0] + BIT_PS
+
+    bits_buffered = {}
+    index_fast = set()
+
+    def source_net(site, source):
+        """the flag, or one index bit (high) or its inverse through a buffer of its own"""
+        if source[0] == 'flag':
+            return flag(site, source[1])
+        if (site, source) not in bits_buffered:
+            index = next(s[1] for s in SITES if s[0] == site)
+            qn = start.cells[index[source[1]]][1]['QN']
+            master = 'INVx4_ASAP7_75t_SL' if source[2] else 'BUFx4_ASAP7_75t_SL'
+            bits_buffered[(site, source)] = new_cell(master, {'A': qn})[1]
+        return bits_buffered[(site, source)]
+
+    def drop_unread_gates():
+        while True:
+            read = {r[2] for r in rewires} | {n for c in cells_new for n in c[2].values()}
+            keep = [c for c in cells_new if any(n in read for n in c[3].values()) or c[3] in
+                    [{'Y': f} for f in flags.values()]]
+            if len(keep) == len(cells_new):
+                break
+            cells_new[:] = keep
+        produced = {n for c in cells_new for n in c[3].values()}
+        for cache in (leg_gates, bits_buffered):
+            for key, net in list(cache.items()):
+                if net is not None and net not in start.driver and net not in produced:
+                    del cache[key]
+
     current, sim = start, one
     gated = {}
     banned = set()
     equal_before = set(common) - set(before)
-    for round_ in range(8):
+    def read_outputs():
+        """the read outputs still wrong past the end, first along each path: net -> (site, kind, reference)"""
         # start nets that the index makes wrong past the end only, keyed by what they give in range
         found = []
         by_site = {}
@@ -488,8 +605,6 @@ def main():
         candidates = {}
         for net, site, kind, reference in found:
             candidates.setdefault(net, (site, kind, reference))
-        if not candidates:
-            break
         # only the first candidates along each path: a candidate behind another waits for a later round
         behind = {}
         for name in current.order():
@@ -498,16 +613,34 @@ def main():
             for p, n in pins.items():
                 if p in OUTPUT_PINS:
                     behind[n] = reach
-        first = sorted(n for n in candidates if not behind.get(n))
+        return {n: candidates[n] for n in candidates if not behind.get(n)}
+
+    for round_ in range(8):
+        candidates = read_outputs()
+        if not candidates:
+            break
+        first = sorted(candidates)
         added = []
         for net in first:
             site, kind, reference = candidates[net]
-            loads = list(current.loads.get(net, []))
-            master = 'AND2x2_ASAP7_75t_R' if kind == 'and' else 'OR2x2_ASAP7_75t_R'
-            _, new = new_cell(master, {'A': net, 'B': flag(site, 'in' if kind == 'and' else 'out')})
-            gated[net] = (new, site, kind, loads, reference)
-            for cell, pin in loads:
-                rewires.append((cell, pin, new))
+            point = gating_point(net, site, kind)
+            if point is None:
+                loads = list(current.loads.get(net, []))
+                master = 'AND2x2_ASAP7_75t_SL' if kind == 'and' else 'OR2x2_ASAP7_75t_SL'
+                _, new = new_cell(master, {'A': net, 'B': flag(site, 'in' if kind == 'and' else 'out')})
+                made = [(cell, pin, new) for cell, pin in loads]
+                gated[net] = ('output', new, site, kind, made, reference)
+            else:
+                made = []
+                for pin, operation, source in point:
+                    leg = current.cells[current.driver[net][0]][1][pin]
+                    key = (leg, operation, site, source)
+                    if key not in leg_gates:
+                        master = 'AND2x2_ASAP7_75t_SL' if operation == 'and' else 'OR2x2_ASAP7_75t_SL'
+                        leg_gates[key] = new_cell(master, {'A': leg, 'B': source_net(site, source)})[1]
+                    made.append((current.driver[net][0], pin, leg_gates[key]))
+                gated[net] = ('legs', net, site, kind, made, reference)
+            rewires.extend(made)
             added.append(net)
         current, sim = patched_simulation()
         now = apart(sim)
@@ -530,15 +663,44 @@ def main():
                     todo.extend(n for p, n in pins.items() if p not in OUTPUT_PINS)
             undo = [n for n in added if n in cone]
             for net in undo:
-                new, site, kind, loads, reference = gated.pop(net)
+                made = gated.pop(net)[4]
                 banned.add(net)
-                rewires[:] = [r for r in rewires if r[2] != new]
-                cells_new[:] = [c for c in cells_new if new not in c[3].values()]
+                rewires[:] = [r for r in rewires if r not in made]
+            drop_unread_gates()
             current, sim = patched_simulation()
             now = apart(sim)
             print(f'eco-patch: {len(undo)} gates undone, {len(now)} points apart', flush=True)
+    # The legs where a gate costs the most (up to FAST_SINKS of them for each index bit) take the bit from a
+    # buffer of their own, which drives them without a tree.
+    fast_bits = 0
+    for (site, source), bit_net in sorted(bits_buffered.items()):
+        index = next(s[1] for s in SITES if s[0] == site)
+        costs = []
+        for number, (name, master, inputs, outputs) in enumerate(cells_new):
+            if inputs.get('B') != bit_net:
+                continue
+            reads = [(c, p) for c, p, n in rewires if n == outputs['Y']]
+            found = [pin_timing(c, p) for c, p in reads]
+            if not found or None in found:
+                continue
+            costs.append((min(r - max(a, source_arrival(site, source)) - GATE_PS for a, r, _ in found), number))
+        urgent = [number for cost, number in sorted(costs)[:FAST_SINKS] if cost < FAST_BELOW_PS]
+        if not urgent:
+            continue
+        qn = start.cells[index[source[1]]][1]['QN']
+        master = 'INVx4_ASAP7_75t_SL' if source[2] else 'BUFx4_ASAP7_75t_SL'
+        _, fast_net = new_cell(master, {'A': qn})
+        for number in urgent:
+            cells_new[number][2]['B'] = fast_net
+        fast_bits += 1
+        index_fast.add(fast_net)
+    if fast_bits:
+        current, sim = patched_simulation()
     after_gating = apart(sim)
-    report.append(f'step 1: {len(gated)} start nets gated at the read, {len(after_gating)} points still apart')
+    at_output = sum(1 for v in gated.values() if v[0] == 'output')
+    report.append(f'step 1: {len(gated)} read outputs gated, {at_output} at the output and {len(gated) - at_output} '
+                  f'at {len(leg_gates)} legs of their cells, {len(after_gating)} points still apart')
+    report.append(f'{fast_bits} index bits drive their most critical legs from a second buffer')
 
     # --- step 2: cone copy from the synthesis ---
 
@@ -548,7 +710,7 @@ def main():
     def sites_of(support):
         return {site for site, (i, t, _) in site_masks.items() if support & i and support & t}
 
-    gated_outputs = {v[0] for v in gated.values()}
+    gated_outputs = {v[1] for v in gated.values()}
     trusted = {}
     for name in current.order():
         master, pins = current.cells[name]
@@ -570,11 +732,33 @@ def main():
                   f'{len(set(after_gating) - behind_read)}')
     index = defaultdict(list)
     for net, value in sim.sig.items():
-        if net in ("1'b0", "1'b1") or not exercised(value) or not trusted.get(net, True):
+        if net in ("1'b0", "1'b1") or net in start.inputs or not exercised(value) or not trusted.get(net, True):
             continue
         index[(value, sim.support[net])].append(net)
     for key in index:
-        index[key].sort(key=lambda n: (len(current.loads.get(n, [])), n))
+        index[key].sort(key=lambda n: (net_arrival(n), len(current.loads.get(n, [])), n))
+
+    # Copies and clones take the fastest flavour of their cell, since they stand on paths that the start was
+    # timed without, away from the cells that they read.
+    def fast(master):
+        return re.sub(r'_ASAP7_75t_[RL]$', '_ASAP7_75t_SL', master)
+
+    # A start net with little slack is read through a clone of its driver, on the same inputs, so that its own
+    # loads and timing stay as they were.
+    clones = {}
+
+    def read_start(net):
+        found = current.driver.get(net)
+        if net_slack(net) >= CLONE_BELOW_PS or found is None or found[0] not in start.cells:
+            return net
+        cell, pin = found
+        master, pins = current.cells[cell]
+        if is_register(master) or is_macro(master) or is_gate(master) or len(functions.get(master, {})) != 1:
+            return net
+        if net not in clones:
+            inputs = {p: n for p, n in pins.items() if p not in OUTPUT_PINS}
+            clones[net] = new_cell(fast(master), inputs, pin)[1]
+        return clones[net]
 
     realized = {}
     copied = [0]
@@ -597,7 +781,11 @@ def main():
             if leaf[0] == 'reg':
                 result = start.cells[leaf[1]][1]['QN']
             elif leaf[0] == 'port':
+                # an input is read behind its port buffer, never on the pin's own net
+                loads = start.loads.get(leaf[1], [])
                 result = leaf[1]
+                if len(loads) == 1 and start.cells[loads[0][0]][0].startswith('BUF'):
+                    result = start.cells[loads[0][0]][1]['Y']
             elif leaf[0] == 'macro':
                 result = start.cells[leaf[1]][1][leaf[2]]
             else:
@@ -607,8 +795,8 @@ def main():
         value, support = two.sig[net], two.support[net]
         if exercised(value):
             for candidate in index.get((value, support), []):
-                realized[key] = candidate
-                return candidate
+                realized[key] = read_start(candidate)
+                return realized[key]
         name, pin = synth.driver[net]
         master, pins = synth.cells[name]
         inputs = {p: realize(n) for p, n in pins.items() if p not in OUTPUT_PINS}
@@ -617,7 +805,7 @@ def main():
         copy = f'eco_{counter[0]}'
         for p in outputs:
             outputs[p] = f'eco_n{counter[0]}_{p}'
-        cells_new.append((copy, master, inputs, outputs))
+        cells_new.append((copy, fast(master), inputs, outputs))
         copied[0] += 1
         for p, n in pins.items():
             if p in OUTPUT_PINS:
@@ -644,11 +832,62 @@ def main():
     if final:
         report.append('apart: ' + ', '.join(point_names[p] for p in final[:10]))
 
+    # A start net that the patch reads in more than one pin is read through one buffer, so that every start net
+    # gains one load at most.
+    # The flags and the buffered index bits read the index registers themselves, since they start the patch's
+    # earliest paths.
+    start_nets = set(start.driver) | set(start.inputs)
+    readers = defaultdict(list)
+    index_sources = set(flags.values()) | set(bits_buffered.values()) | index_fast
+    for number, (name, master, inputs, outputs) in enumerate(cells_new):
+        if set(outputs.values()) & index_sources:
+            continue
+        for pin, net in inputs.items():
+            if net in start_nets:
+                readers[net].append((number, pin))
+    taps = 0
+    for net, found in sorted(readers.items()):
+        if len(found) < 2:
+            continue
+        _, tap = new_cell('BUFx2_ASAP7_75t_SL', {'A': net})
+        for number, pin in found:
+            cells_new[number][2][pin] = tap
+        taps += 1
+    current, sim = patched_simulation()
+    if apart(sim):
+        fail('the buffers on start nets changed the function')
+    report.append(f'{taps} start nets that the patch reads more than once are read through a buffer')
+
+    # --- step 3: removal of the start cells that drive nothing after the patch, in turn ---
+    ports = set(current.outputs)
+    dead = set()
+    while True:
+        found = []
+        for name, (master, pins) in current.cells.items():
+            if name in dead or name not in start.cells or is_macro(master) or master.startswith(('TIEHI', 'TIELO')):
+                continue
+            outputs = [n for p, n in pins.items() if is_output(master, p)]
+            if outputs and all(n not in ports and all(load[0] in dead for load in current.loads.get(n, []))
+                               for n in outputs):
+                found.append(name)
+        if not found:
+            break
+        dead.update(found)
+    removed = sorted(dead)
+    kinds = defaultdict(int)
+    for name in removed:
+        master = current.cells[name][0]
+        kinds['registers' if is_register(master) else 'clock gates' if is_gate(master) else 'logic'] += 1
+    report.append(f'step 3: {len(removed)} start cells drive nothing after the patch and are removed ('
+                  + ', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) + ')')
+    if args.removed:
+        open(args.removed, 'w').write(''.join(f'{name}\n' for name in removed))
+
     # --- the Tcl ---
     new_nets = set()
     for name, master, inputs, outputs in cells_new:
         new_nets.update(outputs.values())
-    lines = ['# generated by scripts/eco_patch.py: the functional ECO of release 1.2 (doc/plan.rst, Functional ECO)',
+    lines = ['# generated by scripts/eco_patch.py: the patch of the functional ECO (doc/plan.rst, Functional ECO)',
              'set block [ord::get_db_block]',
              'proc eco_cell {name master} {',
              '  set m [[ord::get_db] findMaster $master]',
@@ -686,15 +925,18 @@ def main():
         lines.append('lappend eco_rewired [[$t getNet] getName]')
         lines.append('$t disconnect')
         lines.append(f'$t connect [old_net {{{net}}}]')
-    lines.append(f'puts "eco: patch of {len(cells_new)} cells and {len(rewires)} moved pins"')
+    lines.append('set eco_removed {' + ' '.join('{' + name + '}' for name in removed) + '}')
+    lines.append(f'puts "eco: patch of {len(cells_new)} cells and {len(rewires)} moved pins, '
+                 f'{len(removed)} start cells to remove"')
     open(args.tcl, 'w').write('\n'.join(lines) + '\n')
     if args.map:
         import json
         json.dump({'realized': [[k, v] for k, v in realized.items()],
-                   'gated': {k: list(v[:3]) + [v[4]] for k, v in gated.items()}}, open(args.map, 'w'))
+                   'gated': {k: [v[0], v[1], v[2], v[3], v[5]] for k, v in gated.items()}}, open(args.map, 'w'))
 
-    report.append(f'new cells {len(cells_new)}: flags {len(flags)}, read gates {len(gated)}, '
-                  f'copied {copied[0]}, ties {len(constants)}')
+    report.append(f'new cells {len(cells_new)}: flags {len(flags)}, index bits {len(bits_buffered) + fast_bits}, read gates '
+                  f'{at_output + len(leg_gates)}, copied {copied[0]}, clones {len(clones)}, buffers {taps}, '
+                  f'ties {len(constants)}')
     report.append(f'start pins moved {len(rewires)}')
     open(args.report, 'w').write('\n'.join(report) + '\n')
     print('\n'.join(f'eco-patch: {line}' for line in report))
