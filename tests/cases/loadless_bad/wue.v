@@ -1,0 +1,20 @@
+module wue (clk, in_valid, out_valid);
+  input clk;
+  input in_valid;
+  output out_valid;
+  wire valid_n;
+  wire valid_q;
+  wire stale;
+
+  INVx1_ASAP7_75t_R u_invert (.A(in_valid),
+    .Y(valid_n));
+  DFFHQNx1_ASAP7_75t_R u_valid (.CLK(clk),
+    .D(valid_n),
+    .QN(valid_q));
+  BUFx2_ASAP7_75t_R u_out (.A(valid_q),
+    .Y(out_valid));
+  AND2x2_ASAP7_75t_R u_stale (.A(valid_q),
+    .B(in_valid),
+    .Y(stale));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule
