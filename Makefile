@@ -609,6 +609,17 @@ check-views-bad:
 	grep '^check-models: cpl_ready hold at ss: .* model 154.2 ps, outside the window of 142.9 to 151.3 ps' \
 	  $(VIEWS_BAD)/window.log
 
+# worst input slew at SS of the start's cells and of the cells that the ECO added, on sign-off's parasitics, for
+# the release record
+.PHONY: eco-slew
+eco-slew: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/SS.spef scripts/slew_by_origin.tcl
+	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && /^ *- / {print $$2}' \
+	  $(FROZEN)/final/wue.def | sed 's/\\//g' > $(BUILD)/start_cells.txt
+	SLEW_LEF='$(TIMING_LEF)' SLEW_LIBERTY='$(call signoff_liberty,SS)' SLEW_DEF=$(BUILD)/final/wue.def \
+	  SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_SDC=constraints/func.sdc SLEW_START_NAMES=$(BUILD)/start_cells.txt \
+	  openroad -no_splash -exit scripts/slew_by_origin.tcl > $(BUILD)/eco_slew.log 2>&1
+	grep '^slew-by-origin: ' $(BUILD)/eco_slew.log | tee $(BUILD)/eco_slew.txt
+
 # idle power ratio from the workload's two windows on the routed netlist
 POWER_DIR := $(BUILD)/power
 POWER_THREADS ?= 2
@@ -805,6 +816,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) eco-slew || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
