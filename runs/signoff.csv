@@ -6,17 +6,38 @@ wue,bench_lines_per_kcycle,513
 wue,bench_peak_lines_per_kcycle,1000
 wue,bench_sustained_end_ns,3401
 wue,bench_sustained_start_ns,1519
-wue,cell_area_um2,12427.5
+wue,cell_area_um2,12299.8
 wue,core_area_um2,44323.6
 wue,die_area_um2,46200.4
 wue,excepted_endpoints,220
 wue,exceptions,15
-wue,hold_slack_ns,0.008004
+wue,hold_slack_ns,0.008025
 wue,macro_liberty_power_mw,35.1639
 wue,max_delays_ns,10.941
 wue,period_ns,0.941
-wue,power_mw,134.28
-wue,setup_slack_ns,0.019124
-wue,synth_cells,63186
+wue,power_mw,134.085
+wue,setup_slack_ns,0.069712
+wue,synth_cells,63037
 wue,timed_endpoints,77510
-wue,wire_length_um,702000
+wue,wire_length_um,694545
+wue_eco,bench_cycles,5422
+wue_eco,bench_idle_end_ns,4492
+wue_eco,bench_idle_start_ns,3551
+wue_eco,bench_lines_per_kcycle,513
+wue_eco,bench_peak_lines_per_kcycle,1000
+wue_eco,bench_sustained_end_ns,3401
+wue_eco,bench_sustained_start_ns,1519
+wue_eco,cell_area_um2,12429.6
+wue_eco,core_area_um2,44323.6
+wue_eco,die_area_um2,46200.4
+wue_eco,excepted_endpoints,220
+wue_eco,exceptions,15
+wue_eco,hold_slack_ns,0.007086
+wue_eco,macro_liberty_power_mw,35.1639
+wue_eco,max_delays_ns,10.941
+wue_eco,period_ns,0.941
+wue_eco,power_mw,134.465
+wue_eco,setup_slack_ns,0.050962
+wue_eco,synth_cells,63186
+wue_eco,timed_endpoints,77510
+wue_eco,wire_length_um,701085
