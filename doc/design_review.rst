@@ -278,14 +278,9 @@ in place, and no scan pin moved. The findings are about the patch.
        168 gates and about 1,100 pins. (First patch; for the released one the
        flow's figure is +8.1 ps.)
      - Medium
-     - The first patch is replaced; the finding stands for the new one, whose
-       read gates are on every inbound head bit. Sign-off's slack check at SS
-       is the guard: +19.1 ps in the release run of 311be53, against +69.7 ps
-       in 1.1 and the plan's estimated loss of 20 to 45 ps. The worst path
-       passes two read gates, and the ten worst paths before and after are
-       in runs/release_1.2.rst. Recovering the margin would mean gating the
-       staging word's correction once instead of twice, a new patch; listed
-       as open.
+     - The first patch is replaced; the finding stood for the released one:
+       +19.1 ps in the release run of 311be53, against +69.7 ps in 1.1. Closed
+       in release 1.3 by R6-2.
      - Sign-off's slack check
    * - R5-5
      - The router changed the wires of 30 nets whose pins the patch left
@@ -324,8 +319,9 @@ in place, and no scan pin moved. The findings are about the patch.
        RTL, start/rtl the 1.1 copy, and the frozen table is in the block's own
        configuration.
      - Medium
-     - None in this release: the change request for 1.2 asks for rtl/ to hold the 1.2 RTL
-       and for the frozen table in the block's configuration. Listed as open.
+     - None in release 1.2, whose change request asked for rtl/ to hold the
+       1.2 RTL and for the frozen table in the block's configuration. Closed
+       in release 1.3 by R6-1.
      -
    * - R5-10
      - The script's evaluation samples random states, so a leg or register
@@ -339,6 +335,150 @@ in place, and no scan pin moved. The findings are about the patch.
        stand-in that the samples still miss would fail the proof, which
        decides (runs/eco_1.2.rst).
      - ``make equivalence-eco``
+
+The ECO of release 1.3
+----------------------
+
+Release 1.3 redoes the change of 1.2 as an ECO in the requirements' form and
+with a patch that gates each read once. Rows R6-1 to R6-5 are the findings on
+release 1.2 that asked for it. The plan's section Functional ECO was then given,
+with the requirements, to a reviewer who had no part in it, before the patch
+was written; rows R6-6 to R6-14 are that reviewer's, each shown on 1.1's and
+1.2's netlists and reports. The reviewer ran no layout or timing tool, so their
+delays come from existing reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - R5-9: rtl/ held the 1.2 RTL, start/rtl a copy of 1.1's, and the
+       frozen table sat in the block's own configuration.
+     - Medium
+     - rtl/, the constraints, the layout flow and signoff/wue.toml are 1.1's
+       again; the change is eco/reads_past_end.patch, applied to a copy in
+       build/eco/rtl, and signoff/wue_eco.toml signs off the ECO with the
+       same limits, its [frozen] table and its goals (commit 103e0ae).
+     - Sign-off's lock check and the release run
+   * - R6-2
+     - R5-4: the worst SS path, ``in_rd[0]`` to ``stg_wr_word[370]``, lost
+       52 ps (+71.4 to +19.1), to a gate behind each read and to two copies
+       that loaded the read's select decode (``_087412_``, 19.9 to 42.6 ps).
+     - Medium
+     - Each read is gated once, at its output or at the legs of its read cell,
+       whichever the start's timing says costs less; the legs take one index
+       bit behind a buffer tree (R6-6). Copies never add loads to the select
+       decode (R6-9, R6-10). Setup at SS is +51.0 ps (goal +45), and the worst path loses 18.7 ps against 1.1.
+     - Sign-off's slack check and goal; the ten worst SS paths of 1.1, 1.2
+       and 1.3 in runs/release_1.3.rst
+   * - R6-3
+     - Logic of 1.1 whose loads moved to the patch stayed placed, and 154
+       cells of the 1.2 layout drove nothing.
+     - Low
+     - The 564 start cells that drive nothing after the patch are removed, in
+       turn; each is an except entry of [frozen] (eco/removed_cells.toml),
+       and the record counts them.
+     - Sign-off's frozen and structure checks; ``make check-loadless`` (0
+       cells; the bad case has one)
+   * - R6-4
+     - The worst slew at SS was a patch cell's input (``eco_988/B1``, 280.5
+       ps of 320).
+     - Low
+     - The patch's nets are routed globally and repaired against those routes,
+       as the layout flow repairs after its global route, and its wide nets get
+       buffer trees. The worst input slew at SS of the ECO's cells is 179.5
+       ps (``eco_36/A``), against 241.2 ps of the start's cells (a macro's
+       data input; sign-off's worst limited pin is an ICG's test enable at
+       237.9 ps, as in 1.1).
+     - Sign-off's electrical check; runs/release_1.3.rst
+   * - R6-5
+     - The ECO stage's script opened with a summary of its steps, and so did
+       the patch script.
+     - Low
+     - Both begin with their first statement, as do the ECO's new files.
+     -
+   * - R6-6
+     - The plan costed the in-range flag at 90 ps behind the index register,
+       so the script chose leg gates on the inbound reads; 1.2's flag reached
+       its gates 190 ps behind. In the first run the flag's gate reached the
+       leg at 587 ps, 80 ps after the selects, and setup at SS fell to -15 ps.
+     - High
+     - A leg is gated with one bit of the index where the read cell's own
+       selects set the other indexes apart (at ``in_rd`` 3 a skid read picks
+       entry 1, as at 1), and the bit is a buffer on the register's output.
+       The stage builds each wide net's buffer tree, and the 16 costliest legs
+       of each bit have a buffer of their own. The cost model uses 30 ps a
+       gate, 100 ps for a bit and 130 ps for the flag, from the runs.
+     - runs/eco_1.3.rst; sign-off's slack check
+   * - R6-7
+     - "One gate" was taken as 25 ps, where 1.2's gates took 45 to 51 ps, and
+       30 ps of 1.2's loss came before any gate.
+     - Medium
+     - The read gates are SLVT (20 to 35 ps in the runs), and the loss before
+       the gates is removed (R6-9, R6-10). The goal of +45 ps is kept, as
+       asked.
+     - Sign-off's goals check
+   * - R6-8
+     - The [frozen] table kept placement with no except entry, so each removed
+       cell would fail it, and a list pasted by hand goes stale.
+     - High
+     - scripts/frozen_except.py writes the patch's list as eco/removed_cells.toml,
+       which signoff/wue_eco.toml includes, and make stops if the committed
+       file is not the patch's own. Hold at FF, which removal could shorten,
+       is +7.1 ps (1.1: +8.0), at a scan input whose driver lost a read load.
+     - Sign-off's frozen check; ``make final``
+   * - R6-9
+     - The clone rule could clone a register, copies read index registers'
+       outputs directly, and both flags were gates on the index registers'
+       outputs.
+     - Medium
+     - Registers are never cloned; a start net that the patch reads more than
+       once is read through one buffer; each flag is one OR on the index
+       outputs with its inverse behind it. The index outputs still carry the
+       flag, the bits' buffers and that one buffer, which is what run 8 pays.
+     - runs/eco_1.3.rst
+   * - R6-10
+     - The repairs released every touched net, so in 1.2 they put start loads
+       behind new buffers (``load_slew17475`` took ``_071565_/B`` and two
+       others from ``u_ingress.unit_reset``).
+     - Medium
+     - Both repairs keep every start net, and the stage fails if a pin of a
+       start cell leaves its start net other than where the patch moves it.
+     - ``make final``
+   * - R6-11
+     - 1.2's router changed the wires of 231 nets whose pins were kept, six
+       clock nets among them, so "the tree of clk is not touched" overstated.
+     - Low
+     - Text corrected: the tree's cells, places and sinks are kept, and the
+       router may move a via of its wires. Sign-off's frozen check counts the
+       nets.
+     - Sign-off's frozen check
+   * - R6-12
+     - The plan expected about 3,000 rerouted nets (1.2: 3,254 by sign-off)
+       and said every index was past its end in a quarter of the states (the
+       tracker's in about 6%).
+     - Low
+     - Figures corrected from the patch script's output before the stage ran.
+     - runs/release_1.3.rst
+   * - R6-13
+     - A copy that reached an input port would read the pin's own net, which
+       the Pins section closes to repairs. 1.2's patch did not.
+     - Low
+     - Copies read an input behind its port buffer, and port nets are never
+       taken as stand-ins.
+     - Reading the patch
+   * - R6-14
+     - The equivalence job lost ``golden_x: dont_care``, so the frozen
+       design's own proof no longer passed with the repository's job.
+     - Low
+     - The frozen design's job is 1.1's again, and the release's RTL has a
+       strict job of its own (commit 4eb63f7).
+     - CI's equivalence
 
 Lesser items
 ------------

@@ -16,6 +16,34 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function: every read past a table's end gives
+zero, nothing at the ports changes, and the locked testbench passes unchanged.
+It takes the change into the routed layout of release 1.1 by a new functional
+ECO, which gates each read once and removes the 1.1 cells that the patch leaves
+without load (the Perthite-WUE plan, section Functional ECO). For a top,
+nothing changes from 1.2 but the timing models:
+
+- The outline, pins, pin order, supplies, blockages and abstract are those of
+  1.1, byte for byte (views/wue.lef and views/wue_pins.csv), and sign-off's
+  frozen check holds the ports, pins, pin order, outline, placement and clock
+  tree to 1.1's routed database.
+- The clock tree is 1.1's, so the clock insertion delays and skew that the
+  Clocks section gives stand.
+- The netlist, GDS, SPEF and both timing models are renewed from the ECO's
+  layout; the models are committed in views/eco. Against 1.1's models
+  (``scripts/compare_models.py views/wue_ss.lib views/eco/wue_ss.lib``), 184
+  ports of the SS model and 65 of the FF model change by more than 1 ps
+  anywhere in their tables, and none has tables of another size. The largest
+  changes are at ``own_req_valid`` (43.4 ps at SS, 11.6 ps at FF),
+  ``scan_out[31]`` (34.6 ps at SS), ``cpl_data[7]`` (21.0 ps) and ``in_valid``
+  (14.3 and 4.7 ps), and the minimum period of ``clk`` at SS rises from 882.0
+  to 900.8 ps with the smaller internal setup margin. A top that timed against 1.1's
+  or 1.2's models must time again.
+- The constraints are unchanged.
+
 Release 1.2
 -----------
 

@@ -888,67 +888,103 @@ The header read port of the tracker was already guarded and is unchanged.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-Release 1.2 takes the change into the signed-off layout of release 1.1 by a functional ECO, and a new layout of the
-1.2 RTL from synthesis is not the 1.2 layout. The start is 1.1's routed database, rebuilt from a copy of 1.1's RTL
-(``start/rtl``) with this repository's flow, whose stages up to the finished layout are those of 1.1; the build
-stops unless the rebuilt final DEF has 1.1's checksum.
+The change is taken into the signed-off layout of release 1.1 by a functional ECO, and a new layout of the changed
+RTL from synthesis is not the release's layout. Release 1.1 is the frozen design: its RTL in ``rtl/``, its
+constraints, its layout flow and its sign-off configuration (``signoff/wue.toml``) stay as they were, and ``make
+frozen`` rebuilds its routed database in ``build/wue``. The build stops unless that database gives 1.1's final DEF
+and netlist to the byte (``eco/start.sha256``). The change itself is ``eco/reads_past_end.patch``, which make applies
+to a copy of ``rtl/`` in ``build/eco/rtl``. That copy is the release's RTL: it is synthesized as the ECO's reference,
+it is what the testbench, the mutants, coverage and the flow through global placement run on in CI, and it is the
+design of the ECO's own sign-off configuration, ``signoff/wue_eco.toml``. That configuration includes the same
+locked limits, names the ECO's outputs, compares them with the frozen design's DEF in its [frozen] table, and holds
+the ECO's own goals. Release 1.2 took the same change with the 1.2 RTL in ``rtl/``; release 1.3 redoes it in this
+form, and gives the same function at every port.
 
-The patch is found by script (``scripts/eco_patch.py``), which compares the start netlist with a synthesis of the
-1.2 RTL. Both are simulated on the same 16,384 states, with every register, memory output and input port given
-the same value in both by name and scan_en held at 0, so that each net has a signature. The states come in
-classes: uniform draws, sparse and dense ones, and a class in which all registers of a group (one name but for
-its last index) are 0 or 1 together, so that the compares of two tables (the set interlock's keys, the
+The patch is found by script (``scripts/eco_patch.py``), which compares the frozen design's final netlist (the
+start) with the reference. Both are simulated on the same 16,384 states, with every register, memory output and
+input port given the same value in both by name and scan_en held at 0, so that each net has a signature. The states
+come in classes: uniform draws, sparse and dense ones, and a class in which all registers of a group (one name but
+for its last index) are 0 or 1 together, so that the compares of two tables (the set interlock's keys, the
 ownership conflict's 37-bit line) match often and priority chains reach their far ends. The index registers are
-always drawn uniformly, so each index is past its end in about a quarter of the states.
+always drawn uniformly, so the skid buffers' pointers are past their end in about a quarter of the states and the
+tracker's 6-bit indexes in about 6%. The script also reads the start's timing at the slow corner on the flow's
+extraction (``eco/start_timing.tcl``): arrival, required time and slack at every pin.
 
-1. Gating at the read. A start net that gives what a net of the synthesis gives wherever a read's index is in
-   range, and something else past its end, where the synthesis net is constant, is the read's output there. It
-   is gated with the index's in-range flag (AND with the flag, or OR with its inverse) and all of its loads move
-   to the gated copy, so everything behind it sees the defined value. Only the first such nets along each path
-   are gated in a round; rounds go on until none is left, and a round that makes a compare point apart that was
-   equal is undone for the nets behind that point. The flag is one OR of the index's high bits' inverted
-   outputs, and its inverse.
+1. Gating, once for each read. A start net that gives what a net of the reference gives wherever a read's index is
+   in range, and something else past its end, where the reference net is constant, is the read's output there.
+   Only the first such nets along each path are taken. Each is made to give the constant past the end at exactly
+   one point, whichever costs the least:
+
+   * at the output: an AND with the index's in-range flag (or an OR with its inverse) takes all of the net's loads,
+     and every path through the net pays one gate;
+   * at the legs: where the cell that drives the net has inputs from the table alone (its data legs) and the rest
+     from the index alone (its selects), one or two legs that decide the cell's output past the end are gated
+     instead, each by a gate on that cell's pin alone. Only the paths through those legs pay. A leg is gated with
+     the flag, or with a single bit of the index where the cell's own selects already set the other indexes
+     apart: with ``in_rd`` at 3 a skid read picks entry 1, as at 1, so entry 1's leg is gated with bit 1 alone.
+     A bit is a register output behind one buffer, and arrives before the flag.
+
+   The cost of a point is the start's slack there less one gate (30 ps), where a leg's gate starts at the later of
+   the leg's arrival and its source's: the index register's output plus 100 ps for a bit and 130 ps for the flag,
+   both through their buffer trees. A round that makes a compare point apart that was equal is undone for the nets
+   behind that point, and rounds go on until no read output is left. The flag is one OR of the index's high bits'
+   inverted outputs, and its inverse one NOR of them.
 2. Cone copy. Where a read is merged into later logic (the inbound header into the L1 multiplexer with the
    ownership head, the set interlock picks into the grants), there is no read output to gate. A start net that
    lies behind a read past an end that step 1 did not gate is untrusted: the cells that first bring an index and
    its table together give untrusted nets, and so does every cell with an untrusted input, while a gated read
-   gives a trusted net. Every compare point (a register's data pin, a clock gate's enable, a memory's input or
-   an output port) whose net is untrusted, or that is still apart in the simulation, takes its function from a
-   copy of the synthesis's cells, back to trusted start nets with the same signature and the same registers,
-   memories and ports behind them, and exercised (at least 24 ones and 24 zeros); the start net with the fewest
-   loads is taken.
+   gives a trusted net. Every compare point (a register's data pin, a clock gate's enable, a memory's input or an
+   output port) whose net is untrusted, or that is still apart in the simulation, takes its function from a copy
+   of the reference's cells, back to trusted start nets with the same signature and the same registers, memories
+   and ports behind them, and exercised (at least 24 ones and 24 zeros). Of several such start nets the one that
+   arrives first is taken, since a late one (the far end of a buffered wire) makes the copied path late too. An
+   input is read behind its port buffer. Where the chosen net has less than 150 ps of slack and a gate drives it,
+   the gate is cloned onto the same inputs and the copy reads the clone, so the start net keeps its loads; a
+   register's output is read as it is. Copies and clones take the cell's SLVT flavour, since they stand on paths
+   that the start was timed without.
+3. Buffers on start nets. A start net that the patch reads in more than one pin is read through one new buffer, so
+   every start net gains one load at most. The flags and the index bits read the index registers directly.
+4. Removal. A start cell whose outputs drive nothing after the patch (its loads have all moved to the patch) is
+   removed, and so, in turn, is every start cell that drives only removed cells. Taps, fill and tie cells are left
+   out. The script writes the list, and ``scripts/frozen_except.py`` turns it into the except entries of the
+   [frozen] table (``eco/removed_cells.toml``, which ``signoff/wue_eco.toml`` includes). The stage stops if the
+   committed list is not the patch's own, and ``make eco-removed`` renews it.
 
-No start cell is removed or resized, so the old logic stays in place and only pins of start cells move to new
-nets; old cells whose loads have all moved are left without load. The signatures only choose the patch, and the
-proof decides: ``make equivalence-eco`` proves the synthesis of the 1.2 RTL against the RTL and then the final
-netlist against that synthesis with every register paired by name, and the start netlist must fail the second
-proof.
+No start cell is resized, and no start cell that stays is moved. The signatures only choose the patch, and the
+proof decides: ``make equivalence-eco`` proves the reference against the release's RTL and then the final netlist
+against the reference with every register paired by name, and the start netlist must fail the second proof.
 
 Rare cases are what a sampled search misses, and the untrusted rule is what closes them: a point behind an ungated
 read is copied whether the samples show it apart or not. Without the rule, a point whose difference needs the
 ownership index past its end together with a 37-bit match (``u_ingress.in_held``, ``u_ingress.granted_*``,
 ``u_tracker.alloc_*``) passed the simulation and failed the proof.
 
-The stage (``flow/functional_eco.tcl``) takes the fill out, locks every start cell, applies the patch and places
-the new cells: each starts at the middle of its nets (each net counted once at the middle of its placed pins,
-nets of more than 32 pins left out while a cell has others), cells whose nets reach no placed cell wait for a
-later pass, so a copied cone grows from the start cells that it reads, and two passes over all new cells even
-the cones out before they are legalized into free sites. An electrical repair of the touched nets follows before
-routing, with every start cell and every untouched net kept from it, so that the in-range flags and the copies'
-wide nets get buffers. The touched nets, those whose pins differ from the start, lose their wires and are routed
-again alone. Where a scene misses the margins of the layout's ECO stage (10 ps of setup, 8 ps of hold), a repair
-round follows in which every start cell and every untouched net is kept from the repair, so it can only size and
-buffer the patch. Detailed routing may still patch the wires of a neighbouring net. The fill is then put back,
-each start cell gets its placement status back, and the stage writes the final DEF, netlist, parasitics and GDS
-as the finishing stage does. The stage fails if a start cell moved, went or changed its master, or if the
-database that it reads does not give 1.1's DEF.
+The stage (``eco/functional_eco.tcl``) reads the frozen database, takes the fill out, locks every start cell,
+applies the patch, removes the cells of step 4 and places the new cells: each starts at the middle of its nets
+(each net counted once at the middle of its placed pins, nets of more than 32 pins left out while a cell has
+others), cells whose nets reach no placed cell wait for a later pass, so a copied cone grows from the start cells
+that it reads, and two passes over all new cells even the cones out before they are legalized into free sites.
+Each wide net of the patch (the flags and the index bits, some 700 pins each) then gets a tree of buffers: its sinks
+are halved along the longer side of their box until each group has at most 16, and each group takes a BUFx8 at its
+middle. Electrical repair alone strings buffers one after another on such a net, which left the far end of an
+index bit 370 ps behind the register. The touched nets (those whose pins differ from the start) are then routed
+globally, and an electrical repair against those global routes follows, as the layout flow repairs after its
+global route. Every start cell and every start net is kept from it, so it can only size and buffer the patch's own
+nets. The touched nets lose their wires and are routed again alone. Where a scene misses the margins of the
+layout's ECO stage (10 ps of setup, 8 ps of hold), a repair round follows under the same keep. Detailed routing may
+still patch the wires of a neighbouring net, clock nets among them: the clock tree's cells, places and sinks are
+not touched, but the router may move a via of its wires. The fill is then put back, each start cell gets its
+placement status back, and the stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does.
+The stage fails if a start cell that stays moved or changed its master, if a cell that the patch does not list went,
+if a start pin left its start net other than where the patch moves it, or if the database that it reads does not
+give 1.1's DEF.
 
-Estimate for the plan: the patch script gives 1,236 cells (8 for the flags, 715 read gates and 513 copied cells)
-and moves 1,794 pins of start cells; with the buffers of the electrical repair, about 1,300 to 1,400 cells are
-added, none removed, resized or moved, and about 2,500 nets are routed again, against 85,089 start cells and
-78,001 signal nets. The read gates and the flag's buffers lie on the inbound head, so the worst setup path at SS
-(``u_ingress.in_rd`` to the staging write word, +69.7 ps in 1.1) loses about 20 to 45 ps. The tree of ``clk`` is
-not touched.
+Estimate for the plan, from the patch script's figures before the stage ran: about 1,900 cells (6 flags, 9 index
+bits, about 820 read gates, 513 copied cells, about 160 clones and 365 buffers on start nets), 564 start cells
+removed, and with the trees and the repair about 2,000 cells added against 85,089 start cells. About 4,100 nets
+are routed again (3,254 in 1.2). Gated at the legs with an index bit, the inbound head's reads still pay on the
+worst setup path at SS (``u_ingress.in_rd`` to the staging write word, +69.7 ps in 1.1): the bit's tree reaches the
+gates about 100 ps after the register, some 20 ps after the selects, so the path should lose about 25 ps.
 
 Protocol models
 ---------------
