@@ -19,6 +19,31 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 1.3, ``make signoff`` with ``--release`` on a clean checkout
+     - ec03012
+     - GDS, SIGNOFF PASS on signoff/wue_eco.toml with the release bars (31
+       passed, frozen 7 of 7, 564 removed cells as except entries), every own
+       check passing, models as committed
+     - +51.0 (sign-off)
+     - 0
+     - +7.1 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,430
+     - release_1.3.rst
+   * - Functional ECO of release 1.3 (each read gated once, loadless start
+       cells removed), working build, whole sign-off with ``--record``
+     - 8bae549 to 4eb63f7, working build
+     - GDS, SIGNOFF PASS on signoff/wue_eco.toml; both ECO proofs EQUIVALENT;
+       own checks seen passing up to the models' check, which an environment
+       restart cut off (the release run passed it)
+     - +51.0 (sign-off; +40.2 on the flow's extraction, start +54.4)
+     - 0
+     - +7.1 at FF (func and shift)
+     - none over capacity
+     - 0 (router and deck)
+     - 12,430
+     - eco_1.3.rst
    * - Release 1.2, ``make signoff`` with ``--release`` on a clean checkout
      - 311be53
      - GDS, SIGNOFF PASS with the release bars (31 passed, frozen 6 of 6),
