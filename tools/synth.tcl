@@ -1,6 +1,9 @@
-lassign $argv out_dir n_trackers threads rtl_dir
+lassign $argv out_dir n_trackers threads rtl_dir sdc
 if {$rtl_dir eq ""} {
   set rtl_dir rtl
+}
+if {$sdc eq ""} {
+  set sdc constraints/func.sdc
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
@@ -35,7 +38,7 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 read_rtl -top wue -parameter N_TRACKERS=$n_trackers [glob $rtl_dir/*.sv]
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -stages $out_dir/stages
