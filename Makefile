@@ -1,6 +1,14 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD ?= build/eco
+# Speed grade: the standard grade is release 1.3 at 0.941 ns, and the fast grade (release 2.0) is the same RTL laid out
+# anew at 0.833 ns in the same outline and pins (doc/plan.rst, Fast grade).
+GRADE ?= standard
+FUNC_SDC := $(if $(filter fast,$(GRADE)),constraints/fast/func.sdc,constraints/func.sdc)
+CLOCK_PERIOD_PS := $(if $(filter fast,$(GRADE)),833,941)
+PERIOD_NS := $(if $(filter fast,$(GRADE)),0.833,0.941)
+export WUE_GRADE := $(GRADE)
+
+BUILD ?= $(if $(filter fast,$(GRADE)),build/fast,build/eco)
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -21,8 +29,8 @@ ECO_CHANGE := eco/reads_past_end.patch
 ECO_RTL := build/eco/rtl
 RTL_DIR ?= $(ECO_RTL)
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
-SIGNOFF_CONFIG := $(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml)
-FLOW_COMMON := flow/common.tcl flow/platform.tcl constraints/func.sdc
+SIGNOFF_CONFIG := $(if $(filter fast,$(GRADE)),signoff/wue_fast.toml,$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml))
+FLOW_COMMON := flow/common.tcl flow/platform.tcl $(FUNC_SDC)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -31,7 +39,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function clean FORCE
+.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast clean FORCE
 
 all: frozen
 
@@ -58,6 +66,18 @@ $(dir $(ECO_RTL))design.json: design.json $(ECO_RTL)/.patched
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL)/.patched $(dir $(ECO_RTL))design.json
 
+# the fast grade's design description: the release's RTL, the core clock at 0.833 ns and its own constraints
+FAST_DESIGN := build/fast/design.json
+
+$(FAST_DESIGN): $(dir $(ECO_RTL))design.json
+	mkdir -p $(@D)
+	sed -e 's|"period_ns": 0.941|"period_ns": 0.833|' -e 's|"target_ns": 0.941|"target_ns": 0.833|' \
+	  -e 's|"constraints/func.sdc"|"constraints/fast/func.sdc"|' $< > $@
+	test $$(grep -c '0\.833\|constraints/fast/func\.sdc' $@) -eq 3
+
+.PHONY: fast-rtl
+fast-rtl: eco-rtl $(FAST_DESIGN)
+
 # content stamps
 # A stamp lists the checksums of a step's inputs and settings and is rewritten only when they change, so a step
 # reruns for a change of content and not of time alone.
@@ -69,9 +89,9 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc,N_TRACKERS=$(N_TRACKERS) RTL_DIR=$(RTL_DIR)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),N_TRACKERS=$(N_TRACKERS) RTL_DIR=$(RTL_DIR)))
 $(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
-$(eval $(call stamp,global_place,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard $(FLOW_HOOKS)/global_place.tcl)))
+$(eval $(call stamp,global_place,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(wildcard $(FLOW_HOOKS)/global_place.tcl)))
 $(eval $(call stamp,place,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place.tcl)))
 
 # synthesis
@@ -80,7 +100,7 @@ synth: $(BUILD)/synth/wue.v
 $(BUILD)/synth/wue.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth/stages
 	mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $(BUILD)/synth $(N_TRACKERS) $(SYNTH_THREADS) $(RTL_DIR) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(SYNTHESIZE) $(BUILD)/synth $(N_TRACKERS) $(SYNTH_THREADS) $(RTL_DIR) $(FUNC_SDC) 2>&1 | tee $(BUILD)/synth/synth.log
 
 # layout stages
 floorplan: $(BUILD)/floorplan.odb
@@ -135,7 +155,7 @@ $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 # The ECO's final netlist against the synthesis of the same RTL, register by register. That synthesis is first
 # proved against the RTL as CI proves its placed netlist, so the two proofs take the final netlist to the RTL with
 # no unknown left free. The start netlist of release 1.1 must fail the second proof.
-ECO_EQ_DIR := $(BUILD)/equivalence/eco
+ECO_EQ_DIR := $(BUILD)/equivalence/$(if $(filter fast,$(GRADE)),final,eco)
 ECO_EQ_JOB := tools/eqcheck/eco_job.yaml
 
 .PHONY: equivalence-eco equivalence-eco-bad
@@ -172,6 +192,21 @@ equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
+# The fast grade's bad case is release 1.1's synthesis, which leaves the reads past a table's end free, against the
+# fast grade's synthesis of the release's RTL.
+.PHONY: equivalence-final-bad
+equivalence-final-bad: $(BUILD)/synth/wue.v $(ECO_EQ_JOB)
+	$(MAKE) synth BUILD=$(FROZEN) RTL_DIR=rtl GRADE=standard
+	rm -rf $(ECO_EQ_DIR)/bad
+	mkdir -p $(ECO_EQ_DIR)/bad/in
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
+	python3 scripts/drop_scan_outputs.py $(FROZEN)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/net.v
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
+	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "equivalence-final-bad: exit $$status, not 1"; exit 1; }
+	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
+	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+
 # no cell of the finished netlist drives nothing, taps, fill and ties aside, and the same on a netlist with one
 # such gate, which it must reject
 .PHONY: check-loadless check-loadless-bad
@@ -197,6 +232,27 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/wue.def \
 	  --netlist tests/cases/floorplan_bad/wue.v --flow tests/cases/floorplan_bad > $(BUILD)/floorplan_bad/check.txt
 	grep '^FAIL outline: die is (0.000, 0.000, 100.000, 120.000) um, not the frozen' $(BUILD)/floorplan_bad/check.txt
+
+# spare cell groups of the fast grade: complete, inputs on their own tie, outputs open, 0.8% to 1.5% of the other
+# standard cells, and a group within 30 um of every point of the core outside the macros' 4 um halo
+.PHONY: check-spares check-spares-bad
+
+check-spares: $(BUILD)/$(CHECK_STAGE).odb
+	mkdir -p $(BUILD)/spares
+	python3 scripts/check_spares.py --def $(CHECK_DEF) | tee $(BUILD)/spares/$(CHECK_STAGE).txt
+
+# The same on a cut of the fast grade's placed DEF, which it must reject. It keeps three groups and 3,000 of the
+# other cells, so that the check runs at its own limits: group 0 has lost its XOR2x1, an input of group 50 is on a
+# logic net, an output of group 100 drives a load, 23 spare cells are 0.77% of the rest, and three groups leave
+# most of the core out of reach.
+check-spares-bad:
+	mkdir -p $(BUILD)/spares
+	! python3 scripts/check_spares.py --def tests/cases/spares_bad/wue.def > $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL group: group 0 has no xor2x1$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL tied: spare_g50_nand2x1 B is on _052031_, not spare_g50_low$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL free: spare_g100_bufx4 Y drives _027127_ to _086243_ B$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL count: spare logic cells are 0.77% of the other cells, under 0.80%$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL spread: .* um from the nearest group, over 30 um$$' $(BUILD)/spares/bad.txt
 
 # constraints and taps before routing
 early: $(BUILD)/$(CHECK_STAGE).odb
@@ -228,9 +284,22 @@ SIGNOFF_JOBS ?= 6
 ci-function: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-# the test command: function checks beside the layout flow through global placement
+# the fast grade's function checks and its flow through global placement
+ci-function-fast: fast-rtl
+	signoff run signoff/wue_fast.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-fast
+
+ci-flow-fast:
+	$(MAKE) global-place GRADE=fast
+	$(MAKE) check-floorplan CHECK_STAGE=global_place GRADE=fast
+	$(MAKE) check-spares CHECK_STAGE=global_place GRADE=fast
+	$(MAKE) check-spares-bad GRADE=fast
+	$(MAKE) early CHECK_STAGE=global_place GRADE=fast
+	$(MAKE) equivalence EQ_STAGE=global_place GRADE=fast
+
+# the test command: function checks beside the layout flow through global placement, for both grades
 ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j2 --output-sync=target ci-function-fast ci-flow-fast
 
 clean:
 	rm -rf $(BUILD)
@@ -238,9 +307,9 @@ clean:
 # clock trees, routing and the finished layout
 CTS_THREADS ?= 8
 ROUTE_THREADS ?= 8
-FLOW_LATE := flow/common.tcl flow/corners.tcl constraints/func.sdc
+FLOW_LATE := flow/common.tcl flow/corners.tcl $(FUNC_SDC)
 
-$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl flow/clock_tree_fast.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_LATE) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)))
 $(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_LATE) flow/eco.tcl constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
 $(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))
@@ -263,7 +332,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 # The frozen design's finished layout is that of its flow from synthesis on (LAYOUT=flow). The release's is a
 # functional ECO on that routed layout (LAYOUT=eco; doc/plan.rst, Functional ECO).
-LAYOUT ?= $(if $(filter rtl,$(RTL_DIR)),flow,eco)
+LAYOUT ?= $(if $(filter fast,$(GRADE)),flow,$(if $(filter rtl,$(RTL_DIR)),flow,eco))
 
 ifeq ($(LAYOUT),flow)
 $(BUILD)/final/wue.def: $(STAMPS)/final
@@ -277,7 +346,7 @@ ECO_DIR := $(BUILD)/eco_functional
 frozen: $(FROZEN)/final/wue.def
 
 $(FROZEN)/final/wue.def: FORCE
-	$(MAKE) $@ BUILD=$(FROZEN) RTL_DIR=rtl LAYOUT=flow
+	$(MAKE) $@ BUILD=$(FROZEN) RTL_DIR=rtl LAYOUT=flow GRADE=standard
 	sha256sum -c eco/start.sha256
 
 $(FROZEN)/final/wue.v $(FROZEN)/final.odb $(FROZEN)/final/wue.spef: $(FROZEN)/final/wue.def ;
@@ -399,7 +468,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/,wue.lef wue_ss.lib wue_ff.lib wue.v wue.spef
 .PHONY: views check-views check-views-bad
 
 views: $(VIEW_FILES)
-	LIBERTY_SS=$(VIEWS)/wue_ss.lib LIBERTY_FF=$(VIEWS)/wue_ff.lib CHECK_DIR=$(BUILD)/model \
+	LIBERTY_SS=$(VIEWS)/wue_ss.lib LIBERTY_FF=$(VIEWS)/wue_ff.lib CHECK_DIR=$(BUILD)/model CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  sta -no_splash -exit scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/views_check.log
 
 # written by the finishing stage together with its DEF
@@ -409,7 +478,7 @@ $(VIEWS)/wue.lef: $(BUILD)/final.odb flow/common.tcl flow/views.tcl
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) WUE_VIEW=abstract $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views_abstract.log
 
 # The timing models are written from the functional constraints without their driving cell.
-$(BUILD)/model/func.sdc: constraints/func.sdc
+$(BUILD)/model/func.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^\s*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -433,6 +502,7 @@ HANDOFF_SEQ := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,\
 corner_tag = $(if $(filter ss,$(1)),SS,FF)
 corner_name = $(if $(filter ss,$(1)),slow,fast)
 handoff_constraints = THREADS=$(THREADS) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call corner_name,$(2)) HANDOFF_SDC=$@ \
+  HANDOFF_SOURCE=$(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc) \
   HANDOFF_DB=$(HANDOFF)/wue.odb HANDOFF_SPEF=$(HANDOFF)/wue.spef \
   HANDOFF_LIBERTY='$(call kit_liberty,$(call corner_tag,$(2)),$(HANDOFF)/liberty)' \
   openroad -no_splash -exit scripts/handoff_constraints.tcl
@@ -458,7 +528,7 @@ $(VIEWS)/wue_shift_%.sdc: $(HANDOFF)/wue.spef $(HANDOFF_SEQ) constraints/shift.s
 	mkdir -p $(@D)
 	$(call handoff_constraints,shift,$*) 2>&1 | tee $(HANDOFF)/shift_$*.log
 
-$(VIEWS)/wue_%.sdc: $(HANDOFF)/wue.spef $(HANDOFF_SEQ) constraints/func.sdc scripts/handoff_constraints.tcl
+$(VIEWS)/wue_%.sdc: $(HANDOFF)/wue.spef $(HANDOFF_SEQ) $(FUNC_SDC) scripts/handoff_constraints.tcl
 	mkdir -p $(@D)
 	$(call handoff_constraints,func,$*) 2>&1 | tee $(HANDOFF)/func_$*.log
 
@@ -491,15 +561,15 @@ kit_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc
 signoff_liberty = $(call kit_liberty,$(1),$(SIGNOFF_OUT)/liberty$(PLATFORM)/lib/NLDM)
 port_timing = THREADS=$(THREADS) PORT_TIMING=$(1) PORT_TIMING_LEF='$(2)' PORT_TIMING_LIBERTY='$(3)' \
   PORT_TIMING_DEF=$(4) PORT_TIMING_SPEF=$(5) PORT_TIMING_SDC=$(6) openroad -no_splash -exit scripts/port_timing.tcl
-layout_timing = $(call port_timing,$(1),$(TIMING_LEF),$(call signoff_liberty,$(2)),$(BUILD)/final/wue.def,$(3),$(or $(4),constraints/func.sdc))
+layout_timing = $(call port_timing,$(1),$(TIMING_LEF),$(call signoff_liberty,$(2)),$(BUILD)/final/wue.def,$(3),$(or $(4),$(FUNC_SDC)))
 
 $(PORT_TIMING)/%_signoff.tsv: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/%.spef $(SIGNOFF_OUT)/timing/func/%/sta.tsv \
-  constraints/func.sdc scripts/port_timing.tcl
+  $(FUNC_SDC) scripts/port_timing.tcl
 	mkdir -p $(@D)
 	SIGNOFF_TABLE=$(SIGNOFF_OUT)/timing/func/$*/sta.tsv $(call layout_timing,$@,$*,$(SIGNOFF_OUT)/parasitics/$*.spef) 2>&1 \
 	  | tee $(PORT_TIMING)/$*_signoff.log
 
-$(PORT_TIMING)/%_flow.tsv: $(BUILD)/final/wue.def $(BUILD)/final/wue.spef constraints/func.sdc scripts/port_timing.tcl
+$(PORT_TIMING)/%_flow.tsv: $(BUILD)/final/wue.def $(BUILD)/final/wue.spef $(FUNC_SDC) scripts/port_timing.tcl
 	mkdir -p $(@D)
 	$(call layout_timing,$@,$*,$(BUILD)/final/wue.spef) 2>&1 | tee $(PORT_TIMING)/$*_flow.log
 
@@ -570,7 +640,7 @@ check-views-bad:
 	  --out $(VIEWS_BAD)/wue_pins.csv > $(VIEWS_BAD)/pins.log
 	grep '^pin-order: out_valid touches no edge' $(VIEWS_BAD)/pins.log
 	grep '^pin-order: ack_data\[0\] of the netlist has no pin' $(VIEWS_BAD)/pins.log
-	! LIBERTY_SS=tests/cases/views_bad/wue_ss.lib LIBERTY_FF=tests/cases/views_bad/wue_ff.lib CHECK_DIR=$(VIEWS_BAD) \
+	! LIBERTY_SS=tests/cases/views_bad/wue_ss.lib LIBERTY_FF=tests/cases/views_bad/wue_ff.lib CHECK_DIR=$(VIEWS_BAD) CLOCK_PERIOD_PS=941 \
 	  sta -no_splash -exit scripts/check_liberty.tcl > $(VIEWS_BAD)/liberty.log 2>&1
 	grep '^check-liberty: in_data\[0\] has no hold check at ff' $(VIEWS_BAD)/liberty.log
 	grep '^check-liberty: out_data\[1\] is no faster at ff' $(VIEWS_BAD)/liberty.log
@@ -616,9 +686,32 @@ eco-slew: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/SS.spef scripts/slew_
 	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && /^ *- / {print $$2}' \
 	  $(FROZEN)/final/wue.def | sed 's/\\//g' > $(BUILD)/start_cells.txt
 	SLEW_LEF='$(TIMING_LEF)' SLEW_LIBERTY='$(call signoff_liberty,SS)' SLEW_DEF=$(BUILD)/final/wue.def \
-	  SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_SDC=constraints/func.sdc SLEW_START_NAMES=$(BUILD)/start_cells.txt \
+	  SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_SDC=$(FUNC_SDC) SLEW_START_NAMES=$(BUILD)/start_cells.txt \
 	  openroad -no_splash -exit scripts/slew_by_origin.tcl > $(BUILD)/eco_slew.log 2>&1
 	grep '^slew-by-origin: ' $(BUILD)/eco_slew.log | tee $(BUILD)/eco_slew.txt
+
+# the ten worst hold endpoints at FF in each mode, from sign-off's endpoint tables, for the release record
+.PHONY: worst-hold
+worst-hold:
+	for mode in func shift; do \
+	  python3 scripts/worst_endpoints.py --mode min --count 10 "$$mode FF=$(SIGNOFF_OUT)/timing/$$mode/FF/sta.tsv" \
+	    > $(BUILD)/worst_hold_$$mode.rst || exit 1; \
+	done
+	cat $(BUILD)/worst_hold_func.rst $(BUILD)/worst_hold_shift.rst
+
+# clock arrival of launch and capture on the worst setup paths at SS, their common point and the skew with and
+# without derate, on sign-off's parasitics, for the release record
+CLOCK_PATHS_COUNT ?= 10
+
+.PHONY: clock-paths
+clock-paths: $(BUILD)/final/wue.def $(SIGNOFF_OUT)/parasitics/SS.spef scripts/clock_paths.tcl scripts/clock_paths.py
+	mkdir -p $(BUILD)/clock_paths
+	CLOCK_PATHS_OUT=$(BUILD)/clock_paths/paths.rpt CLOCK_PATHS_COUNT=$(CLOCK_PATHS_COUNT) CLOCK_PATHS_LEF='$(TIMING_LEF)' \
+	  CLOCK_PATHS_LIBERTY='$(call signoff_liberty,SS)' CLOCK_PATHS_DEF=$(BUILD)/final/wue.def \
+	  CLOCK_PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_PATHS_SDC=$(FUNC_SDC) \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/clock_paths.tcl > $(BUILD)/clock_paths/paths.log 2>&1
+	python3 scripts/clock_paths.py $(BUILD)/clock_paths/paths.rpt $(BUILD)/clock_paths/paths_no_derate.rpt \
+	  --count $(CLOCK_PATHS_COUNT) | tee $(BUILD)/clock_paths/paths.rst
 
 # idle power ratio from the workload's two windows on the routed netlist
 POWER_DIR := $(BUILD)/power
@@ -645,7 +738,7 @@ idle-ratio-bad:
 
 # bank macros' power from the instance table of sign-off's power check, and on the macro rows of a release 1.0
 # layout's table, which it must reject
-BANK_MACRO_MAX_MW ?= 6
+BANK_MACRO_MAX_MW ?= $(if $(filter fast,$(GRADE)),6.78,6)
 
 .PHONY: check-macro-power check-macro-power-bad
 
@@ -663,7 +756,7 @@ check-macro-power-bad:
 # window times from the workload run on the RTL
 $(POWER_DIR)/workload.log: $(RTL_LIST) $(BENCH_FILES)
 	mkdir -p $(POWER_DIR)
-	$(call simulate,$(RTL_LIST),wue_tb,1) +test=workload > $@
+	$(call simulate,$(RTL_LIST),wue_tb,1) +test=workload +period_ns=$(PERIOD_NS) > $@
 
 $(POWER_DIR)/sim.f: $(BUILD)/final/wue_logic.v $(SCAN_DIR)/cells.v tb/sim.f
 	{ printf '%s\n' $(SCAN_DIR)/cells.v $(PLATFORM)/verilog/stdcell/empty.v models/fakeram_256x128.sv \
@@ -676,12 +769,12 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log $(POWER_DIR)/sim.f tb/wue_activit
 	start=$(call workload_figure,$<,$*_start_ns) && end=$(call workload_figure,$<,$*_end_ns) \
 	  && test -n "$$start" -a -n "$$end" \
 	  && $(call simulate_activity,$(POWER_DIR)/sim.f,wue_tb,1,,$(POWER_DIR)/$*.nets.saif,wue_tb.dut,$${start}000) \
-	    +test=workload +activity_end_ns=$$end > $(POWER_DIR)/$*.log \
+	    +test=workload +period_ns=$(PERIOD_NS) +activity_end_ns=$$end > $(POWER_DIR)/$*.log \
 	  && ! grep '^FIGURE' $(POWER_DIR)/$*.log | grep -v -x -F -f <(grep '^FIGURE' $<) \
 	  && python3 scripts/saif_pins.py --netlist $(BUILD)/final/wue_logic.v --saif $(POWER_DIR)/$*.nets.saif --scope wue_tb/dut \
 	    --window-ns $$start $$end --output $@
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif flow/power.tcl flow/common.tcl constraints/func.sdc $(BUILD)/final/wue.def
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif flow/power.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/final/wue.def
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(POWER_THREADS) POWER_ACTIVITY=$< POWER_REPORT=$@ $(PNR) flow/power.tcl 2>&1 \
 	  | tee $(POWER_DIR)/$*.power.log
 
@@ -792,7 +885,7 @@ CLOCK_CORNERS := SS TT FF
 check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_DIR)/$(corner).tsv)
 	python3 scripts/clock_report.py $^ | tee $(CLOCKS_DIR)/clocks.txt
 
-$(CLOCKS_DIR)/%.tsv: $(BUILD)/final/wue.def flow/clock_report.tcl constraints/func.sdc
+$(CLOCKS_DIR)/%.tsv: $(BUILD)/final/wue.def flow/clock_report.tcl $(FUNC_SDC)
 	mkdir -p $(CLOCKS_DIR)
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR) flow/clock_report.tcl \
 	  > $(CLOCKS_DIR)/$*.log 2>&1
@@ -816,12 +909,17 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) eco-slew || status=1; \
+	$(MAKE) $(if $(filter fast,$(GRADE)),clock-paths worst-hold,eco-slew) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# the fast grade, from a clean checkout to its sign-off
+.PHONY: signoff-fast
+signoff-fast:
+	$(MAKE) signoff GRADE=fast
+
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run: eco-rtl
+signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
@@ -831,10 +929,15 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco equivalence-eco-bad check-loadless own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
+own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),equivalence-final-bad own-spares,equivalence-eco-bad) check-loadless \
+  own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final
 
 own-scan:
 	$(MAKE) check-scan SCAN_STAGE=final
+
+.PHONY: own-spares
+own-spares:
+	$(MAKE) check-spares CHECK_STAGE=final

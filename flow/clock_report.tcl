@@ -15,7 +15,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $build/final.odb
 read_spef $build/final/wue.spef
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 
 # every pin of each clock's tree, from the port through buffers, inverters and clock gates
 # Each line gives the corner, the clock, the kind of pin, its name, its slew and its late arrival in ps.

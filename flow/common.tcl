@@ -1,6 +1,13 @@
 set build $::env(WUE_BUILD)
 set_thread_count $::env(WUE_THREADS)
 
+# speed grade and its functional constraints
+set grade standard
+if {[info exists ::env(WUE_GRADE)]} {
+  set grade $::env(WUE_GRADE)
+}
+set func_sdc [dict get {standard constraints/func.sdc fast constraints/fast/func.sdc} $grade]
+
 # signal layers, with M8 and M9 kept for the grid
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -31,7 +31,7 @@ foreach {corner tag} {slow SS fast FF} {
 # same libraries.
 proc read_modes {} {
   set_mode func
-  read_constraints constraints/func.sdc
+  read_constraints $::func_sdc
   read_sdc -mode shift constraints/shift.sdc
   foreach corner {slow fast} {
     define_scene shift_$corner -mode shift -liberty [dict get $::liberty_files $corner]

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 read_db $build/place.odb
 routing_layers
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 check_constraints
 
 # macro clock pins off the tree
@@ -31,11 +31,15 @@ puts "macro clock pins moved onto the register tree: [expr {[llength $macro_cloc
 # tree
 # Clock wires are estimated on M5, where the tree is routed, since the platform's value is that of the thin layers.
 set_wire_rc -clock -layer M5
-set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_limits {}
 hook clock_tree
-clock_tree_synthesis -buf_list $clock_buffer -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer $clock_buffer \
-  {*}$clock_tree_limits
+if {$grade eq "fast"} {
+  source flow/clock_tree_fast.tcl
+} else {
+  set clock_buffer BUFx12f_ASAP7_75t_L
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer $clock_buffer \
+    {*}$clock_tree_limits
+}
 
 # macro clock pins onto the nearest leaf of their own register tree
 # A macro's clock pin would slow the edges of a whole leaf, so each macro gets a buffer of its own beside the pin,
@@ -110,7 +114,11 @@ detailed_placement
 # The constraints are not checked again here, because the timer then counts the unloaded input bits (own_req[63:51]
 # and the spare acknowledgment bits) as unconstrained endpoints.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
+
+if {$grade eq "fast"} {
+  source flow/clock_skew.tcl
+}
 
 # setup and hold repair at both corners
 # The HB delay cells are freed for hold, which the macro inputs need about 50 ps of at every corner.
@@ -141,7 +149,7 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min -25 [get_ports {scan_in[47]}]
 estimate_parasitics -placement
 repair_design -slew_margin 25
 repair_timing -hold -hold_margin 5
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 
 global_connect
 detailed_placement

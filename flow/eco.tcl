@@ -22,7 +22,7 @@ proc scan_slew_misses {} {
   set_mode func
   unset_case_analysis [get_ports {scan_en scan_in*}]
   with_output_to_variable slews { report_check_types -max_slew -violators }
-  read_constraints constraints/func.sdc
+  read_constraints $::func_sdc
   return [regexp -all {VIOLATED} $slews]
 }
 set_max_transition 280 [current_design]
@@ -69,7 +69,7 @@ if {$failing} {
   set_mode func
   unset_case_analysis [get_ports {scan_en scan_in*}]
   repair_design
-  read_constraints constraints/func.sdc
+  read_constraints $::func_sdc
   repair_timing -setup -setup_margin $setup_margin
   set hold_repair_options {}
   hook eco_hold

@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $build/eco.odb
 routing_layers
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 
 # fill
 # Decap cells are left out, since after routing they can break the spacing to the wires above them.

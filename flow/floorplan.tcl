@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/platform.tcl
 read_verilog $build/synth/wue.v
 link_design wue
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 check_constraints
 
 # outline

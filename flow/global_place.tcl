@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/platform.tcl
 read_db $build/floorplan.odb
 routing_layers
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 
 global_placement -timing_driven -density 0.60
 source flow/scan_stitch.tcl
@@ -27,6 +27,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "global_place: $kept_port_nets port nets kept between their ports and their buffers"
+
+if {$grade eq "fast"} {
+  source flow/spare_cells.tcl
+  global_connect
+}
 check_supplies unplaced
 check_constraints
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/platform.tcl
 read_db $build/global_place.odb
 routing_layers
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 
 # buffering of high fanout and long nets, scan enable among them
 estimate_parasitics -placement

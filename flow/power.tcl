@@ -22,7 +22,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 # routed design
 read_def $build/final/wue.def
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 read_spef $build/final/wue.spef
 
 # activity of one window of the workload

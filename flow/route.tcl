@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $build/cts.odb
 routing_layers
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $::func_sdc
 set_wire_rc -clock -layer M5
 
 # global route

@@ -101,7 +101,7 @@ read_verilog $work/views_top.v
 link_design views_top
 
 # clocks at the block's pins, so that the model's own tree delays count
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 if {[llength [get_ports -quiet ring_clk]]} {
   create_clock -name ring_clk -period 4000 [get_ports ring_clk]
   set_clock_groups -asynchronous -group clk -group ring_clk

@@ -13,7 +13,7 @@ read_spef $::env(HANDOFF_SPEF)
 # mean clock arrival. write_sdc gives each port delay with that register's clock pin as its reference, so the
 # file reads without the helper. Three digits keep the period at 941 ps rather than 940.9999.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(HANDOFF_SOURCE)
 write_sdc -digits 3 $sdc
 
 set file [open $sdc]

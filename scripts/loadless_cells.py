@@ -36,11 +36,14 @@ def main():
 
     drivers = {}
     loads = {}
+    spares = set()
     cells = 0
     for master, name, connections in re.findall(r'^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);', body, re.M | re.S):
         if master in ('input', 'output', 'wire', 'inout', 'module'):
             continue
         cells += 1
+        if unescape(name).startswith('spare_'):
+            spares.add(unescape(name))
         macro = master.startswith(('fakeram', 'fakeregfile'))
         for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
             nets = [unescape(n) for n in net.strip('{} \n').split(',') if n.strip()]
@@ -54,12 +57,14 @@ def main():
         print(f'loadless-cells: FAIL, {args.netlist} has no cells')
         return 1
 
+    # Spare cells keep their outputs open until a metal-only change takes them, so they are known by name alone.
     loadless = []
     for (name, master), nets in sorted(drivers.items()):
-        if master.startswith(ASIDE):
+        if master.startswith(ASIDE) or name in spares:
             continue
         if all(not loads.get(net) and net not in outputs for net in nets):
             loadless.append((name, master))
+    print(f'loadless-cells: {len(spares)} spare cells exempted by name')
     for name, master in loadless[:20]:
         print(f'loadless-cells: {name} ({master}) drives nothing')
     if loadless:
