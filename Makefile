@@ -90,7 +90,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),N_TRACKERS=$(N_TRACKERS) RTL_DIR=$(RTL_DIR)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl views/wue_pins.csv $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
 $(eval $(call stamp,global_place,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(wildcard $(FLOW_HOOKS)/global_place.tcl)))
 $(eval $(call stamp,place,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place.tcl)))
 
@@ -309,7 +309,7 @@ CTS_THREADS ?= 8
 ROUTE_THREADS ?= 8
 FLOW_LATE := flow/common.tcl flow/corners.tcl $(FUNC_SDC)
 
-$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl flow/clock_tree_fast.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_LATE) flow/cts.tcl flow/clock_tree_fast.tcl flow/clock_skew.tcl $(wildcard $(FLOW_HOOKS)/clock_tree.tcl $(FLOW_HOOKS)/cts.tcl)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_LATE) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)))
 $(eval $(call stamp,eco,$(BUILD)/route.odb $(FLOW_LATE) flow/eco.tcl constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/eco_hold.tcl)))
 $(eval $(call stamp,final,$(BUILD)/eco.odb $(FLOW_LATE) flow/finish.tcl $(wildcard $(FLOW_HOOKS)/finish.tcl)))

@@ -124,13 +124,33 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -region left:* -group -order -pin_names [port_names $inbound]
-set_io_pin_constraint -region left:* -group -order -pin_names [port_names $ownership]
-set_io_pin_constraint -region left:* -group -order -pin_names [port_names $completion]
-set_io_pin_constraint -region right:* -group -order -pin_names [port_names $outbound]
-set_io_pin_constraint -region right:* -group -order -pin_names [port_names $acknowledgment]
-set_io_pin_constraint -region top:* -group -order -pin_names [port_names $north]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 5 -min_distance_in_tracks
+if {$grade eq "fast"} {
+  # The fast grade takes every pin where the standard grade's pin order puts it, so that it drops into the same
+  # place in the hub. The pin placer would place the groups by this netlist's own connections.
+  set pin_order [open views/wue_pins.csv]
+  set placed 0
+  foreach line [split [read $pin_order] \n] {
+    if {$line eq "" || [string match #* $line] || [string match port,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name direction edge layer position x y
+    set size [expr {$layer eq "M4" ? {0.084 0.024} : {0.024 0.084}}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -placed_status
+    incr placed
+  }
+  close $pin_order
+  if {$placed != [llength [get_ports *]]} {
+    error "the pin order places $placed of [llength [get_ports *]] ports"
+  }
+} else {
+  set_io_pin_constraint -region left:* -group -order -pin_names [port_names $inbound]
+  set_io_pin_constraint -region left:* -group -order -pin_names [port_names $ownership]
+  set_io_pin_constraint -region left:* -group -order -pin_names [port_names $completion]
+  set_io_pin_constraint -region right:* -group -order -pin_names [port_names $outbound]
+  set_io_pin_constraint -region right:* -group -order -pin_names [port_names $acknowledgment]
+  set_io_pin_constraint -region top:* -group -order -pin_names [port_names $north]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 5 -min_distance_in_tracks
+}
 
 # taps, with the rows cut back around the macros
 set halo 2.16
