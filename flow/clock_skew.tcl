@@ -1,28 +1,52 @@
 # useful skew on launch-bound registers and macros
 # A register or macro whose worst path out of it misses the setup margin, while the paths into it have room, is
-# clocked one level earlier: its clock pin moves from its leaf net to the net that drives the leaf buffer, about
-# one buffer delay sooner. Each one moves at most twice, and only while the room on its inputs stays above the
-# margin after the move.
+# clocked one level earlier: its clock pin moves from its leaf net to the net that drives the leaf buffer. A macro
+# is the only load of its own gate, so the gate's clock pin moves instead. A pin never moves onto a gate's output,
+# which would put it ahead of its siblings' leaf buffers. Each move is timed at once and taken back unless the
+# paths out of the cell gain and the block's worst slack does not fall.
 set skew_margin 60
-set skew_step 25
+set skew_limit 48
 set skew_moves {}
-set last_moves {}
+set skew_kept_back 0
 
-proc leaf_parent {net} {
+proc clock_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        return ""
-      }
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal]} {
-          return [$input getNet]
-        }
-      }
+      return [$term getInst]
     }
   }
   return ""
+}
+
+proc input_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc is_cell {inst pattern} {
+  expr {$inst ne "" && [string match $pattern [[$inst getMaster] getName]]}
+}
+
+# the clock pin that moves for a cell, and the net one level up, or nothing
+proc skew_move_of {clock_term} {
+  set term $clock_term
+  set driver [clock_driver [$term getNet]]
+  if {[is_cell $driver ICG*] && [llength [[[$driver findITerm GCLK] getNet] getITerms]] == 2} {
+    set term [$driver findITerm CLK]
+    set driver [clock_driver [$term getNet]]
+  }
+  if {![is_cell $driver BUF*]} {
+    return {}
+  }
+  set parent [[input_term $driver] getNet]
+  if {![is_cell [clock_driver $parent] BUF*]} {
+    return {}
+  }
+  list $term $parent
 }
 
 proc worst_slack_of {pins} {
@@ -36,10 +60,11 @@ proc worst_slack_of {pins} {
   return $worst
 }
 
-# Port registers keep their place in the tree, since sign-off holds them to the mean arrival.
+# Port registers keep their place in the tree, since sign-off holds them to the mean arrival. The scan outputs
+# count too, because functional mode times them.
 set port_registers {}
 set data_inputs [get_ports -filter "direction == input" {in_* own_* cpl_* out_* ack_* ring_in*}]
-set data_outputs [get_ports -filter "direction == output" {in_* own_* cpl_* out_* ack_* ring_out*}]
+set data_outputs [get_ports -filter "direction == output" {in_* own_* cpl_* out_* ack_* ring_out* scan_out*}]
 foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
   [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
   dict set port_registers [get_full_name $cell] 1
@@ -67,55 +92,50 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   }
 }
 
-# A move that left the paths out of the cell no better is taken back, and that cell is not moved again.
-set kept_back {}
-foreach round {1 2 3} {
+foreach round {1 2} {
   estimate_parasitics -placement
-  foreach {name move} $last_moves {
-    lassign $move term net before outputs
-    if {[worst_slack_of $outputs] <= $before} {
-      $term disconnect
-      $term connect $net
-      dict set kept_back $name 1
-    }
-  }
-  if {[dict size $kept_back]} {
-    estimate_parasitics -placement
-  }
-  if {$round == 3} {
-    break
-  }
-  set last_moves {}
-  set moved 0
+  set chosen {}
   foreach {cell outputs inputs clock_pin} $candidates {
-    if {[dict exists $kept_back [get_full_name $cell]/$clock_pin]} {
-      continue
-    }
     set out_slack [worst_slack_of $outputs]
     if {$out_slack eq "INF" || $out_slack >= $skew_margin} {
       continue
     }
     set in_slack [worst_slack_of $inputs]
-    if {$in_slack eq "INF" || $in_slack - $skew_step < $skew_margin} {
+    if {$in_slack eq "INF" || $in_slack < 2 * $skew_margin} {
       continue
     }
-    set clock_term [[sta::sta_to_db_inst $cell] findITerm $clock_pin]
-    set parent [leaf_parent [$clock_term getNet]]
-    if {$parent eq ""} {
+    lappend chosen [list $out_slack $cell $outputs $clock_pin $in_slack]
+  }
+  foreach choice [lsort -real -index 0 $chosen] {
+    if {[llength $skew_moves] >= $skew_limit} {
+      break
+    }
+    lassign $choice out_slack cell outputs clock_pin in_slack
+    set move [skew_move_of [[sta::sta_to_db_inst $cell] findITerm $clock_pin]]
+    if {![llength $move]} {
       continue
     }
-    dict set last_moves [get_full_name $cell]/$clock_pin [list $clock_term [$clock_term getNet] $out_slack $outputs]
-    $clock_term disconnect
-    $clock_term connect $parent
-    lappend skew_moves [format "%s/%s round %d: out %.1f ps, in %.1f ps, now on %s" [get_full_name $cell] $clock_pin \
-      $round $out_slack $in_slack [$parent getName]]
-    incr moved
+    lassign $move term parent
+    set before_net [$term getNet]
+    set before_worst [worst_slack -max]
+    set before_out [worst_slack_of $outputs]
+    $term disconnect
+    $term connect $parent
+    estimate_parasitics -placement
+    set after_out [worst_slack_of $outputs]
+    set after_worst [worst_slack -max]
+    if {$after_out <= $before_out || $after_worst < $before_worst} {
+      $term disconnect
+      $term connect $before_net
+      estimate_parasitics -placement
+      incr skew_kept_back
+      continue
+    }
+    lappend skew_moves [format "%s/%s round %d: out %.1f to %.1f ps, in %.1f ps, %s now on %s" [get_full_name $cell] \
+      $clock_pin $round $before_out $after_out $in_slack [[$term getInst] getName] [$parent getName]]
   }
 }
-puts "useful skew: [llength $skew_moves] clock pin moves, [dict size $kept_back] taken back"
+puts "useful skew: [llength $skew_moves] clock pin moves kept, $skew_kept_back taken back"
 foreach move $skew_moves {
   puts "useful skew: $move"
-}
-foreach name [dict keys $kept_back] {
-  puts "useful skew: $name taken back, its paths out were no better"
 }

@@ -58,7 +58,8 @@ for {set depth $deepest} {$depth >= 1} {incr depth -1} {
   }
 }
 
-# Every gate takes the SLVT cell of its size, which is about a third faster than LVT at the slow corner.
+# Every gate takes the SLVT cell of its size, about a fifth faster than LVT at the slow corner, and the other
+# flavours are barred from the repairs (flow/platform.tcl).
 foreach gate $gates {
   set master [[$gate getMaster] getName]
   regsub {_ASAP7_75t_[RLS]+$} $master _ASAP7_75t_SL fast_master
@@ -69,8 +70,8 @@ foreach gate $gates {
 detailed_placement
 puts "clock tree: [llength $gates] gates on clk, [expr {$deepest}] levels deep, placed at the middle of their loads"
 
-# The tree is built of SLVT buffers. A leaf cluster spans at most a bank channel's width and twenty registers, so
-# every cluster buffer drives one short, lightly loaded net and the leaf slew stays well inside the limit.
+# The tree is built of SLVT buffers. A leaf cluster holds at most 32 clock pins within 30 um, so every cluster
+# buffer drives one short, lightly loaded net and the leaf slew stays well inside the limit.
 set clock_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -buf_list [list $clock_buffer BUFx16f_ASAP7_75t_SL] -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_buffer $clock_buffer -sink_clustering_size 32 -sink_clustering_max_diameter 30 {*}$clock_tree_limits

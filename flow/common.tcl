@@ -8,6 +8,10 @@ if {[info exists ::env(WUE_GRADE)]} {
 }
 set func_sdc [dict get {standard constraints/func.sdc fast constraints/fast/func.sdc} $grade]
 
+# The fast grade repairs setup after global routing and in the ECO stage to 20 ps, since its slack at sign-off
+# moved by that much between layouts of one netlist (runs/fast_grade.rst).
+set setup_repair [dict get {standard {} fast {-setup_margin 20}} $grade]
+
 # signal layers, with M8 and M9 kept for the grid
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -116,15 +116,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::func_sdc
 
-if {$grade eq "fast"} {
-  source flow/clock_skew.tcl
-}
-
 # setup and hold repair at both corners
 # The HB delay cells are freed for hold, which the macro inputs need about 50 ps of at every corner.
 unset_dont_use {HB*xp67_ASAP7*}
 estimate_parasitics -placement
 repair_timing -setup
+if {$grade eq "fast"} {
+  source flow/clock_skew.tcl
+}
 repair_timing -hold -hold_margin 5
 
 # scan inputs and scan enable

@@ -19,7 +19,7 @@ report_corners global_route
 global_route -start_incremental
 repair_design
 hook repair_design
-repair_timing -setup
+repair_timing -setup {*}$::setup_repair
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt

@@ -1,8 +1,7 @@
 # spare cells for metal-only changes
 # Each group holds one cell of every kind below and a tie-low cell that holds all their inputs, so that a later
-# change can take any of them by its wires alone. The groups stand on a lattice over the standard-cell area, and a
-# lattice point that falls on a macro or its halo is dropped. Their names start with spare_, which the loadless
-# check reads, and they are kept from every repair. The tree and the repairs add about a fifth to the cells counted
+# change can take any of them by its wires alone. The groups stand on a lattice over the standard-cell area. Their
+# names start with spare_, which the loadless check reads, and they are kept from every repair. The tree and the repairs add about a fifth to the cells counted
 # here, so 1.2% now is about 1% of the finished block.
 set spare_kinds {INVx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 XOR2x1}
 set spare_share 0.012
