@@ -986,6 +986,201 @@ are routed again (3,254 in 1.2). Gated at the legs with an index bit, the inboun
 worst setup path at SS (``u_ingress.in_rd`` to the staging write word, +69.7 ps in 1.1): the bit's tree reaches the
 gates about 100 ps after the register, some 20 ps after the selects, so the path should lose about 25 ps.
 
+Fast grade
+----------
+
+The fast grade is the same engine with the core clock at 0.833 ns (1.2 GHz),
+for a part of the hub that needs the higher rate. It synthesizes the release's
+RTL, the copy of ``rtl/`` with the change of ``eco/`` applied, so it has the
+function of release 1.3 at every port, and the locked testbench runs on it
+unchanged. It is a layout of its own, not an ECO: its own synthesis at the new
+target, its own floorplan run in the standard grade's outline, its own clock
+tree, placement, routing and views. Its limits are the specification's for the
+fast grade (``signoff/wue_fast.limits.toml``), which change only the core
+period, the port budgets and the macro power estimates.
+
+For a top, the fast grade changes the clock and the port budgets alone. The
+outline, the abstract, the pin order and the power grid's design are the
+standard grade's, and the build holds ``views/wue.lef`` and
+``views/wue_pins.csv`` to the byte. The timing models are its own
+(``views/fast/``).
+
+Timing budget
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - ``clk`` period in ``func``
+     - 941 ps
+     - 833 ps
+   * - Home agent ports, outside / left inside
+     - 376 / 537 ps
+     - 333 / 472 ps
+   * - Fabric ports, outside / left inside
+     - 470 / 443 ps
+     - 416 / 389 ps
+   * - Scan outputs in ``func`` (30% of the period)
+     - 282 ps
+     - 250 ps
+   * - Ring crossing bound (one core period)
+     - 941 ps
+     - 833 ps
+   * - Port-register skew (5% of the period)
+     - 47 ps
+     - 41.65 ps
+   * - Macro power estimates at full rate
+     - 6 and 3 mW
+     - 6.78 and 3.39 mW
+
+Uncertainty (28 ps setup, 8 ps hold), the 5% derate, ``ring_clk``, scan shift
+and every other limit are the standard grade's. A register-to-register path has
+833 ps less the setup uncertainty, the scan flop's clock to output (103 ps for
+SDFHx1 at SS), its setup time (about 39 ps) and the derate on the unshared
+clock paths, so about 640 ps remain for logic and wire where the clock adds no
+skew. The worst paths of release 1.1 at SS are the inbound read pointer
+``u_ingress.in_rd`` to the staging write words, +69.7 ps at 0.941 ns. On the
+same layout they would miss 0.833 ns by about 38 ps. Their clock costs about
+36 ps: 19 ps of difference in insertion delay and 21.5 ps of derate on 430 ps
+of unshared clock path, less 13 ps of reconvergence credit (Clock structure).
+Synthesis at 0.833 ns and placement close the logic, and the tree and useful
+skew must take back what they can of the clock's part.
+
+Synthesis uses the standard grade's script, reading the fast grade's
+constraints (``constraints/fast/func.sdc``), so it maps for the shorter period
+with the same cells and the same register policy. Its cell count is given in
+the release record.
+
+Fast grade clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The gates and their nesting are those of the RTL (Clock structure): 152 gates
+on ``clk``, one to four levels below the clock port, over 17,955 clock pins.
+The tree script (``flow/clock_tree_fast.tcl``) finds the gates by query, gives
+each its level, and places each one at the middle of its loads, the deepest
+level first, so that a parent stands where its children went. A gate then sits
+at the end of the wire that it saves, the long part of each branch runs ahead
+of the gate in the part that its siblings share, and the wire behind a gate is
+a short one. Every gate takes the SLVT cell of its size.
+
+The tree is built of SLVT buffers (BUFx12f at the leaves, BUFx16f and BUFx24
+above). A leaf cluster holds at most 32 clock pins within 30 um, about the
+height of a bank macro's pin field plus its channel, so a cluster buffer drives
+one short net. From the die's size the deepest branch needs the root buffer,
+three levels across the die, up to four gates with a level between each, and a
+leaf, so the target insertion delay at SS is under 300 ps (release 1.1: 320 to
+364 ps), with a skew limit of 30 ps. The builder balances the gated branches
+against the free ones.
+
+A free register and a register behind the root gate can share only the path to
+the root gate's driver, since the root gate must stand ahead of every gated
+branch. The worst paths of release 1.1 run from a free register to two gates
+down, so more sharing cannot come from the tree's shape. The fast grade
+shortens both sides instead, with the SLVT tree and gates, and clocks the
+launch register earlier where its own inputs have room (Useful skew). The ten
+worst setup paths, with the common point of their clock paths and their skew
+with and without derate, are tabled in the release record beside release
+1.1's (``make clock-paths``).
+
+Every macro's clock pin is the only load of its own gate, so the tree reaches
+the macros through their gates like any other gated branch. The free part of
+the tree
+reaches the 160 flip-flops and 8 gates that the RTL leaves on the free clock,
+the registers that must see a port's first valid or an acknowledgment in its
+own cycle (Idle), and no other register.
+
+Useful skew
+~~~~~~~~~~~
+
+After the tree and the setup repair, a script (``flow/clock_skew.tcl``)
+clocks earlier each register or macro whose worst path out of it misses a
+setup margin of 60 ps while the paths into it have at least twice that. A
+register's clock pin moves from its leaf net to the net that drives the leaf
+buffer, one buffer sooner (15 to 40 ps at SS, with the load that it leaves and
+joins). A macro is the only load of its own gate, so the gate's clock pin moves
+instead. No pin moves onto a gate's output, which would put it ahead of its
+siblings' leaf buffers, and each one moves at most twice. Every move is timed
+at once and taken back unless the paths out of the cell gain and the block's
+worst slack does not fall. Port registers stay where they are, the last flops
+of the scan chains among them, because sign-off holds them within 41.65 ps of
+the mean arrival. The budget is two levels on each moved cell and at most 48
+moves, and the hold repair that follows pays the paths out of a moved cell that
+come close. The release record lists every move.
+
+Hold
+~~~~
+
+Hold is repaired where it arises. The scan chains are stitched by location, so
+a chain link runs between neighbours on one leaf where it can, and a link
+between leaves takes the hold repair. The hold repair holds every end to 5 ps
+after the tree and 10 ps after global routing, and the layout's ECO stage
+holds the macros' data pins to 10 ps. Useful skew costs hold only on the paths
+out of a moved cell, which the repair after it sees. The ten worst hold
+endpoints at FF in both modes are in the release record.
+
+Vt plan
+~~~~~~~
+
+The specification allows at most 28% SLVT cells. Synthesis maps with RVT first
+and takes LVT and SLVT where the period needs them, and the tree and gates are
+SLVT, about 2% of the cells. The repairs choose Vt by slack, and no repair may
+swap a gate back to LVT or RVT. The share at each stage is given in the release
+record, and the floorplan check holds the finished netlist to the limit.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change be made in the metal layers alone. Each group
+holds one INVx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1 and XOR2x1,
+and a TIELOx1 that holds all their inputs low. Their outputs stay open. The
+groups are placed after global placement (``flow/spare_cells.tcl``) on a
+lattice over the core, the finest that holds one group for every 8 of 1.2% of
+the cells placed then, which is about 1% of the finished block once the tree
+and repairs have added theirs. A lattice point on a macro or its 4 um halo
+moves to the nearest free place within half a lattice step, so the west strip
+and the bank channels keep their groups. Every spare cell is kept from the
+repairs, and the names start with ``spare_``, by which the loadless check
+exempts them. ``make check-spares`` requires complete groups, tied inputs,
+open outputs, 0.8% to 1.5% of the other cells and a group within 30 um of every
+point of the core outside the macros.
+
+The pool serves small repairs: a missed term, an inverted select or an extra
+qualifier of up to a few gates, wired within about 26 um. A change of the size
+of release 1.2's (about 820 read gates and 500 copied cells) is beyond it and
+would be a new layout. The spares are RVT and 26 um away at most, so a change
+on a path with little slack, such as the inbound read into the staging words,
+may need a faster cell than the pool holds. No spare flip-flop is placed,
+because it would be a register that the RTL lacks, and the proof of the final
+netlist against its synthesis pairs every register by name.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The outline, the macros' places and orientations, the pins and the power grid
+are the standard grade's, and the pins are placed from the standard grade's
+pin order (``views/wue_pins.csv``), since the pin placer would place the groups
+by the new netlist's connections. The worst paths at 0.833 ns are the inbound
+read path to the staging write words and the bank read paths into L4, and both
+are closed by placement, the tree and useful skew, so no macro moves. The macro
+power estimates rise with the clock to 88.14 mW, 13% over the standard grade's,
+and the static drop, 1.7% at most in release 1.3, stays well inside 3%.
+
+Building both grades
+~~~~~~~~~~~~~~~~~~~~
+
+One repository builds both grades. ``GRADE=fast`` selects the fast grade's
+constraints, its stages' settings (the spare cells, the tree and useful skew),
+its build folder ``build/fast`` and its sign-off configuration
+``signoff/wue_fast.toml``. Everything else is shared with the standard grade,
+whose build is unchanged: ``make frozen`` still gives release 1.1's DEF to the
+byte. ``make signoff-fast`` builds the fast grade from a clean checkout to GDS,
+views, the whole sign-off run and every own check, and ``make signoff`` still
+builds release 1.3. CI runs both grades' function checks and their flows
+through global placement.
+
 Protocol models
 ---------------
 
