@@ -132,6 +132,14 @@ $(BUILD)/pictures/eco.png: $(BUILD)/final/wue.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT='eco_*' PICTURE=$@ openroad -exit flow/picture.tcl
 	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/eco_small.png
 
+# the fast grade's finished design with its spare cells highlighted
+.PHONY: picture-spares
+picture-spares: $(BUILD)/pictures/spares.png
+$(BUILD)/pictures/spares.png: $(BUILD)/final/wue.def flow/picture.tcl
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT='spare_*' PICTURE=$@ openroad -exit flow/picture.tcl
+	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/spares_small.png
+
 $(BUILD)/pictures/place.png: $(BUILD)/place.odb flow/picture.tcl
 	mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE=$@ openroad -exit flow/picture.tcl
