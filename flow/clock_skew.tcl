@@ -8,6 +8,7 @@ set skew_margin 60
 set skew_limit 48
 set skew_moves {}
 set skew_kept_back 0
+set left_nets {}
 
 proc clock_driver {net} {
   foreach term [$net getITerms] {
@@ -131,11 +132,26 @@ foreach round {1 2} {
       incr skew_kept_back
       continue
     }
+    lappend left_nets $before_net
     lappend skew_moves [format "%s/%s round %d: out %.1f to %.1f ps, in %.1f ps, %s now on %s" [get_full_name $cell] \
       $clock_pin $round $before_out $after_out $in_slack [[$term getInst] getName] [$parent getName]]
   }
 }
-puts "useful skew: [llength $skew_moves] clock pin moves kept, $skew_kept_back taken back"
+
+# A leaf buffer whose loads have all moved up drives nothing, so it goes with its net.
+set emptied 0
+foreach net [lsort -unique $left_nets] {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {[is_cell $driver BUF*]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "useful skew: [llength $skew_moves] clock pin moves kept, $skew_kept_back taken back, $emptied emptied leaf buffers removed"
 foreach move $skew_moves {
   puts "useful skew: $move"
 }
