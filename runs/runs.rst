@@ -19,6 +19,106 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Fast grade W10, setup repaired to 20 ps after global routing and in the ECO stage
+     - 2ae2ee9
+     - GDS
+     - +40.0 (sign-off)
+     - 0
+     - +7.2 at FF (shift), +9.3 (func)
+     - 84 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 12,814
+     - fast_grade.rst
+   * - Fast grade W9, the plan review's fixes to useful skew and the gates
+     - 2ae2ee9 (without the margin)
+     - GDS
+     - +14.6 (sign-off)
+     - 0
+     - +8.5 at FF
+     - none over capacity
+     - 0
+     - 12,839
+     - fast_grade.rst
+   * - Fast grade W8, pins from the standard grade's pin order
+     - 6356cf8
+     - GDS, views
+     - +30.7 (sign-off)
+     - 0
+     - +8.3 at FF
+     - none over capacity
+     - 0
+     - not kept
+     - fast_grade.rst
+   * - Fast grade W7, spare cells moved off the macros, useful skew before the review
+     - 2485a99
+     - GDS
+     - +20.5 (sign-off)
+     - 0
+     - +6.4 at FF
+     - none over capacity
+     - 0
+     - 12,788
+     - fast_grade.rst
+   * - Fast grade W6, fast tree and useful skew on flip-flops before the setup repair
+     - 2485a99 (variant)
+     - GDS
+     - +22.7 (sign-off)
+     - 0
+     - +6.0 at FF
+     - none over capacity
+     - 0
+     - 12,813
+     - fast_grade.rst
+   * - Fast grade W5, fast tree with clusters of 32 pins within 30 um and the tree builder's skew
+     - 2485a99 (variant)
+     - GDS, power
+     - +33.5 (sign-off)
+     - 0
+     - +9.4 at FF
+     - none over capacity
+     - 0
+     - 12,891
+     - fast_grade.rst
+   * - Fast grade W4, stock LVT tree on W3's placement
+     - 2485a99 (variant)
+     - GDS
+     - +18.6 (sign-off)
+     - 0
+     - +6.6 at FF
+     - none over capacity
+     - 0
+     - 12,739
+     - fast_grade.rst
+   * - Fast grade W3, spare cells and the first fast tree (clusters of 20 within 15 um)
+     - 2485a99 (variant)
+     - GDS
+     - +21.4 (sign-off)
+     - 0
+     - +9.6 at FF
+     - none over capacity
+     - 0
+     - not kept
+     - fast_grade.rst
+   * - Fast grade W2, W1's placement with a stock tree of SLVT buffers
+     - e39a19e with the fast constraints
+     - GDS
+     - +27.2 (sign-off)
+     - 0
+     - +9.4 at FF
+     - none over capacity
+     - 0
+     - 12,554
+     - fast_grade.rst
+   * - Fast grade W1, the standard grade's flow with the fast grade's constraints
+     - e39a19e with the fast constraints
+     - GDS
+     - +47.5 (sign-off)
+     - 0
+     - +5.6 at FF
+     - none over capacity
+     - 0
+     - 12,700
+     - fast_grade.rst
    * - Release 1.3, ``make signoff`` with ``--release`` on a clean checkout
      - ec03012
      - GDS, SIGNOFF PASS on signoff/wue_eco.toml with the release bars (31

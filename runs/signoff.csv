@@ -48,17 +48,17 @@ wue_fast,bench_lines_per_kcycle,513
 wue_fast,bench_peak_lines_per_kcycle,1000
 wue_fast,bench_sustained_end_ns,3010
 wue_fast,bench_sustained_start_ns,1344
-wue_fast,cell_area_um2,12515.1
+wue_fast,cell_area_um2,12520.8
 wue_fast,core_area_um2,44323.6
 wue_fast,die_area_um2,46200.4
 wue_fast,excepted_endpoints,220
 wue_fast,exceptions,15
-wue_fast,hold_slack_ns,0.007245
-wue_fast,macro_liberty_power_mw,39.4718
+wue_fast,hold_slack_ns,0.00934
+wue_fast,macro_liberty_power_mw,39.468
 wue_fast,max_delays_ns,10.833
 wue_fast,period_ns,0.833
-wue_fast,power_mw,152.443
-wue_fast,setup_slack_ns,0.039985
+wue_fast,power_mw,152.449
+wue_fast,setup_slack_ns,0.055141
 wue_fast,synth_cells,63487
 wue_fast,timed_endpoints,77510
-wue_fast,wire_length_um,714268
+wue_fast,wire_length_um,714403
