@@ -3,7 +3,8 @@ Fast grade, working runs
 
 The fast grade lays the release's RTL out anew at 0.833 ns in the standard
 grade's outline (doc/plan.rst, Fast grade). This record covers the working
-layouts that decided its flow, up to commit 2ae2ee9, whose settings W10 ran. Each was taken to the
+layouts that decided its flow, up to the commit that removes the emptied leaf buffers, whose settings W11
+ran. Each was taken to the
 finished layout and timed by ``signoff run signoff/wue_fast.toml --only
 slack``; the slacks below are sign-off's, in mode ``func``. The release run has
 a record of its own (runs/release_2.0.rst).
@@ -99,7 +100,16 @@ Runs
      - +7.2 (shift; func +9.3)
      - The flow's own slack is +28.3 ps after global routing and +36.8 ps
        at the end. The same commit's build in build/fast gave this DEF to the
-       byte, so W10 is the release's layout.
+       byte, and its ``make signoff-fast SIGNOFF_FLAGS=--record`` run passed
+       28 sign-off checks, the rebuilt check waiting for the committed models.
+       The loadless check found three leaf buffers that useful skew had left
+       without load (``clkbuf_leaf_16__019676_`` and two more).
+   * - W11
+     - W10 with the emptied leaf buffers removed with their nets
+     - +55.1
+     - +9.3 (shift), +9.4 (func)
+     - Three buffers removed; the loadless check passes. This is the release's
+       layout.
 
 Cause and fix
 -------------
@@ -112,4 +122,4 @@ fanout 1. The SLVT tree cut the insertion delay by about 50 ps, but between
 layouts of one netlist the worst slack moved by 15 to 30 ps with the draw of
 placement, as much as any choice of tree. The flow therefore repairs setup to
 a margin of 20 ps after global routing and in the ECO stage, where the W9 run
-had stopped at 0, and the release takes W10's settings.
+had stopped at 0, and the release takes W11's settings.

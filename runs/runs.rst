@@ -19,6 +19,16 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Fast grade W11, W10 with the leaf buffers that useful skew emptied removed
+     - b53c05c
+     - GDS, views, sign-off (28 passed, rebuilt waiting for the models)
+     - +55.1 (sign-off)
+     - 0
+     - +9.3 at FF (shift), +9.4 (func)
+     - all over-capacity edges with free tracks
+     - 0
+     - 12,521
+     - fast_grade.rst
    * - Fast grade W10, setup repaired to 20 ps after global routing and in the ECO stage
      - 2ae2ee9
      - GDS
