@@ -1052,7 +1052,10 @@ skew must take back what they can of the clock's part.
 Synthesis uses the standard grade's script, reading the fast grade's
 constraints (``constraints/fast/func.sdc``), so it maps for the shorter period
 with the same cells and the same register policy. Its cell count is given in
-the release record.
+the release record. The layout repairs setup to a margin of 20 ps after global
+routing and in its ECO stage, where the standard grade repairs to 0 and 10 ps,
+because the fast grade's sign-off slack moved by 15 to 30 ps between layouts
+of one netlist (runs/fast_grade.rst).
 
 Fast grade clock tree
 ~~~~~~~~~~~~~~~~~~~~~
