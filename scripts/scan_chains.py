@@ -7,7 +7,7 @@ from collections import defaultdict
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s+|[^()]*?)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s+|\w+)\s*\((.*)\)\s*$", re.S)
