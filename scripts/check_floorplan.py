@@ -338,7 +338,7 @@ class Checker:
             for term in self.design.nets.get(net, []):
                 if term == self.driver.get(net):
                     continue
-                if term[0] != "PIN" and self.design.components[term[0]]["master"].startswith(("BUF", "INV", "HB")):
+                if term[0] != "PIN" and self.design.components[term[0]]["master"].startswith(("BUF", "INV", "CKINVDC", "HB")):
                     pending.append(self.net_of.get((term[0], "Y")))
                 else:
                     found.append(term)
