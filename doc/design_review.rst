@@ -480,6 +480,167 @@ delays come from existing reports.
        strict job of its own (commit 4eb63f7).
      - CI's equivalence
 
+The fast grade (release 2.0)
+----------------------------
+
+Release 2.0 is the same engine laid out anew at 0.833 ns in the same outline
+and pins (the specification, section Fast grade). Rows R7-1 to R7-5 are the
+findings on release 1.1's layout that the fast grade had to answer. The plan's
+section Fast grade was then given, with the requirements, to a reviewer who had
+no part in it; rows R7-6 to R7-13 are that reviewer's, each shown on the fast
+grade's working layouts (runs/fast_grade.rst), and were fixed before the
+release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - On the 1.1 layout the ten worst SS paths each lose about 50 ps to the
+       clock. ``u_ingress.in_rd[0]`` is clocked at 336.9 ps through eleven
+       free-tree buffers, and the capture through the root gate and the
+       staging word gate splits from it at 101.9 ps. At 0.833 ns that path
+       would miss by about 38 ps.
+     - High
+     - The tree is built for the fast grade (doc/plan.rst, Fast grade clock tree):
+       SLVT gates and buffers, each gate at the middle of its loads, so that
+       the long wire runs ahead of the gate in the shared part. A free launch
+       and a gated capture share only the path to the root gate's driver,
+       since the root gate stands ahead of every gated branch, so the fix
+       asked for cannot reach these paths by the tree's shape. They are
+       shortened on both sides instead, useful skew clocks launch-bound
+       registers earlier (R7-6 to R7-8), and setup is repaired to 20 ps after
+       global routing. On the release layout the bank macro reads into L4 share 179 to 207
+       ps of their clock paths and the free ``in_rd[0]`` shares 69.7 of
+       296.1 ps; the ten worst paths keep 14.6 to 27.3 ps of skew without
+       derate (1.1: 18.1 to 18.8), and setup at SS is +55.1 ps at 0.833 ns.
+       The part about sharing stays open for the free-to-gated paths.
+     - Sign-off's slack check; the ten worst SS paths with launch and capture
+       arrival, common point and skew with and without derate, beside 1.1's,
+       in runs/release_2.0.rst (``make clock-paths``)
+   * - R7-2
+     - Insertion delay at SS is 327 to 364 ps across the block, and the 5%
+       derate applies to all of it outside the common path.
+     - Medium
+     - SLVT tree and gates, clusters of 32 pins within 30 um, target insertion
+       under 300 ps at SS from the floorplan (doc/plan.rst, Fast grade clock
+       tree). Insertion at SS 245.6 to 315.2 ps (1.1: 326.8 to 364.2), 10 to 13
+       levels with the gates, 1,528 SLVT buffers; clock slew at registers at
+       most 55.1 ps at SS and 49.8 ps at TT.
+     - ``make check-clocks`` at SS, TT and FF, figures in the release record
+   * - R7-3
+     - The 1.1 layout has no spare cells, so the 1.3 ECO placed 1,991 new
+       cells and rerouted 4,840 nets, which a metal-only change could not do.
+     - Medium
+     - One group of eight logic cells and a tie-low cell for about every
+       800 cells, on a lattice over the core after global placement, moved off
+       the macros to the nearest free place, inputs tied, outputs open, kept
+       from repairs (flow/spare_cells.tcl). 103 groups of 824 cells and 103 ties, 1.09% of the finished
+       block's other cells, every point of the core within 25.8 um of a
+       group.
+     - ``make check-spares`` (groups, ties, open outputs, count and spread)
+       with its bad case; ``make check-loadless`` exempts ``spare_*`` by name
+   * - R7-4
+     - Hold at FF is +7.1 ps at a tracker entry's scan input.
+     - Medium
+     - Hold is repaired where it arises: the chains are stitched by location,
+       the repair holds every end to 5 ps after the tree and 10 ps after global
+       routing, and useful skew is bounded and followed by the hold repair.
+       Hold at FF is +9.4 ps in ``func`` and +9.3 ps in ``shift``, at
+       input-port and scan-input paths into the inbound entries; the first
+       register-to-register end is a tracker entry's scan input at +10.3 ps.
+     - Sign-off's hold at FF in both modes; the ten worst hold endpoints in
+       the release record (``make worst-hold``)
+   * - R7-5
+     - The free part of 1.1's tree reaches 160 flip-flops on every side of
+       the die, so 49 clock buffers toggle in idle.
+     - Low
+     - The free registers are those that the RTL leaves on the free clock, which
+       must see a port's first valid or an acknowledgment in their own cycle;
+       the fast tree reaches no other register from the free clock. The free
+       part is not smaller by construction, since the same 160 flip-flops stay
+       on every side of the die, and the fast tree's idle clock power is
+       measured. Idle ratio 4.5% against 4.0% in 1.3; the free tree draws 0.826 mW of
+       the 1.129 mW of idle standard-cell power (1.1: 0.571 mW at 0.941 ns).
+       The finding stays open.
+     - ``make idle-ratio`` and ``make check-gating``
+   * - R7-6
+     - The useful-skew step could not move a macro: every macro's clock pin
+       is driven by its own gate, and the step moved only pins behind a
+       buffer. The worst path of the second working layout was a bank macro
+       read into ``l4_word`` (+20.5 ps), with the macro clocked 41.5 ps after
+       the capture register through three buffers of fanout 1.
+     - High
+     - A macro is the only load of its gate, so the gate's clock pin moves
+       one level up instead (``flow/clock_skew.tcl``, commit 2ae2ee9).
+     - The moves listed in the release record; sign-off's slack check
+   * - R7-7
+     - The step moved ``u_ingress.l1_own``, the last flop of scan chain 23,
+       whose output ``scan_out[23]`` is timed in ``func``. Sign-off counts it
+       as a port register, and it came to 37.9 ps of the 41.65 ps limit at
+       SS.
+     - High
+     - The scan outputs join the ports whose registers stay in place
+       (commit 2ae2ee9).
+     - Sign-off's port-register skew in the slack check
+   * - R7-8
+     - The step chose its moves from slacks before the setup repair and
+       applied them in rounds, so moves onto a gate's output delayed their
+       siblings: ``l1_idx[2]`` went from 21.6 to 16.4 ps, and 32 moves gained
+       nothing at SS (+21.4 ps without, +20.5 ps with) while the register
+       clock spread doubled.
+     - Medium
+     - The step runs after the setup repair, no pin moves onto a gate's
+       output, each move is timed at once and taken back unless the cell's
+       paths out gain and the block's worst slack holds, and at most 48 moves
+       are made (commit 2ae2ee9). A leaf buffer that the moves leave without
+       load is removed (commit b53c05c), which the loadless check asked for.
+     - The moves and take-backs in the CTS log and the release record
+   * - R7-9
+     - The tree script swapped every gate to SLVT, but the repairs swapped 50
+       of them back to LVT and RVT after the tree was balanced, each moving
+       its branch by 4 to 6 ps.
+     - Medium
+     - The fast grade bars the LVT and RVT clock gates from every repair
+       (``flow/platform.tcl``, ``flow/corners.tcl``, commit 2ae2ee9).
+     - The gate count by Vt in the release record
+   * - R7-10
+     - The plan's register budget took 50 ps of clock to output and 25 ps of
+       setup; the scan flop has 103 ps and 39 ps at SS, which leaves about
+       640 ps, not 700. The clock's part of the 1.1 miss did not add up.
+     - Low
+     - Budget restated from the library figures (commit 9bdf704).
+     - The plan, section Timing budget
+   * - R7-11
+     - The plan did not say what a metal-only change can do with the spares,
+       and its reason for having no spare flip-flop did not hold for a flop
+       on a gated leaf.
+     - Low
+     - The plan gives the class of change that the pool serves and the real
+       reason: a spare flop would be a register that the RTL lacks, which the
+       paired proof of the final netlist refuses (commit 9bdf704).
+     - The plan, section Spare cells
+   * - R7-12
+     - The only evidence that the standard grade is unchanged was a ``make
+       frozen`` run before later edits of shared flow files.
+     - Low
+     - ``make frozen`` and release 1.3's ``make signoff`` run again at the
+       release commit.
+     - The release runs in runs/release_2.0.rst
+   * - R7-13
+     - Text that the scripts did not do: hold margins after the tree, a Vt
+       count by sign-off (the floorplan check makes it), a 25 ps skew step,
+       a cluster of twenty registers and dropped lattice points in comments,
+       and a stray configuration file.
+     - Low
+     - Text and comments corrected, file removed (commit 9bdf704).
+     - Reading the plan against the scripts
+
 Lesser items
 ------------
 

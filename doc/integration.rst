@@ -16,6 +16,80 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Fast grade (release 2.0)
+------------------------
+
+Release 2.0 is the fast grade of the same engine: the core clock at 0.833 ns
+(1.2 GHz), a layout of its own in the same outline and pins (the Perthite-WUE
+specification, section Fast grade). It has release 1.3's function and is built
+by ``make signoff-fast`` into build/fast. For a top it changes the clock and
+the port budgets, and nothing in the abstract or the pin order:
+
+- The outline, pins, pin order, supplies, blockages and abstract are the
+  standard grade's, byte for byte (views/wue.lef and views/wue_pins.csv), and
+  sign-off's rebuilt check compares the fast grade's views with them. The power
+  grid's design is the standard grade's.
+- ``clk`` is 0.833 ns in ``func``. The home agent ports' budget is 333 ps and
+  the fabric ports' 416 ps, the same 40% and 50% of the period, and the scan
+  outputs are timed in ``func`` at 250 ps. ``ring_clk``, scan shift, the ring's
+  1.8 ns and the tester's 3 ns are unchanged. The constraints are
+  constraints/fast/func.sdc and constraints/shift.sdc.
+- The timing models are the fast grade's own (views/fast/wue_ss.lib and
+  views/fast/wue_ff.lib), with the netlist, GDS, SPEF and stand-alone
+  constraints that ``make views GRADE=fast`` builds in build/fast/views.
+- The tree is the fast grade's own, so its insertion delay and skew are those
+  of the table below, not of the Clocks section.
+- The macro power estimates at full rate are 6.78 and 3.39 mW (88.14 mW for
+  the 18 macros), scaled from the standard grade's by the clock ratio, and the
+  block's sustained power at TT is 152.4 mW, against 134.5 mW for the standard
+  grade. The static drop is at most 1.92% on a rail.
+- The block holds about 1% spare cells (``spare_g*``) for metal-only changes.
+  Their outputs are open and their inputs tied low, so a top sees them only as
+  cells in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, min / mean / max (ps)
+     - Skew (ps)
+     - Mean arrival at sign-off (ps)
+     - Port-register skew (ps)
+   * - ``clk``
+     - SS
+     - 245.6 / 297.1 / 315.2
+     - 69.6
+     - 275.9
+     - 13.3 (limit 41.65)
+   * - ``clk``
+     - TT
+     - 193.7 / 231.8 / 245.0
+     - 51.3
+     - 216.2
+     - 10.1
+   * - ``clk``
+     - FF
+     - 167.0 / 198.2 / 208.8
+     - 41.8
+     - 185.3
+     - 11.0
+   * - ``ring_clk``
+     - SS
+     - 95.9 / 105.8 / 108.9
+     - 13.0
+     - 99.2
+     - 5.7 (limit 200)
+
+The figures come from ``make check-clocks GRADE=fast`` and the sign-off run
+of the fast grade's recorded build (commit b53c05c), which the release build
+repeats. The early end of the ``clk`` insertion
+delay is that of the registers that useful skew clocks one or two buffers
+earlier (the Perthite-WUE specification, section Useful skew); none of them is
+a port register, so the port-register skew is smaller than the standard
+grade's. Clock slew at the register clock pins is at most 55.1 ps at SS and
+49.8 ps at TT.
+
 Release 1.3
 -----------
 
