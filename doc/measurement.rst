@@ -259,3 +259,46 @@ their current, and the drop would fall to between about 49% and 74% of the
 figures above: 0.7 to 1.1% on ``VDD`` and 0.8 to 1.3% on ``VSS``. This is a
 scaling of the signed-off result, not a run. The signed-off drop, with the
 macros counted twice, is the pessimistic figure and meets the 3% limit.
+
+Fast grade
+----------
+
+The fast grade (release 2.0) runs the same RTL at 0.833 ns, so its latencies
+and throughput in cycles are those above: 6 cycles from the inbound port
+register to a decision, 1 cycle from the staging read to the outbound port
+register, and 513 and 1000 lines per 1000 cycles sustained and at peak, now at
+1.2 GHz. Its idle ratio, power and IR drop were measured on its own layout, in
+the recorded build of commit b53c05c, which the release build of release 2.0
+repeats (run record Release 2.0). They are estimates on the same terms as
+above, with the specification's macro estimates for the grade (6.78 and
+3.39 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fast grade
+     - Run
+   * - Standard-cell power, sustained / idle
+     - 24.863 / 1.129 mW
+     - ``make idle-ratio GRADE=fast``
+   * - Clock network, sustained / idle
+     - 8.361 / 0.826 mW
+     - ``make idle-ratio GRADE=fast``
+   * - Idle ratio
+     - 4.5%
+     - ``make idle-ratio GRADE=fast``
+   * - Bank macros' Liberty power
+     - 4.395 mW
+     - ``make check-macro-power GRADE=fast``
+   * - Power at TT, with the macros' estimate
+     - 152.45 mW
+     - sign-off's power check
+   * - Static IR drop, worst rail
+     - 1.92%
+     - sign-off's IR check
+
+The idle clock network draws more than release 1.1's 0.571 mW because the
+free part of the tree toggles 13% more often, its buffers are SLVT, and the
+tree holds more buffers; it still reaches only the 160 flip-flops and the
+gates' clock pins that the RTL leaves on the free clock.
