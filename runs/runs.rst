@@ -19,6 +19,29 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 2.0, ``make signoff-fast`` with ``--release`` on a clean checkout
+     - cb1d654
+     - GDS, SIGNOFF PASS on signoff/wue_fast.toml with the release bars (30
+       passed, rebuilt 4 of 4, record 23 of 23), every own check passing,
+       models as committed
+     - +55.1 (sign-off)
+     - 0
+     - +9.3 at FF (shift), +9.4 (func)
+     - all over-capacity edges with free tracks
+     - 0
+     - 12,521
+     - release_2.0.rst
+   * - Release 1.3 built again, ``make signoff`` with ``--release`` on a clean checkout
+     - cb1d654
+     - GDS, SIGNOFF PASS on signoff/wue_eco.toml with the release bars (31
+       passed, frozen 7 of 7), every own check passing, final DEF as 1.3's
+     - +51.0 (sign-off)
+     - 0
+     - +7.1 at FF (func and shift)
+     - none over capacity
+     - 0
+     - 12,430
+     - release_2.0.rst
    * - Fast grade W11, W10 with the leaf buffers that useful skew emptied removed
      - b53c05c
      - GDS, views, sign-off (28 passed, rebuilt waiting for the models)
