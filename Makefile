@@ -215,8 +215,8 @@ equivalence-final-bad: $(BUILD)/synth/wue.v $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
-# no cell of the finished netlist drives nothing, taps, fill and ties aside, and the same on a netlist with one
-# such gate, which it must reject
+# no cell of the finished netlist drives nothing, taps, fill, ties and unused spares aside, and the same on a netlist
+# with one such gate and two used spares that drive nothing, which it must reject
 .PHONY: check-loadless check-loadless-bad
 
 check-loadless: $(BUILD)/final/wue.def
@@ -227,6 +227,9 @@ check-loadless-bad:
 	mkdir -p $(BUILD)/loadless
 	! python3 scripts/loadless_cells.py --netlist tests/cases/loadless_bad/wue.v > $(BUILD)/loadless/bad.txt
 	grep '^loadless-cells: u_stale (AND2x2_ASAP7_75t_R) drives nothing' $(BUILD)/loadless/bad.txt
+	grep '^loadless-cells: spare_g0_nor2x1 (NOR2x1_ASAP7_75t_R) drives nothing$$' $(BUILD)/loadless/bad.txt
+	grep '^loadless-cells: spare_g0_invx2 (INVx2_ASAP7_75t_R) drives nothing$$' $(BUILD)/loadless/bad.txt
+	grep '^loadless-cells: 2 unused spare cells exempted by name, 2 used ones checked too$$' $(BUILD)/loadless/bad.txt
 
 # floorplan and scan targets of the placed design
 CHECK_STAGE ?= place
@@ -251,16 +254,30 @@ check-spares: $(BUILD)/$(CHECK_STAGE).odb
 
 # The same on a cut of the fast grade's placed DEF, which it must reject. It keeps three groups and 3,000 of the
 # other cells, so that the check runs at its own limits: group 0 has lost its XOR2x1, an input of group 50 is on a
-# logic net, an output of group 100 drives a load, 23 spare cells are 0.77% of the rest, and three groups leave
-# most of the core out of reach.
+# logic net while its output drives nothing, an output of group 100 drives a load while its inputs are all tied,
+# 23 spare cells are 0.77% of the rest, and three groups leave most of the core out of reach. Two cuts of the
+# finished DEF (tests/cases/spares_cut.py) follow: one in which a used NOR2x1 drives nothing and a used INVx2 has an
+# input on no net, which it must reject, and one with two spares wired in properly, which it must pass.
 check-spares-bad:
 	mkdir -p $(BUILD)/spares
 	! python3 scripts/check_spares.py --def tests/cases/spares_bad/wue.def > $(BUILD)/spares/bad.txt
 	grep '^check-spares: FAIL group: group 0 has no xor2x1$$' $(BUILD)/spares/bad.txt
-	grep '^check-spares: FAIL tied: spare_g50_nand2x1 B is on _052031_, not spare_g50_low$$' $(BUILD)/spares/bad.txt
-	grep '^check-spares: FAIL free: spare_g100_bufx4 Y drives _027127_ to _086243_ B$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL used: spare_g50_nand2x1 Y drives nothing$$' $(BUILD)/spares/bad.txt
+	grep '^check-spares: FAIL used: spare_g100_bufx4 Y drives _027127_ but every input is still on spare_g100_low$$' \
+	  $(BUILD)/spares/bad.txt
 	grep '^check-spares: FAIL count: spare logic cells are 0.77% of the other cells, under 0.80%$$' $(BUILD)/spares/bad.txt
 	grep '^check-spares: FAIL spread: .* um from the nearest group, over 30 um$$' $(BUILD)/spares/bad.txt
+	! python3 scripts/check_spares.py --def tests/cases/spares_used_bad/wue.def > $(BUILD)/spares/used_bad.txt
+	grep '^check-spares: FAIL used: spare_g51_nor2x1 Y drives nothing$$' $(BUILD)/spares/used_bad.txt
+	grep '^check-spares: FAIL used: spare_g52_invx2 A is on no net$$' $(BUILD)/spares/used_bad.txt
+	grep '^check-spares: FAIL, 2 faults$$' $(BUILD)/spares/used_bad.txt
+	python3 scripts/check_spares.py --def tests/cases/spares_used/wue.def > $(BUILD)/spares/used.txt
+	grep '^check-spares: used: spare_g59_nand2x1 (NAND2x1_ASAP7_75t_R) at .*, A B from 2 drivers up to .*, Y to 1 load' \
+	  $(BUILD)/spares/used.txt
+	grep '^check-spares: used: spare_g67_aoi22x1 (AOI22x1_ASAP7_75t_R) at .*, B1 B2 on the tie, Y to 1 load' \
+	  $(BUILD)/spares/used.txt
+	grep '^check-spares: PASS, 9 complete groups, tied, free and placed, 2 spare cells used and wired$$' \
+	  $(BUILD)/spares/used.txt
 
 # constraints and taps before routing
 early: $(BUILD)/$(CHECK_STAGE).odb

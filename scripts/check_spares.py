@@ -67,6 +67,7 @@ class Design:
         self.components = {}
         self.nets = {}
         self.net_of = {}
+        self.ports = {}
         self.faults = []
         self.sections = set()
         self.ended = False
@@ -169,6 +170,19 @@ class Design:
             self.component(number, words)
         elif section == "NETS":
             self.net(number, words)
+        elif section == "PINS":
+            self.port(words)
+
+    def port(self, words):
+        direction = place = None
+        for index, word in enumerate(words[:-1]):
+            if word == "+" and words[index + 1] == "DIRECTION" and index + 2 < len(words):
+                direction = words[index + 2]
+            elif word == "+" and words[index + 1] in ("PLACED", "FIXED", "COVER") and place is None:
+                point = words[index + 2:index + 6]
+                if len(point) == 4 and point[0] == "(" and point[3] == ")":
+                    place = (float(point[1]) / self.micron, float(point[2]) / self.micron)
+        self.ports[words[1]] = (direction, place)
 
     def component(self, number, words):
         if len(words) < 3 or words[2] == "+":
@@ -256,6 +270,11 @@ class Checker:
                 self.fault(f"group: {name} is named as a spare cell but belongs to no group")
                 continue
             self.groups[int(match.group(1))][match.group(2)] = name
+        self.used = {}
+        for group, members in sorted(self.groups.items()):
+            for kind, name in sorted(members.items()):
+                if kind != "tie" and self.taken(name, f"spare_g{group}_low"):
+                    self.used[name] = group
 
     def fault(self, text):
         self.faults.append(text)
@@ -263,6 +282,16 @@ class Checker:
     def pins(self, name, direction):
         master = self.design.components[name][0]
         return sorted(pin for pin, kind in self.directions.get(master, {}).items() if kind == direction)
+
+    def loads(self, name, pin):
+        net = self.design.net_of.get((name, pin))
+        return [term for term in self.design.nets.get(net, []) if term != (name, pin)]
+
+    def taken(self, name, tie_net):
+        # A change of the metal layers takes a spare by moving an input off its tie or by giving its output a load.
+        if any(self.design.net_of.get((name, pin)) != tie_net for pin in self.pins(name, "INPUT")):
+            return True
+        return any(self.loads(name, pin) for pin in self.pins(name, "OUTPUT"))
 
     def complete(self):
         kinds = {kind.lower(): kind for kind in KINDS}
@@ -291,33 +320,73 @@ class Checker:
             elif tie and tie_net != f"spare_g{group}_low":
                 self.fault(f"tied: {tie} L is on {tie_net}, not spare_g{group}_low")
             allowed = {(tie, "L")}
-            for kind, name in sorted(members.items()):
-                if kind == "tie":
-                    continue
-                for pin in self.pins(name, "INPUT"):
-                    net = self.design.net_of.get((name, pin))
-                    allowed.add((name, pin))
-                    if net is None:
-                        self.fault(f"tied: {name} {pin} is on no net")
-                    elif tie_net is not None and net != tie_net:
-                        self.fault(f"tied: {name} {pin} is on {net}, not {tie_net}")
+            for kind, name in members.items():
+                if kind != "tie":
+                    allowed.update((name, pin) for pin in self.pins(name, "INPUT"))
             if tie_net is not None:
                 for part, pin in self.design.nets[tie_net]:
                     if (part, pin) not in allowed:
                         self.fault(f"tied: {tie_net} also connects {part} {pin}")
 
-    def free(self):
-        for group, members in sorted(self.groups.items()):
-            for kind, name in sorted(members.items()):
-                if kind == "tie":
-                    continue
-                for pin in self.pins(name, "OUTPUT"):
-                    net = self.design.net_of.get((name, pin))
-                    others = [term for term in self.design.nets.get(net, []) if term != (name, pin)]
-                    if others:
-                        listed = ", ".join(f"{part} {other}" for part, other in others[:3])
-                        more = f" and {len(others) - 3} more" if len(others) > 3 else ""
-                        self.fault(f"free: {name} {pin} drives {net} to {listed}{more}")
+    def centre(self, part, pin):
+        if part == "PIN":
+            return self.design.ports.get(pin, (None, None))[1]
+        box = self.design.components[part][2]
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def driver(self, part, pin):
+        if part == "PIN":
+            return self.design.ports.get(pin, (None, None))[0] == "INPUT"
+        return self.directions.get(self.design.components[part][0], {}).get(pin) == "OUTPUT"
+
+    def reach(self, origin, terms):
+        distances = [abs(point[0] - origin[0]) + abs(point[1] - origin[1])
+                     for point in (self.centre(*term) for term in terms) if point is not None]
+        if not distances:
+            return ""
+        return f" up to {max(distances):.1f} um (mean {sum(distances) / len(distances):.1f} um)"
+
+    def wired(self):
+        if not self.used:
+            self.notes.append("used: no spare cell is used")
+            return
+        spares = sum(1 for members in self.groups.values() for kind in members if kind != "tie")
+        groups = sorted(set(self.used.values()))
+        self.notes.append(f"used: {len(self.used)} of {spares} spare logic cells, in groups "
+                          f"{', '.join(str(group) for group in groups)}; the share still counts them as spare cells, "
+                          f"the spread leaves out these {len(groups)} groups, and distances run along x and y "
+                          f"between cell centres")
+        for name, group in self.used.items():
+            master, status, box = self.design.components[name]
+            origin = self.centre(name, None)
+            tie_net = f"spare_g{group}_low"
+            inputs = self.pins(name, "INPUT")
+            logic = [pin for pin in inputs if self.design.net_of.get((name, pin)) not in (None, tie_net)]
+            open_inputs = [pin for pin in inputs if self.design.net_of.get((name, pin)) is None]
+            tied = [pin for pin in inputs if self.design.net_of.get((name, pin)) == tie_net]
+            drivers = {term for pin in logic for term in self.loads(name, pin) if self.driver(*term)}
+            parts = []
+            if logic:
+                parts.append(f"{' '.join(logic)} from {len(drivers)} driver{'s' if len(drivers) != 1 else ''}"
+                             f"{self.reach(origin, drivers)}")
+            if open_inputs:
+                parts.append(f"{' '.join(open_inputs)} on no net")
+            if tied:
+                parts.append(f"{' '.join(tied)} on the tie")
+            for pin in self.pins(name, "OUTPUT"):
+                loads = self.loads(name, pin)
+                if loads:
+                    parts.append(f"{pin} to {len(loads)} load{'s' if len(loads) != 1 else ''}"
+                                 f"{self.reach(origin, loads)}")
+                else:
+                    parts.append(f"{pin} to no load")
+                    self.fault(f"used: {name} {pin} drives nothing")
+                if loads and not logic and not open_inputs:
+                    self.fault(f"used: {name} {pin} drives {self.design.net_of[(name, pin)]} but every input is "
+                               f"still on {tie_net}")
+            for pin in open_inputs:
+                self.fault(f"used: {name} {pin} is on no net")
+            self.notes.append(f"used: {name} ({master}) at ({box[0]:.3f}, {box[1]:.3f}), {', '.join(parts)}")
 
     def count(self):
         spares = ties = macros = physical = others = 0
@@ -337,6 +406,10 @@ class Checker:
         share = 100.0 * spares / others if others else 0.0
         self.notes.append(f"count: {spares} spare logic cells against {others} other standard cells, {share:.2f}% "
                           f"(not counted: {ties} spare ties, {physical} taps, fill and decaps, {macros} macros)")
+        if self.used:
+            self.notes.append(f"count: {spares - len(self.used)} unused spare logic cells, "
+                              f"{100.0 * (spares - len(self.used)) / others if others else 0.0:.2f}% of the other "
+                              f"cells")
         if share < self.arguments.min_share:
             self.fault(f"count: spare logic cells are {share:.2f}% of the other cells, under "
                        f"{self.arguments.min_share:.2f}%")
@@ -347,13 +420,15 @@ class Checker:
     def spread(self):
         centres = {}
         for group, members in self.groups.items():
+            if any(name in self.used for name in members.values()):
+                continue
             boxes = [self.design.components[name][2] for name in members.values()
                      if self.design.components[name][1] in ("PLACED", "FIXED")]
             if boxes:
                 centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                                   (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
         if not centres or self.core is None:
-            self.fault("spread: no placed group or no core")
+            self.fault("spread: no placed group with every spare unused, or no core")
             return
         keep_out = [(box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM)
                     for master, status, box in self.design.components.values()
@@ -376,7 +451,8 @@ class Checker:
         if where is None:
             self.fault("spread: no core point lies outside the macros")
             return
-        self.notes.append(f"spread: {len(centres)} groups, {samples} core points on a {GRID_UM:g} um grid, the "
+        plural = "s" if len(centres) != 1 else ""
+        self.notes.append(f"spread: {len(centres)} group{plural}, {samples} core points on a {GRID_UM:g} um grid, the "
                           f"farthest ({where[0]:.2f}, {where[1]:.2f}) is {distance:.1f} um from group {nearest}")
         if distance > self.arguments.reach_um:
             self.fault(f"spread: ({where[0]:.2f}, {where[1]:.2f}) is {distance:.1f} um from the nearest group, "
@@ -420,7 +496,7 @@ def main():
 
     # A DEF read in part would bury its own faults under those of every cell and net that it lost.
     if not design.faults:
-        for step in (checker.complete, checker.tied, checker.free, checker.count, checker.spread, checker.placed):
+        for step in (checker.complete, checker.tied, checker.count, checker.spread, checker.wired, checker.placed):
             step()
 
     faults = design.faults + checker.faults
@@ -434,7 +510,8 @@ def main():
     if faults:
         print(f"check-spares: FAIL, {len(faults)} fault{'s' if len(faults) > 1 else ''}")
         return 1
-    print(f"check-spares: PASS, {len(checker.groups)} complete groups, tied, free and placed")
+    used = f", {len(checker.used)} spare cells used and wired" if checker.used else ""
+    print(f"check-spares: PASS, {len(checker.groups)} complete groups, tied, free and placed{used}")
     return 0
 
 

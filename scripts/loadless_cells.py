@@ -6,6 +6,7 @@ import sys
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
 # cells that drive nothing by design: taps, fill, decaps and ties that the layout leaves unused
 ASIDE = ('TAPCELL', 'FILLER', 'DECAP', 'TIEHI', 'TIELO')
+SPARE_TIE = re.compile(r'spare_g\d+_low')
 
 
 def unescape(name):
@@ -37,34 +38,45 @@ def main():
     drivers = {}
     loads = {}
     spares = set()
+    used = set()
     cells = 0
     for master, name, connections in re.findall(r'^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);', body, re.M | re.S):
         if master in ('input', 'output', 'wire', 'inout', 'module'):
             continue
         cells += 1
-        if unescape(name).startswith('spare_'):
-            spares.add(unescape(name))
+        instance = unescape(name)
         macro = master.startswith(('fakeram', 'fakeregfile'))
+        inputs = []
         for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
             nets = [unescape(n) for n in net.strip('{} \n').split(',') if n.strip()]
             output = pin in OUTPUT_PINS or (macro and pin == 'rd_out')
             for one in nets:
                 if output:
-                    drivers.setdefault((unescape(name), master), []).append(one)
+                    drivers.setdefault((instance, master), []).append(one)
                 else:
+                    inputs.append(one)
                     loads[one] = loads.get(one, 0) + 1
+
+        # The netlist leaves out an open output, so a used spare without one is entered with no net to drive.
+        if instance.startswith('spare_'):
+            if all(SPARE_TIE.fullmatch(net) for net in inputs):
+                spares.add(instance)
+            else:
+                used.add(instance)
+                drivers.setdefault((instance, master), [])
     if not cells:
         print(f'loadless-cells: FAIL, {args.netlist} has no cells')
         return 1
 
-    # Spare cells keep their outputs open until a metal-only change takes them, so they are known by name alone.
+    # Spare cells keep their outputs open until a metal-only change takes them, so the unused ones are known by name
+    # and by their inputs on a spare tie net.
     loadless = []
     for (name, master), nets in sorted(drivers.items()):
         if master.startswith(ASIDE) or name in spares:
             continue
         if all(not loads.get(net) and net not in outputs for net in nets):
             loadless.append((name, master))
-    print(f'loadless-cells: {len(spares)} spare cells exempted by name')
+    print(f'loadless-cells: {len(spares)} unused spare cells exempted by name, {len(used)} used ones checked too')
     for name, master in loadless[:20]:
         print(f'loadless-cells: {name} ({master}) drives nothing')
     if loadless:
