@@ -8,7 +8,11 @@ CLOCK_PERIOD_PS := $(if $(filter fast,$(GRADE)),833,941)
 PERIOD_NS := $(if $(filter fast,$(GRADE)),0.833,0.941)
 export WUE_GRADE := $(GRADE)
 
-BUILD ?= $(if $(filter fast,$(GRADE)),build/fast,build/eco)
+# Release 2.1 is the fast grade with the REVISION register, added by a metal-only ECO on release 2.0's routed
+# layout (LAYOUT=metal; doc/plan.rst, Metal-only ECO).
+METAL := $(if $(filter fast,$(GRADE)),$(filter metal,$(LAYOUT)))
+
+BUILD ?= $(if $(filter fast,$(GRADE)),$(if $(METAL),build/fast_eco,build/fast),build/eco)
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -24,12 +28,15 @@ LIBERTY_MACROS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/
 # ECO on its routed database, and its RTL is a copy of rtl/ with the change of eco/ applied (doc/plan.rst,
 # Functional ECO).
 FROZEN := build/wue
+FAST_FROZEN := build/fast
 FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
 ECO_CHANGE := eco/reads_past_end.patch
 ECO_RTL := build/eco/rtl
-RTL_DIR ?= $(ECO_RTL)
+REVISION_CHANGE := eco/revision.patch
+REVISION_RTL := build/fast_eco/rtl
+RTL_DIR ?= $(if $(METAL),$(REVISION_RTL),$(ECO_RTL))
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
-SIGNOFF_CONFIG := $(if $(filter fast,$(GRADE)),signoff/wue_fast.toml,$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml))
+SIGNOFF_CONFIG := $(if $(filter fast,$(GRADE)),$(if $(METAL),signoff/wue_fast_eco.toml,signoff/wue_fast.toml),$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml))
 FLOW_COMMON := flow/common.tcl flow/platform.tcl $(FUNC_SDC)
 
 SHELL := /bin/bash
@@ -37,9 +44,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tb/bench.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast clean FORCE
+.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast ci-function-fast-eco clean FORCE
 
 all: frozen
 
@@ -77,6 +85,29 @@ $(FAST_DESIGN): $(dir $(ECO_RTL))design.json
 
 .PHONY: fast-rtl
 fast-rtl: eco-rtl $(FAST_DESIGN)
+
+# release 2.1's RTL: the release's RTL with the revision register, and its design description, whose bench runs
+# expect the register's value
+REVISION_DESIGN := build/fast_eco/design.json
+REVISION_VALUE := 0201
+
+$(REVISION_RTL)/.patched: $(ECO_RTL)/.patched $(REVISION_CHANGE)
+	rm -rf $(REVISION_RTL)
+	mkdir -p $(dir $(REVISION_RTL))
+	cp -r $(ECO_RTL) $(REVISION_RTL)
+	rm $(REVISION_RTL)/.patched
+	patch -s -p1 -d $(dir $(REVISION_RTL)) --no-backup-if-mismatch < $(REVISION_CHANGE)
+	touch $@
+
+$(patsubst rtl/%,$(REVISION_RTL)/%,$(FROZEN_RTL)): $(REVISION_RTL)/.patched ;
+
+$(REVISION_DESIGN): $(FAST_DESIGN) $(REVISION_RTL)/.patched
+	sed -e 's|"$(ECO_RTL)/|"$(REVISION_RTL)/|' -e 's|"\(+test=[^"]*\)"|"\1 +revision=$(REVISION_VALUE)"|g' $< > $@
+	! grep -q '"$(ECO_RTL)/' $@
+	test $$(grep -o '+revision=$(REVISION_VALUE)' $@ | wc -l) -eq $$(grep -o '+test=' $@ | wc -l)
+
+.PHONY: revision-rtl
+revision-rtl: $(REVISION_RTL)/.patched $(REVISION_DESIGN)
 
 # content stamps
 # A stamp lists the checksums of a step's inputs and settings and is rewritten only when they change, so a step

@@ -740,6 +740,24 @@ them.
      - RC
      - 0x0000
      - Completions taken
+   * - 0x0A
+     - ``REVISION``
+     - R
+     - 0x0201
+     - Release 2.1 alone: bits 15:8 release major, bits 7:0 release minor
+
+A write to ``ID`` or ``STATUS`` is ignored and answers without ``error``. A
+write to ``REVISION`` is ignored and answers with ``error``, since the
+register holds a mask-set value that no write can change. Every address above
+0x0A answers with ``error``, and a read of it returns 0.
+
+``REVISION`` tells the hub's firmware which release is fitted, so that it can
+set ``clk`` to the grade's rate. It exists in release 2.1, the fast grade with
+the register added by a change of the metal layers alone. Releases 1.3 (the
+standard grade) and 2.0 (the fast grade) leave 0x0A unmapped: a read answers
+with ``error`` and returns 0, and a write answers with ``error``. A part that
+answers a read of 0x0A with ``error`` is therefore release 1.3 or 2.0, and
+``ID`` cannot tell them apart.
 
 ``INJECT`` exists to test the entry code: the next ``SHARE`` that writes a way
 stores that way's code word with the selected data bits inverted, so bit 0

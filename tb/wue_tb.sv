@@ -254,6 +254,9 @@ module wue_tb;
   bit exact_dropped_acks;
   bit exact_dropped_credits;
   logic [15:0] scratch_value;
+  bit revision_mapped;
+  string revision_text;
+  logic [15:0] revision_value;
 
   // ring
   logic [7:0] ring_tx[$];
@@ -1458,6 +1461,14 @@ module wue_tb;
     return core_down_end + 16.0 < started;
   endfunction
 
+  // REVISION is mapped only where +revision gives its value, and is read-only there
+  function automatic bit error_expected(bit write, logic [7:0] address);
+    if (revision_mapped && address == REG_REVISION) begin
+      return write;
+    end
+    return address > REG_COMPLETED;
+  endfunction
+
   task automatic access_body(input bit write, input logic [7:0] address, input logic [15:0] data,
                              output logic [15:0] value, output bit error);
     logic [7:0] reply[4];
@@ -1480,7 +1491,7 @@ module wue_tb;
     if (write && value != data) begin
       fail($sformatf("ring write answer carries %h, sent %h", value, data));
     end
-    if (core_window_clear(started) && error != (address > REG_COMPLETED) &&
+    if (core_window_clear(started) && error != error_expected(write, address) &&
         !(write && (address == REG_ID || address == REG_STATUS))) begin
       fail($sformatf("ring access to %h answered with error %b", address, error));
     end
@@ -1553,6 +1564,9 @@ module wue_tb;
     read_expect_body(REG_UNCORRECTABLE, saturate(count_in_uncorrectable + model.uncorrectable));
     read_expect_body(REG_INJECT, {14'h0, model.inject});
     read_expect_body(REG_COMPLETED, saturate(count_completed));
+    if (revision_mapped) begin
+      read_expect_body(REG_REVISION, revision_value);
+    end
   endtask
 
   // test sequencing, on falling edges so that drivers see a settled request
@@ -2745,7 +2759,7 @@ module wue_tb;
   task automatic run_ring();
     logic [15:0] value;
     bit error;
-    logic [7:0] unmapped[6];
+    logic [7:0] unmapped[7];
     int waited;
     logic [7:0] reply[4];
     bit answered;
@@ -2778,9 +2792,28 @@ module wue_tb;
     ring_write(REG_COMPLETED, 16'hBEEF);
     check_registers();
 
-    // unmapped addresses
-    unmapped = '{8'h0A, 8'h0F, 8'h10, 8'h7F, 8'h80, 8'hFF};
+    // revision register: a write answers with error and leaves the value
+    if (revision_mapped) begin
+      ring_access(1'b0, REG_REVISION, 16'h0000, value, error);
+      if (error || value != revision_value) begin
+        fail($sformatf("read of REVISION gives %h, error %b, expected %h", value, error, revision_value));
+      end
+      ring_access(1'b1, REG_REVISION, ~revision_value, value, error);
+      if (!error) begin
+        fail("write of REVISION answered without error");
+      end
+      ring_access(1'b0, REG_REVISION, 16'h0000, value, error);
+      if (error || value != revision_value) begin
+        fail($sformatf("REVISION reads %h, error %b after a write, expected %h", value, error, revision_value));
+      end
+    end
+
+    // unmapped addresses, 0x0A too where no revision is given
+    unmapped = '{8'h0A, 8'h0B, 8'h0F, 8'h10, 8'h7F, 8'h80, 8'hFF};
     foreach (unmapped[i]) begin
+      if (revision_mapped && unmapped[i] == REG_REVISION) begin
+        continue;
+      end
       ring_access(1'b0, unmapped[i], 16'h0000, value, error);
       if (!error || value != 16'h0000) begin
         fail($sformatf("read of unmapped %h gives %h, error %b", unmapped[i], value, error));
@@ -2846,6 +2879,10 @@ module wue_tb;
       ring_read_expect(REG_ID, ID_VALUE);
       ring_write(REG_SCRATCH, 16'(random32()));
       ring_read_expect(REG_SCRATCH, scratch_value);
+      // STATUS of an idle engine equals 0x0201, so REVISION is also read while STATUS differs
+      if (revision_mapped) begin
+        ring_read_expect(REG_REVISION, revision_value);
+      end
     end
     wait_quiet(4000);
     check_registers();
@@ -2951,6 +2988,12 @@ module wue_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    revision_text = "";
+    revision_mapped = $value$plusargs("revision=%s", revision_text) != 0;
+    revision_value = 16'(revision_text.atohex());
+    if (revision_mapped && $sformatf("%04h", revision_value) != revision_text.tolower()) begin
+      fail($sformatf("+revision=%s is not four hex digits", revision_text));
+    end
     rng_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
     ring_rng_state = 64'hD1B54A32D192ED03 ^ longint'(seed);
     model = new();

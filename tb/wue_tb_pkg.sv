@@ -30,6 +30,7 @@ package wue_tb_pkg;
   localparam logic [7:0] REG_UNCORRECTABLE = 8'h07;
   localparam logic [7:0] REG_INJECT = 8'h08;
   localparam logic [7:0] REG_COMPLETED = 8'h09;
+  localparam logic [7:0] REG_REVISION = 8'h0A;
 
   localparam logic [15:0] ID_VALUE = 16'h5745;
 

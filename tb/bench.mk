@@ -1,0 +1,36 @@
+# ring test of the REVISION register, on release 2.1's RTL with its value and on release 2.0's without it
+BENCH_REVISION_DIR := build/bench_revision
+BENCH_REVISION_SEED ?= 1
+REVISION_VALUE ?= 0201
+
+.PHONY: bench-revision bench-revision-bad
+
+$(BENCH_REVISION_DIR)/revision.f: revision-rtl tb/sim.f
+	mkdir -p $(@D)
+	sed 's|^rtl/|$(REVISION_RTL)/|' tb/sim.f > $@
+
+$(BENCH_REVISION_DIR)/release.f: eco-rtl tb/sim.f
+	mkdir -p $(@D)
+	sed 's|^rtl/|$(ECO_RTL)/|' tb/sim.f > $@
+
+bench-revision: $(BENCH_REVISION_DIR)/revision.f $(BENCH_REVISION_DIR)/release.f
+	$(call simulate,$(BENCH_REVISION_DIR)/revision.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  +revision=$(REVISION_VALUE) 2>&1 | tee $(BENCH_REVISION_DIR)/revision.log
+	grep -x 'BENCH PASS' $(BENCH_REVISION_DIR)/revision.log
+	$(call simulate,$(BENCH_REVISION_DIR)/release.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  2>&1 | tee $(BENCH_REVISION_DIR)/release.log
+	grep -x 'BENCH PASS' $(BENCH_REVISION_DIR)/release.log
+
+# The same runs with the value given the other way round, which the testbench must reject: release 2.0 answers
+# 0x0A with error, and release 2.1 answers it without. Every failure must be one of 0x0A.
+bench-revision-bad: $(BENCH_REVISION_DIR)/revision.f $(BENCH_REVISION_DIR)/release.f
+	mkdir -p $(BENCH_REVISION_DIR)/bad
+	! $(call simulate,$(BENCH_REVISION_DIR)/release.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  +revision=$(REVISION_VALUE) > $(BENCH_REVISION_DIR)/bad/release.log 2>&1
+	grep '^BENCH FAIL ring: read of REVISION gives 0000, error 1, expected $(REVISION_VALUE) ' \
+	  $(BENCH_REVISION_DIR)/bad/release.log
+	! grep '^BENCH FAIL' $(BENCH_REVISION_DIR)/bad/release.log | grep -v -e ' 0a ' -e ' REVISION '
+	! $(call simulate,$(BENCH_REVISION_DIR)/revision.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  > $(BENCH_REVISION_DIR)/bad/revision.log 2>&1
+	grep '^BENCH FAIL ring: read of unmapped 0a gives $(REVISION_VALUE), error 0 ' $(BENCH_REVISION_DIR)/bad/revision.log
+	! grep '^BENCH FAIL' $(BENCH_REVISION_DIR)/bad/revision.log | grep -v -e ' 0a ' -e ' REVISION '
