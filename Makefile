@@ -231,6 +231,19 @@ equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
+# Release 2.1's bad case is release 2.0's final netlist, which has no revision register, against 2.1's synthesis.
+.PHONY: equivalence-metal-bad
+equivalence-metal-bad: $(BUILD)/synth/wue.v $(FAST_FROZEN)/final/wue.def $(ECO_EQ_JOB)
+	rm -rf $(ECO_EQ_DIR)/bad
+	mkdir -p $(ECO_EQ_DIR)/bad/in
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
+	WUE_BUILD=$(FAST_FROZEN) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
+	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "equivalence-metal-bad: exit $$status, not 1"; exit 1; }
+	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
+	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+
 # The fast grade's bad case is release 1.1's synthesis, which leaves the reads past a table's end free, against the
 # fast grade's synthesis of the release's RTL.
 .PHONY: equivalence-final-bad
@@ -352,10 +365,18 @@ ci-flow-fast:
 	$(MAKE) early CHECK_STAGE=global_place GRADE=fast
 	$(MAKE) equivalence EQ_STAGE=global_place GRADE=fast
 
-# the test command: function checks beside the layout flow through global placement, for both grades
+# release 2.1's function checks on its RTL, the register's bench runs and their bad cases
+ci-function-fast-eco: revision-rtl
+	signoff run signoff/wue_fast_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-function-fast-eco
+	$(MAKE) bench-revision bench-revision-bad
+
+# the test command: function checks beside the layout flow through global placement, for both grades, and
+# release 2.1's function checks
 ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) -j2 --output-sync=target ci-function-fast ci-flow-fast
+	$(MAKE) ci-function-fast-eco
 
 clean:
 	rm -rf $(BUILD)
@@ -390,10 +411,57 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 # functional ECO on that routed layout (LAYOUT=eco; doc/plan.rst, Functional ECO).
 LAYOUT ?= $(if $(filter fast,$(GRADE)),flow,$(if $(filter rtl,$(RTL_DIR)),flow,eco))
 
+# Release 2.0's routed layout is rebuilt by its own flow and must give its final DEF and netlist to the byte.
+.PHONY: frozen-fast
+frozen-fast:
+	$(MAKE) $(FAST_FROZEN)/final/wue.def GRADE=fast LAYOUT=flow BUILD=$(FAST_FROZEN) RTL_DIR=$(ECO_RTL)
+	sha256sum -c eco/fast_start.sha256
+
 ifeq ($(LAYOUT),flow)
 $(BUILD)/final/wue.def: $(STAMPS)/final
 	mkdir -p $(BUILD)/final
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
+else ifeq ($(LAYOUT),metal)
+# Release 2.1: the patch's gates take spare cells of release 2.0's layout, its touched nets lose their wires and
+# are routed alone in M2 to M4 with every other wire held, and their routes are spliced into the patched DEF
+# (doc/plan.rst, Metal-only ECO).
+METAL_DIR := $(BUILD)/eco_metal
+METAL_PATCH := eco/revision_gates.txt
+
+$(FAST_FROZEN)/final/wue.def: FORCE
+	$(MAKE) frozen-fast
+
+$(FAST_FROZEN)/final/wue.v $(FAST_FROZEN)/final.odb: $(FAST_FROZEN)/final/wue.def ;
+
+$(eval $(call stamp,metal_patch,$(FAST_FROZEN)/final/wue.def $(METAL_PATCH) scripts/spare_patch.py scripts/def_nets.py,))
+$(eval $(call stamp,metal_eco,$(METAL_DIR)/patch.tcl $(FLOW_LATE) eco/fast_start.sha256 eco/metal_patch.tcl \
+  eco/metal_route.tcl eco/metal_final.tcl scripts/splice_routes.py,))
+
+$(METAL_DIR)/patch.tcl: $(STAMPS)/metal_patch
+	mkdir -p $(METAL_DIR)
+	python3 scripts/spare_patch.py --def $(FAST_FROZEN)/final/wue.def --patch $(METAL_PATCH) --tcl $@ \
+	  --report $(METAL_DIR)/spares.tsv --touched $(METAL_DIR)/touched.txt 2>&1 | tee $(METAL_DIR)/spares.log
+
+$(METAL_DIR)/touched.txt: $(METAL_DIR)/patch.tcl ;
+
+$(BUILD)/final/wue.def: $(STAMPS)/metal_eco
+	sha256sum -c eco/fast_start.sha256
+	mkdir -p $(BUILD)/final $(BUILD)/reports
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
+	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_patch.tcl 2>&1 | tee $(METAL_DIR)/patch.log
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_route.tcl 2>&1 \
+	  | tee $(METAL_DIR)/route.log
+	grep -q '^metal eco: [0-9]* nets held as' $(METAL_DIR)/route.log
+	python3 scripts/splice_routes.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
+	  --touched $(METAL_DIR)/touched.txt --out $@
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
+	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_final.tcl 2>&1 | tee $(BUILD)/final.log
+
+# the rerouted nets with their layers before and after, and the masks that they lie on
+.PHONY: metal-nets
+metal-nets: $(BUILD)/final/wue.def scripts/metal_nets.py
+	python3 scripts/metal_nets.py --start $(FAST_FROZEN)/final/wue.def --final $(BUILD)/final/wue.def \
+	  --touched $(METAL_DIR)/touched.txt | tee $(METAL_DIR)/nets.tsv
 else
 # The frozen design is rebuilt by its own flow and must give release 1.1's final DEF and netlist to the byte.
 ECO_DIR := $(BUILD)/eco_functional
@@ -974,8 +1042,13 @@ signoff:
 signoff-fast:
 	$(MAKE) signoff GRADE=fast
 
+# release 2.1, the fast grade's metal-only ECO, from a clean checkout to its sign-off
+.PHONY: signoff-fast-eco
+signoff-fast-eco:
+	$(MAKE) signoff GRADE=fast LAYOUT=metal
+
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN))
+signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(METAL),$(REVISION_DESIGN))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
@@ -985,7 +1058,8 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),equivalence-final-bad own-spares,equivalence-eco-bad) check-loadless \
+own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal-bad metal-nets \
+  bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad) check-loadless \
   own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:

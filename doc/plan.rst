@@ -1146,7 +1146,7 @@ and repairs have added theirs. A lattice point on a macro or its 4 um halo
 moves to the nearest free place within half a lattice step, so the west strip
 and the bank channels keep their groups. Every spare cell is kept from the
 repairs, and the names start with ``spare_``, by which the loadless check
-exempts them. ``make check-spares`` requires complete groups, tied inputs,
+exempts the unused ones. ``make check-spares`` requires complete groups, tied inputs,
 open outputs, 0.8% to 1.5% of the other cells and a group within 30 um of every
 point of the core outside the macros.
 
@@ -1183,6 +1183,252 @@ byte. ``make signoff-fast`` builds the fast grade from a clean checkout to GDS,
 views, the whole sign-off run and every own check, and ``make signoff`` still
 builds release 1.3. CI runs both grades' function checks and their flows
 through global placement.
+
+Revision register
+-----------------
+
+Release 2.1 adds the read-only ``REVISION`` register at 0x0A (interface,
+Registers) to the fast grade, so that the hub's firmware can tell the grades
+apart. It is made as a metal-only ECO on the routed layout of release 2.0:
+every cell keeps its master and place, the patch's gates are spare cells, and
+only the masks of M1 to M4 and V1 to V3 change. Release 2.0's RTL,
+constraints, flow and sign-off configuration stay as they are, and ``make
+frozen-fast`` rebuilds its routed database in ``build/fast``, which must give
+2.0's final DEF and netlist to the byte (``eco/fast_start.sha256``).
+
+The change is ``eco/revision.patch``, which make applies to a copy of the
+release's RTL (the copy of ``rtl/`` with ``eco/reads_past_end.patch``) in
+``build/fast_eco/rtl``. That copy is 2.1's RTL. The register is decoded from
+the address that the ring node holds and not from a select register, since a
+change of the metal layers can add no register. The node holds the address from
+before its request rises until the acknowledgment is seen, and the core loads
+its answer only in that window, so the decode has settled whenever it is used.
+The path from the ring node's address register to the answer registers is a
+crossing of the held-data kind that the other select decodes already use, under
+the same 0.833 ns bound. A read of 0x0A returns 0x0201 without ``error``, and a
+write answers with ``error``, so the answer's error term becomes
+``unmapped & !(revision_select & !write_q)``.
+
+Patch and spare mapping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch is written by hand in gates of the spare kinds
+(``eco/revision_gates.txt``) against 2.0's netlist, whose names are fixed by
+its checksum. It reads nets that 2.0 already has beside ``u_regs``: the
+inverted outputs of the ring node's address register (its QN pins), the
+address decode's own AND of bits 7:4 all low, the inverted output of
+``write_q``, and the access strobe that already enables the answer registers'
+hold multiplexers. It cuts three pins and needs eight gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare kind
+     - Function
+   * - ``revision_bits_31``
+     - AOI22x1, pins paired
+     - address bits 1 and 3 high
+   * - ``revision_low_n``
+     - NAND2x1
+     - not (bits 7:4 low and bit 0 low)
+   * - ``revision_high_n``
+     - OAI22x1, pins paired
+     - not (bit 2 low and bits 1 and 3 high)
+   * - ``revision_select``
+     - NOR2x1
+     - address equal to 0x0A
+   * - ``revision_read_n``
+     - NAND2x1
+     - not (select and a read)
+   * - ``revision_mapped``
+     - AO22x1, B pins tied
+     - the unmapped term's last AND input, and ``revision_read_n``
+   * - ``revision_data_0``, ``revision_data_9``
+     - AO22x1, A pins paired
+     - read data bit or (access and select)
+
+A gate whose pins are paired takes one net on both pins of a pair, which turns
+an AOI22 into a NOR2, an OAI22 into a NAND2 and an AO22 into an OR2. The unused
+B pair of ``revision_mapped`` stays on its group's tie, and AND with two tied
+pins low is the plain AND of the A pair. The three cuts are the data pins of
+``access_rdata[0]`` and ``access_rdata[9]`` and the pin of the unmapped term
+that takes the AND of ``select_q`` 0, 1, 8 and 9. Each cut pin moves to the
+output of its gate, and the net that it left feeds that gate.
+
+``scripts/spare_patch.py`` maps the gates onto unused spares. Each gate's
+candidates are the five nearest spares of its kind to the middle of the start
+cells on its nets (a gate on patch nets alone takes the middle of the gates that
+it shares them with), and of all choices of distinct spares the one with the
+least total half-perimeter of the touched nets is taken. On 2.0's layout it
+takes eight spares from three groups next to ``u_regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Place (um)
+     - Farthest pin (um)
+   * - ``revision_bits_31``
+     - ``spare_g67_aoi22x1``
+     - 80.7, 165.5
+     - 9.0
+   * - ``revision_low_n``
+     - ``spare_g67_nand2x1``
+     - 80.0, 166.1
+     - 11.9
+   * - ``revision_high_n``
+     - ``spare_g67_oai22x1``
+     - 81.6, 166.1
+     - 9.7
+   * - ``revision_select``
+     - ``spare_g67_nor2x1``
+     - 80.3, 166.1
+     - 17.0
+   * - ``revision_read_n``
+     - ``spare_g68_nand2x1``
+     - 97.3, 165.8
+     - 32.2
+   * - ``revision_mapped``
+     - ``spare_g68_ao22x1``
+     - 99.1, 166.1
+     - 16.5
+   * - ``revision_data_0``
+     - ``spare_g66_ao22x1``
+     - 65.0, 165.8
+     - 32.2
+   * - ``revision_data_9``
+     - ``spare_g67_ao22x1``
+     - 82.2, 166.1
+     - 17.2
+
+Group 67 holds one spare of each kind, so the second NAND2x1 and the two other
+AO22x1 come from its neighbours 17 um to either side. The spares are RVT. The
+paths through them start at the ring node's address register under the 0.833 ns
+bound, or at ``select_q`` and the access strobe on the core clock, and none of
+them was within 100 ps of its limit in 2.0.
+
+Touched nets and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+A net is touched when its pins change, and a touched net loses its wires and is
+routed again. The 21 touched nets are these, with the layers that they use in
+2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Role
+     - Layers in 2.0
+   * - ``_000009_``, ``_000011_`` (address bits 0 and 2, inverted)
+     - gain one and two patch pins
+     - M1 to M3
+   * - ``_000010_``, ``_000012_`` (address bits 1 and 3, inverted)
+     - gain two patch pins each
+     - M1 to M4
+   * - ``_033186_`` (bits 7:4 low)
+     - gains one patch pin
+     - M1 to M4
+   * - ``_017459_`` (``write_q``, inverted)
+     - gains one patch pin
+     - M1 to M3
+   * - ``net2516`` (access strobe)
+     - gains two patch pins
+     - M1 to M3
+   * - ``_054028_``, ``_044489_`` (read data bits 0 and 9)
+     - lose the register's pin, gain a patch gate's
+     - M1 to M3
+   * - ``_045072_`` (unmapped term)
+     - loses the AO32's pin, gains a patch gate's
+     - M1 to M4
+   * - ``spare_g66_low``, ``spare_g67_low``, ``spare_g68_low``
+     - lose the used spares' pins
+     - M1 to M3
+   * - eight ``revision_*`` nets
+     - new
+     - none
+
+No touched net has a wire or a via on M5 or above in 2.0, so rerouting them
+within M2 to M4 leaves the held layers' shapes as they are. The cut points were
+chosen for that. The address bits are read at the ring node's QN pins, whose
+nets already end at the select decode 10 um from ``u_regs``. The error term is
+cut inside the access-qualified AND of its AO32 rather than at the register's
+data pin, where the hold term of the register joins it and a single gate could
+not leave that term alone. The output of ``select_q[8]`` and the counters' terms
+of the read-data sum run on M5 in 2.0, and the patch reads neither.
+
+The masks that change are M1, V1, M2, V2, M3, V3 and M4, seven of the fifteen
+metal and via masks. The masks of M5 to M9 and V4 to V9, the cell layers and
+the fill are 2.0's.
+
+Routing with the held layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's incremental mode reroutes the nets whose wires it destroys, but
+its repair passes also move the wires of neighbouring nets, clock trunks among
+them, and marking wires fixed does not stop them. The ECO stage therefore routes
+the touched nets alone, on a copy in which every other net is special:
+
+1. ``eco/metal_patch.tcl`` reads 2.0's final database, checks that it gives
+   2.0's DEF, makes the patch's connections (a used spare is released from its
+   keep for the edit and kept again), destroys the touched nets' wires, checks
+   that no cell came, went, moved or changed its master, and writes the patched
+   DEF.
+2. ``eco/metal_route.tcl`` reads the patched DEF into a session of its own,
+   turns each of the other 77,910 routed nets into a special net whose wires and
+   vias are its shapes, and runs global and detailed routing with the signal
+   layers set to M2 to M4. The router cannot move a special net's shapes, so it
+   routes the touched nets around them.
+3. ``scripts/splice_routes.py`` puts the touched nets' routes from that copy into
+   the patched DEF, which keeps every other line as 2.0 wrote it. The result is
+   the final DEF.
+4. ``eco/metal_final.tcl`` reads the final DEF, checks placement, supplies,
+   antennas and the router's rules, and writes the netlist, the database and the
+   parasitics. The GDS is streamed from the final DEF as in the layout flow.
+
+Timing is not repaired, since no cell may be added or resized, and none is
+needed where the patch's paths have this much slack. Were it needed, a spare
+buffer or inverter pair on the patch's own nets, or another route, would be the
+only means. ``make metal-nets`` lists the touched nets with their layers before
+and after and the masks that they lie on, and ``make check-spares`` lists the
+spares used with their distances to their loads and holds the unused ones to the
+2.0 rules.
+
+Setting a later value
+~~~~~~~~~~~~~~~~~~~~~
+
+The value is wired as the set of read-data bits whose AO22 takes the select,
+bits 0 and 9 for 0x0201. A later release sets another value by a metal change of
+the same kind: each bit that becomes 1 takes an unused AO22 of a nearby group
+onto its data pin, with its A pair on the old data net and its B pair on the
+access strobe and ``revision_select``, and each bit that becomes 0 has its AO22
+removed by wiring the register's data pin back to the old net and its spare's
+inputs back to the group's tie. Release 2.2 (0x0202) would move bit 0's gate to
+bit 1, and release 3.0 (0x0300) would take bits 8 and 9 and drop bit 0. Groups
+66 to 68 and their neighbours hold enough AO22 for any value, but each further
+bit costs a group farther from ``u_regs`` and its wire in M4. The select, the
+error term and the tie-offs stay as they are.
+
+Building and signing off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LAYOUT=metal`` with ``GRADE=fast`` builds release 2.1 in ``build/fast_eco``:
+2.1's RTL and its design description, whose bench runs pass ``+revision=0201``,
+its synthesis as the proof's reference, the ECO stage on the rebuilt 2.0
+database, the GDS and the views. ``make signoff-fast-eco`` runs it from a clean
+checkout to the sign-off of ``signoff/wue_fast_eco.toml`` and every own check.
+That configuration includes the locked limits of the fast grade, takes 2.0's
+final DEF as the start of its [frozen] table, keeps ports, pins, pin order,
+outline, placement, clock tree and base layers, and holds the wires and vias of
+M5 to M9 and V4 to V9. Its goals are 0 cells added, removed, resized and moved,
+at most 154 mW of power and 42.0 mW for the macros' Liberty part, and +45 ps of
+functional setup at SS. The strict proofs take 2.1's synthesis to its RTL and
+the final netlist to that synthesis with every register paired, and 2.0's final
+netlist must fail the second proof. Releases 1.3 and 2.0 build as before, and
+their sign-off runs again at each release of 2.1, since the testbench is an
+input to all three.
 
 Protocol models
 ---------------

@@ -1,0 +1,152 @@
+include = "signoff/wue_fast.limits.toml"
+design = "build/fast_eco/design.json"
+patience = 3
+
+[files]
+synth = "build/fast_eco/synth/wue.v"
+def = "build/fast_eco/final/wue.def"
+gds = "build/fast_eco/final/wue.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The scan outputs follow the last flop of each chain in functional mode too, and are timed there at the
+# tester's 30% share of the period rather than cut by a false path. The specification budgets them in shift only.
+[[timing.port]]
+name = ["scan_out[47]"]
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# sustained window of the workload run gives the activity for power
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous ring reset, asserted at once and released through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req", "u_regs.access_ack", "u_regs.core_up"]
+reason = "ring handshake: request and acknowledgment are levels held until the other side answers, and core_up is static once the sweep after reset ends"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q", "u_ring.address_q", "u_ring.data_q"]
+reason = "the ring node holds the access's direction, address and data from before its request rises until the acknowledgment is seen, and the core samples them under the clock gate that its synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_error", "u_regs.access_rdata"]
+reason = "the core holds the answer from before its acknowledgment rises until the request falls, and the ring node loads it in the cycle that its synchronized acknowledgment is seen"
+
+# reserved bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[13]", "cpl_data[14]", "cpl_data[15]", "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "completion word bits 31:13 are reserved and driven low (interface, Completion word)"
+
+[[allow]]
+what = "unread_input"
+names = ["own_req[51]", "own_req[52]", "own_req[53]", "own_req[54]", "own_req[55]", "own_req[56]", "own_req[57]", "own_req[58]", "own_req[59]", "own_req[60]", "own_req[61]", "own_req[62]", "own_req[63]"]
+reason = "ownership request bits 63:51 are reserved and ignored (interface, Ownership request and response)"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]"]
+reason = "acknowledgment slot bits 15:11 and 31:27 are reserved and ignored (interface, Acknowledgment word)"
+
+# hand-off views that integration reads as text. The abstract and the pin order are release 1.1's to the byte, as in
+# release 2.0, and the timing models are release 2.1's own.
+[[rebuilt]]
+committed = "views/wue.lef"
+built = "build/fast_eco/views/wue.lef"
+
+[[rebuilt]]
+committed = "views/wue_pins.csv"
+built = "build/fast_eco/views/wue_pins.csv"
+
+[[rebuilt]]
+committed = "views/fast_eco/wue_ss.lib"
+built = "build/fast_eco/views/wue_ss.lib"
+
+[[rebuilt]]
+committed = "views/fast_eco/wue_ff.lib"
+built = "build/fast_eco/views/wue_ff.lib"
+
+# Release 2.1 is a metal-only ECO on the routed layout of release 2.0 (doc/plan.rst, Metal-only ECO). Its gates are
+# spare cells of that layout, so every cell keeps its master and place, and only M1 to M4 and V1 to V3 change.
+[frozen]
+start = "build/fast/final/wue.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "the revision register is added by a change of the lower metal and via masks alone, in spare cells of the signed-off layout of release 2.0"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# release 1.1's power goal of 136 mW, scaled by the clock ratio 1.2 / 1.0625
+[[goal]]
+figure = "power_mw"
+max = 154
+
+# The macros' power less the specification's estimate at full rate (88.14 mW at 1.2 GHz) is their Liberty models'
+# part, which release 1.1 held to 37.2 mW at 1.0625 GHz. Scaled by the clock ratio that is 42.0 mW.
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 88.14"
+max = 42.0
+
+# setup at SS of release 2.0 (+55.1 ps) less one gate
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.045
