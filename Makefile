@@ -9,7 +9,7 @@ PERIOD_NS := $(if $(filter fast,$(GRADE)),0.833,0.941)
 export WUE_GRADE := $(GRADE)
 
 # Release 2.1 is the fast grade with the REVISION register, added by a metal-only ECO on release 2.0's routed
-# layout (LAYOUT=metal; doc/plan.rst, Metal-only ECO).
+# layout (LAYOUT=metal; Perthite-WUE specification, section Revision register).
 METAL := $(if $(filter fast,$(GRADE)),$(filter metal,$(LAYOUT)))
 
 BUILD ?= $(if $(filter fast,$(GRADE)),$(if $(METAL),build/fast_eco,build/fast),build/eco)
@@ -424,7 +424,7 @@ $(BUILD)/final/wue.def: $(STAMPS)/final
 else ifeq ($(LAYOUT),metal)
 # Release 2.1: the patch's gates take spare cells of release 2.0's layout, its touched nets lose their wires and
 # are routed alone in M2 to M4 with every other wire held, and their routes are spliced into the patched DEF
-# (doc/plan.rst, Metal-only ECO).
+# (Perthite-WUE specification, section Revision register).
 METAL_DIR := $(BUILD)/eco_metal
 METAL_PATCH := eco/revision_gates.txt
 
@@ -453,9 +453,18 @@ $(BUILD)/final/wue.def: $(STAMPS)/metal_eco
 	  | tee $(METAL_DIR)/route.log
 	grep -q '^metal eco: [0-9]* nets held as' $(METAL_DIR)/route.log
 	python3 scripts/splice_routes.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-	  --touched $(METAL_DIR)/touched.txt --out $@
+	  --touched $(METAL_DIR)/touched.txt --drc $(METAL_DIR)/route_drc.rpt --out $@
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
 	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_final.tcl 2>&1 | tee $(BUILD)/final.log
+
+# The splice on the same routes with a router's report that names a touched net, which it must reject.
+.PHONY: metal-splice-bad
+metal-splice-bad: $(BUILD)/final/wue.def
+	! python3 scripts/splice_routes.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
+	  --touched $(METAL_DIR)/touched.txt --drc tests/cases/splice_bad/route_drc.rpt --out $(METAL_DIR)/bad.def \
+	  2> $(METAL_DIR)/splice_bad.txt
+	grep '^splice-routes: the router leaves a violation on revision_select ' $(METAL_DIR)/splice_bad.txt
+	test $$(grep -c '^splice-routes: ' $(METAL_DIR)/splice_bad.txt) -eq 1
 
 # the rerouted nets with their layers before and after, and the masks that they lie on
 .PHONY: metal-nets
@@ -1033,7 +1042,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) $(if $(filter fast,$(GRADE)),clock-paths worst-hold,eco-slew) || status=1; \
+	$(MAKE) $(if $(filter fast,$(GRADE)),clock-paths worst-hold $(if $(METAL),metal-nets),eco-slew) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -1058,7 +1067,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal-bad metal-nets \
+own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal-bad metal-splice-bad \
   bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad) check-loadless \
   own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 

@@ -1,4 +1,4 @@
-# Release 2.1's patch on release 2.0's netlist, in spare gates (doc/plan.rst, Metal-only ECO).
+# Release 2.1's patch on release 2.0's netlist, in spare gates (Perthite-WUE specification, section Revision register).
 #
 # net NAME INSTANCE/PIN    a start net, named by a pin on it
 # cut NAME INSTANCE/PIN    the pin leaves its start net for the patch's net NAME; NAME.start is the net it left

@@ -44,14 +44,33 @@ def main():
     parser.add_argument('--patched', required=True)
     parser.add_argument('--routed', required=True)
     parser.add_argument('--touched', required=True)
+    parser.add_argument('--drc', required=True, help="the router's violations on the copy")
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     patched = open(args.patched).read()
     routed = open(args.routed).read()
     touched = open(args.touched).read().split()
+    faults = []
+
+    # The copy's held clock wires are widened by their rule's extra spacing, which breaks some rules between held
+    # nets that the real layout keeps. A violation that names a touched net is the router's own, and stops the splice.
+    held_only = 0
+    with open(args.drc) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or line.startswith('violation type:') or words[0] == 'bbox':
+                continue
+            if words[0] != 'srcs:':
+                faults.append(f'cannot read the line "{line.strip()}" of {args.drc}')
+                continue
+            nets = [word[4:] for word in words[1:] if word.startswith('net:')]
+            named = sorted(set(nets) & set(touched))
+            if named:
+                faults.append(f'the router leaves a violation on {" ".join(named)} ({line.strip()})')
+            else:
+                held_only += 1
     patched_entries = entries(patched)
     routed_entries = entries(routed)
-    faults = []
     spliced = []
     for name in touched:
         if name not in patched_entries or name not in routed_entries:
@@ -93,7 +112,8 @@ def main():
                 + text[insert:])
     with open(args.out, 'w') as handle:
         handle.write(text)
-    print(f'splice-routes: {len(spliced)} nets routed into {args.out}, {len(needed)} vias added')
+    print(f'splice-routes: {len(spliced)} nets routed into {args.out}, {len(needed)} vias added, '
+          f'{held_only} violations of the copy between held nets alone')
 
 
 if __name__ == '__main__':

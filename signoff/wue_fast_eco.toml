@@ -110,8 +110,9 @@ built = "build/fast_eco/views/wue_ss.lib"
 committed = "views/fast_eco/wue_ff.lib"
 built = "build/fast_eco/views/wue_ff.lib"
 
-# Release 2.1 is a metal-only ECO on the routed layout of release 2.0 (doc/plan.rst, Metal-only ECO). Its gates are
-# spare cells of that layout, so every cell keeps its master and place, and only M1 to M4 and V1 to V3 change.
+# Release 2.1 is a metal-only ECO on the routed layout of release 2.0 (Perthite-WUE specification, section Revision
+# register). Its gates are spare cells of that layout, so every cell keeps its master and place, and only M1 to M4
+# and V1 to V3 change.
 [frozen]
 start = "build/fast/final/wue.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
