@@ -2759,7 +2759,7 @@ module wue_tb;
   task automatic run_ring();
     logic [15:0] value;
     bit error;
-    logic [7:0] unmapped[7];
+    logic [7:0] unmapped[12];
     int waited;
     logic [7:0] reply[4];
     bit answered;
@@ -2808,8 +2808,9 @@ module wue_tb;
       end
     end
 
-    // unmapped addresses, 0x0A too where no revision is given
-    unmapped = '{8'h0A, 8'h0B, 8'h0F, 8'h10, 8'h7F, 8'h80, 8'hFF};
+    // unmapped addresses, 0x0A too where no revision is given, and each address one bit from 0x0A that no
+    // register takes
+    unmapped = '{8'h0A, 8'h0B, 8'h0E, 8'h1A, 8'h2A, 8'h4A, 8'h8A, 8'h0F, 8'h10, 8'h7F, 8'h80, 8'hFF};
     foreach (unmapped[i]) begin
       if (revision_mapped && unmapped[i] == REG_REVISION) begin
         continue;
