@@ -16,6 +16,33 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Release 2.1
+-----------
+
+Release 2.1 is the fast grade with the read-only ``REVISION`` register at 0x0A,
+which reads 0x0201 (the Perthite-WUE interface, section Registers). The hub's
+firmware reads it to tell which release is fitted, since ``ID`` is the same in
+every release: release 2.1 answers with its value, and releases 1.3 and 2.0
+answer the read with ``error``. The register was added by a metal-only ECO on
+release 2.0's routed layout (the Perthite-WUE specification, section Revision
+register), built by ``make signoff-fast-eco`` into build/fast_eco. For a top it
+changes the following, and nothing else:
+
+- The GDS differs from 2.0's in the masks of M1 to M4 and V1 to V3 alone,
+  around ``u_regs`` and the spare groups 66 to 68. Every cell, the fill, M5 to
+  M9 and V4 to V9 are 2.0's, and sign-off's frozen check holds them.
+- The outline, pins, pin order, supplies, blockages and abstract are 2.0's, and
+  so the standard grade's, byte for byte (views/wue.lef and
+  views/wue_pins.csv).
+- The timing models are release 2.1's own (views/fast_eco/wue_ss.lib and
+  views/fast_eco/wue_ff.lib), with the netlist, SPEF and stand-alone constraints
+  that ``make views GRADE=fast LAYOUT=metal`` builds in build/fast_eco/views.
+  Eight spare cells now carry logic and 21 nets are routed anew, all inside the
+  register block, so the port timing is 2.0's within a picosecond.
+- The clocks, the port budgets, the clock tree and its insertion delay are
+  2.0's, as given in the next section, since the tree is held by the frozen
+  check.
+
 Fast grade (release 2.0)
 ------------------------
 

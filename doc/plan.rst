@@ -1188,8 +1188,9 @@ Revision register
 -----------------
 
 Release 2.1 adds the read-only ``REVISION`` register at 0x0A (interface,
-Registers) to the fast grade, so that the hub's firmware can tell the grades
-apart. It is made as a metal-only ECO on the routed layout of release 2.0:
+Registers) to the fast grade, so that the hub's firmware can tell release 2.1
+from the releases before it. Releases 1.3 and 2.0 both answer a read of 0x0A
+with ``error``, so the register does not tell those two apart. It is made as a metal-only ECO on the routed layout of release 2.0:
 every cell keeps its master and place, the patch's gates are spare cells, and
 only the masks of M1 to M4 and V1 to V3 change. Release 2.0's RTL,
 constraints, flow and sign-off configuration stay as they are, and ``make
@@ -1350,7 +1351,10 @@ routed again. The 21 touched nets are these, with the layers that they use in
      - new
      - none
 
-No touched net has a wire or a via on M5 or above in 2.0, so rerouting them
+Five of the touched start nets are also scan links (the address register's
+QN pins feed the next flop's scan input, and ``write_q``'s feeds
+``select_q[9]``'s). They keep those pins, so the chains keep their order, and
+the shift paths gain only wire. No touched net has a wire or a via on M5 or above in 2.0, so rerouting them
 within M2 to M4 leaves the held layers' shapes as they are. The cut points were
 chosen for that. The address bits are read at the ring node's QN pins, whose
 nets already end at the select decode 10 um from ``u_regs``. The error term is
@@ -1359,8 +1363,8 @@ data pin, where the hold term of the register joins it and a single gate could
 not leave that term alone. The output of ``select_q[8]`` and the counters' terms
 of the read-data sum run on M5 in 2.0, and the patch reads neither.
 
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, seven of the fifteen
-metal and via masks. The masks of M5 to M9 and V4 to V9, the cell layers and
+The masks that change are M1, V1, M2, V2, M3, V3 and M4, seven of the eighteen
+metal and via masks (M1 to M9 and V1 to V9). The masks of M5 to M9 and V4 to V9, the cell layers and
 the fill are 2.0's.
 
 Routing with the held layers
@@ -1380,10 +1384,15 @@ the touched nets alone, on a copy in which every other net is special:
    turns each of the other 77,910 routed nets into a special net whose wires and
    vias are its shapes, and runs global and detailed routing with the signal
    layers set to M2 to M4. The router cannot move a special net's shapes, so it
-   routes the touched nets around them.
+   routes the touched nets around them. A special net keeps only the kit's
+   spacing, so the wires of the nets with the clock tree's double-spacing rule
+   are widened by the rule's extra spacing on each side, and the touched nets
+   keep that spacing from them too. The widened wires break some rules against
+   their held neighbours in the copy (589 items, none in the real layout).
 3. ``scripts/splice_routes.py`` puts the touched nets' routes from that copy into
    the patched DEF, which keeps every other line as 2.0 wrote it. The result is
-   the final DEF.
+   the final DEF. It stops if any item of the router's report names a touched
+   net (``make metal-splice-bad`` shows it on a report that does).
 4. ``eco/metal_final.tcl`` reads the final DEF, checks placement, supplies,
    antennas and the router's rules, and writes the netlist, the database and the
    parasitics. The GDS is streamed from the final DEF as in the layout flow.
@@ -1404,12 +1413,23 @@ bits 0 and 9 for 0x0201. A later release sets another value by a metal change of
 the same kind: each bit that becomes 1 takes an unused AO22 of a nearby group
 onto its data pin, with its A pair on the old data net and its B pair on the
 access strobe and ``revision_select``, and each bit that becomes 0 has its AO22
-removed by wiring the register's data pin back to the old net and its spare's
-inputs back to the group's tie. Release 2.2 (0x0202) would move bit 0's gate to
-bit 1, and release 3.0 (0x0300) would take bits 8 and 9 and drop bit 0. Groups
-66 to 68 and their neighbours hold enough AO22 for any value, but each further
-bit costs a group farther from ``u_regs`` and its wire in M4. The select, the
-error term and the tie-offs stay as they are.
+taken out by wiring the register's data pin back to the old net and the spare's
+inputs back to its group's tie. Release 2.2 (0x0202) would move bit 0's gate to
+bit 1, and release 3.0 (0x0300) would take bits 8 and 9 and drop bit 0.
+
+Such a change costs as much as this one. Every net whose pins change is
+routed again whole, so the access strobe (23 pins, the hold select of all 17
+answer registers), ``revision_select``, each changed data net and each group's
+tie net are rerouted each time, in the same seven masks, and the release needs
+its own sign-off run. Groups 66 to 68 have no AO22 left. The nearest unused
+ones are in groups 59, 74, 58 and 60, 17 to 25 um from ``u_regs``, and a value
+with many bits set would reach groups some 55 um away. The wire costs slack:
+bit 0's gate in group 66, 32 um from its register, took bit 0's path from
++371 ps to +267 ps at SS in the flow's timing, which is still far from its
+limit. A change that is expected in advance could be made cheaper by wiring an
+AO22 onto each likely bit now, with its select pin brought over both the tie and
+``revision_select``, so that a later value needs only a via; release 2.1 does
+not do that, since every gate wired in now is one fewer spare for a repair.
 
 Building and signing off
 ~~~~~~~~~~~~~~~~~~~~~~~~
