@@ -431,7 +431,44 @@ METAL_PATCH := eco/revision_gates.txt
 $(FAST_FROZEN)/final/wue.def: FORCE
 	$(MAKE) frozen-fast
 
-$(FAST_FROZEN)/final/wue.v $(FAST_FROZEN)/final.odb: $(FAST_FROZEN)/final/wue.def ;
+$(FAST_FROZEN)/final/wue.v $(FAST_FROZEN)/final.odb $(FAST_FROZEN)/synth/wue.v: $(FAST_FROZEN)/final/wue.def ;
+
+# Release 2.1's netlist of record is release 2.0's synthesis with the same patch as the layout, since a new
+# synthesis of 2.1's RTL differs from 2.0's in structure across the flat netlist, where the layout's netlist does
+# not. It is proved against 2.1's RTL like a synthesis, and the sign-off configuration names it.
+METAL_SYNTH := $(BUILD)/synth_eco/wue.v
+
+$(METAL_SYNTH): $(FAST_FROZEN)/synth/wue.v $(METAL_PATCH) scripts/netlist_patch.py scripts/spare_patch.py
+	sha256sum -c eco/fast_start.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 scripts/netlist_patch.py --netlist $(FAST_FROZEN)/synth/wue.v --patch $(METAL_PATCH) --out $@
+	cp -r $(FAST_FROZEN)/synth/stages $(@D)/stages
+
+# the patched synthesis against 2.1's RTL, and the final netlist against it with registers paired
+METAL_EQ_DIR := $(BUILD)/equivalence/metal
+
+.PHONY: equivalence-metal
+equivalence-metal: $(METAL_EQ_DIR)/pass
+
+$(METAL_EQ_DIR)/reference/pass: $(METAL_SYNTH) $(RTL) $(EQ_JOB) scripts/drop_scan_outputs.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call eq_reference,$(@D)/in)
+	python3 scripts/drop_scan_outputs.py $(METAL_SYNTH) > $(@D)/in/net.v
+	cp -r $(dir $(METAL_SYNTH))stages $(@D)/in/stages
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(@D)/job.yaml
+	$(call eq_run,$(@D))
+	touch $@
+
+$(METAL_EQ_DIR)/pass: $(METAL_EQ_DIR)/reference/pass $(BUILD)/final/wue.def $(ECO_EQ_JOB)
+	rm -rf $(METAL_EQ_DIR)/final
+	mkdir -p $(METAL_EQ_DIR)/final/in
+	python3 scripts/drop_scan_outputs.py $(METAL_SYNTH) > $(METAL_EQ_DIR)/final/in/reference.v
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(METAL_EQ_DIR)/final/in)
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(METAL_EQ_DIR)/final/job.yaml
+	$(call eq_run,$(METAL_EQ_DIR)/final)
+	touch $@
 
 $(eval $(call stamp,metal_patch,$(FAST_FROZEN)/final/wue.def $(METAL_PATCH) scripts/spare_patch.py scripts/def_nets.py,))
 $(eval $(call stamp,metal_eco,$(METAL_DIR)/patch.tcl $(FLOW_LATE) eco/fast_start.sha256 eco/metal_patch.tcl \
@@ -456,6 +493,26 @@ $(BUILD)/final/wue.def: $(STAMPS)/metal_eco
 	  --touched $(METAL_DIR)/touched.txt --drc $(METAL_DIR)/route_drc.rpt --out $@
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
 	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_final.tcl 2>&1 | tee $(BUILD)/final.log
+
+# the finished layout with the spares that the patch uses and the touched nets highlighted, whole and around the
+# spares
+.PHONY: picture-metal
+picture-metal: $(BUILD)/pictures/metal.png
+
+$(BUILD)/pictures/metal.png: $(BUILD)/final/wue.def flow/picture.tcl
+	mkdir -p $(BUILD)/pictures
+	used="$$(awk -F'\t' 'NR > 2 && $$2 ~ /^spare_/ {print $$2}' $(METAL_DIR)/spares.tsv)"; \
+	area="$$(awk -F'\t' 'NR > 2 && $$2 ~ /^spare_/ {x[NR] = $$4; y[NR] = $$5} END {n = 1e9; w = -1e9; s = 1e9; e = -1e9; \
+	  for (i in x) {if (x[i] < n) n = x[i]; if (x[i] > w) w = x[i]; if (y[i] < s) s = y[i]; if (y[i] > e) e = y[i]} \
+	  printf "%.1f %.1f %.1f %.1f", n - 6, s - 8, w + 6, e + 12}' $(METAL_DIR)/spares.tsv)"; \
+	test -n "$$used" && test -n "$$area"; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT="$$used" \
+	  PICTURE_HIGHLIGHT_NETS="$$(cat $(METAL_DIR)/touched.txt)" PICTURE=$@ openroad -exit flow/picture.tcl; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT="$$used" \
+	  PICTURE_HIGHLIGHT_NETS="$$(cat $(METAL_DIR)/touched.txt)" PICTURE_AREA="$$area" PICTURE=$(BUILD)/pictures/metal_zoom.png \
+	  openroad -exit flow/picture.tcl
+	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/metal_small.png
+	convert $(BUILD)/pictures/metal_zoom.png -resize 50% -colors 64 $(BUILD)/pictures/metal_zoom_small.png
 
 # The splice on the same routes with a router's report that names a touched net, which it must reject.
 .PHONY: metal-splice-bad
@@ -1057,7 +1114,7 @@ signoff-fast-eco:
 	$(MAKE) signoff GRADE=fast LAYOUT=metal
 
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(METAL),$(REVISION_DESIGN))
+signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(METAL),$(REVISION_DESIGN) $(METAL_SYNTH))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
@@ -1067,7 +1124,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal-bad metal-splice-bad \
+own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad \
   bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad) check-loadless \
   own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 

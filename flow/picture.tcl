@@ -7,9 +7,16 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and pins, without the grid; PICTURE_HIGHLIGHT names cells (a pattern) to highlight
+# cells, macros and pins, without the grid; PICTURE_HIGHLIGHT names cells (patterns) to highlight,
+# PICTURE_HIGHLIGHT_NETS nets to show alone, and PICTURE_AREA a box in um to zoom to
 set view {
   gui::fit
+  set area {}
+  set resolution 0.25
+  if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+    set resolution 0.02
+  }
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
@@ -25,10 +32,17 @@ set view {
   }
   if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     gui::set_display_controls "Nets/*" visible false
-    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
+  if {[info exists ::env(PICTURE_HIGHLIGHT_NETS)]} {
+    foreach pattern $::env(PICTURE_HIGHLIGHT_NETS) {
+      select -type Net -name $pattern -highlight 1
+    }
   }
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.25 $::env(PICTURE)
+  save_image {*}$area -resolution $resolution $::env(PICTURE)
 }
 gui::show $view false

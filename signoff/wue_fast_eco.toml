@@ -3,7 +3,8 @@ design = "build/fast_eco/design.json"
 patience = 3
 
 [files]
-synth = "build/fast_eco/synth/wue.v"
+# release 2.0's synthesis with the layout's patch (the specification, section Revision register)
+synth = "build/fast_eco/synth_eco/wue.v"
 def = "build/fast_eco/final/wue.def"
 gds = "build/fast_eco/final/wue.gds"
 
@@ -42,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # sustained window of the workload run gives the activity for power
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=0201"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
