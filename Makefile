@@ -34,6 +34,7 @@ ECO_CHANGE := eco/reads_past_end.patch
 ECO_RTL := build/eco/rtl
 REVISION_CHANGE := eco/revision.patch
 REVISION_RTL := build/fast_eco/rtl
+METAL_SYNTH := $(BUILD)/synth_eco/wue.v
 RTL_DIR ?= $(if $(METAL),$(REVISION_RTL),$(ECO_RTL))
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
 SIGNOFF_CONFIG := $(if $(filter fast,$(GRADE)),$(if $(METAL),signoff/wue_fast_eco.toml,signoff/wue_fast.toml),$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml))
@@ -231,18 +232,24 @@ equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
-# Release 2.1's bad case is release 2.0's final netlist, which has no revision register, against 2.1's synthesis.
+# Release 2.1's bad case is release 2.0's final netlist, which has no revision register, against 2.1's new
+# synthesis and against its netlist of record; both proofs must fail.
 .PHONY: equivalence-metal-bad
-equivalence-metal-bad: $(BUILD)/synth/wue.v $(FAST_FROZEN)/final/wue.def $(ECO_EQ_JOB)
+equivalence-metal-bad: $(BUILD)/synth/wue.v $(METAL_SYNTH) $(FAST_FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	rm -rf $(ECO_EQ_DIR)/bad
 	mkdir -p $(ECO_EQ_DIR)/bad/in
-	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
 	WUE_BUILD=$(FAST_FROZEN) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
-	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
-	  test $$status -eq 1 || { echo "equivalence-metal-bad: exit $$status, not 1"; exit 1; }
-	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
-	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+	for reference in $(BUILD)/synth/wue.v $(METAL_SYNTH); do \
+	  case=$$(basename $$(dirname $$reference)); \
+	  mkdir -p $(ECO_EQ_DIR)/bad/$$case/in; \
+	  cp $(ECO_EQ_DIR)/bad/in/net.v $(ECO_EQ_DIR)/bad/$$case/in/net.v; \
+	  python3 scripts/drop_scan_outputs.py $$reference > $(ECO_EQ_DIR)/bad/$$case/in/reference.v; \
+	  sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/$$case/job.yaml; \
+	  status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad/$$case) ) > $(ECO_EQ_DIR)/bad/$$case/run.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "equivalence-metal-bad: $$case: exit $$status, not 1"; exit 1; }; \
+	  grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/$$case/run.log || exit 1; \
+	  grep 'points that differ' $(ECO_EQ_DIR)/bad/$$case/run.log || exit 1; \
+	done
 
 # The fast grade's bad case is release 1.1's synthesis, which leaves the reads past a table's end free, against the
 # fast grade's synthesis of the release's RTL.
@@ -436,7 +443,6 @@ $(FAST_FROZEN)/final/wue.v $(FAST_FROZEN)/final.odb $(FAST_FROZEN)/synth/wue.v: 
 # Release 2.1's netlist of record is release 2.0's synthesis with the same patch as the layout, since a new
 # synthesis of 2.1's RTL differs from 2.0's in structure across the flat netlist, where the layout's netlist does
 # not. It is proved against 2.1's RTL like a synthesis, and the sign-off configuration names it.
-METAL_SYNTH := $(BUILD)/synth_eco/wue.v
 
 $(METAL_SYNTH): $(FAST_FROZEN)/synth/wue.v $(METAL_PATCH) scripts/netlist_patch.py scripts/spare_patch.py
 	sha256sum -c eco/fast_start.sha256

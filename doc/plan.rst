@@ -1436,17 +1436,26 @@ Building and signing off
 
 ``LAYOUT=metal`` with ``GRADE=fast`` builds release 2.1 in ``build/fast_eco``:
 2.1's RTL and its design description, whose bench runs pass ``+revision=0201``,
-its synthesis as the proof's reference, the ECO stage on the rebuilt 2.0
-database, the GDS and the views. ``make signoff-fast-eco`` runs it from a clean
+its netlist of record, the ECO stage on the rebuilt 2.0 database, the GDS and
+the views. The netlist of record is 2.0's synthesized netlist with the same
+patch (``scripts/netlist_patch.py``), not a new synthesis of 2.1's RTL. The
+synthesis is flat, so the small change of one module moves the structure of
+the whole netlist, and sign-off's equivalence check between the layout's
+netlist and a new synthesis left 599 registers of the ingress and lookup
+datapaths undecided. The patched synthesis keeps 2.0's structure where the
+layout does. It is proved against 2.1's RTL like a synthesis, and the final
+netlist is proved against it with every register paired (``make
+equivalence-metal``). A new synthesis of 2.1's RTL is made as well, and the
+same two proofs are run against it (``make equivalence-eco``). ``make signoff-fast-eco`` runs it from a clean
 checkout to the sign-off of ``signoff/wue_fast_eco.toml`` and every own check.
 That configuration includes the locked limits of the fast grade, takes 2.0's
 final DEF as the start of its [frozen] table, keeps ports, pins, pin order,
 outline, placement, clock tree and base layers, and holds the wires and vias of
 M5 to M9 and V4 to V9. Its goals are 0 cells added, removed, resized and moved,
 at most 154 mW of power and 42.0 mW for the macros' Liberty part, and +45 ps of
-functional setup at SS. The strict proofs take 2.1's synthesis to its RTL and
-the final netlist to that synthesis with every register paired, and 2.0's final
-netlist must fail the second proof. Releases 1.3 and 2.0 build as before, and
+functional setup at SS. The strict proofs take both netlists to 2.1's RTL and the
+final netlist to each with every register paired, and 2.0's final netlist must
+fail against the new synthesis (``make equivalence-metal-bad``). Releases 1.3 and 2.0 build as before, and
 their sign-off runs again at each release of 2.1, since the testbench is an
 input to all three.
 
