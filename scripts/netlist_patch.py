@@ -75,7 +75,7 @@ def main():
                 fail(f'gate {name}: {pin}={net} is neither a start net nor a net of the patch')
             else:
                 connections.append(f'    .{pin}({start[net]})')
-        cells.append(f'  {kind}{LIBRARY} {name} (\n' + ',\n'.join(connections) + '\n  );')
+        cells.append(f'  {kind}{LIBRARY} {name}_gate (\n' + ',\n'.join(connections) + '\n  );')
 
     end = max(number for number, line in enumerate(lines) if line.strip() == 'endmodule')
     first_cell = min(number for number, line in enumerate(lines) if INSTANCE.match(line))
