@@ -62,3 +62,24 @@ wue_fast,setup_slack_ns,0.055141
 wue_fast,synth_cells,63487
 wue_fast,timed_endpoints,77510
 wue_fast,wire_length_um,714403
+wue_fast_eco,bench_cycles,5577
+wue_fast_eco,bench_idle_end_ns,3977
+wue_fast_eco,bench_idle_start_ns,3144
+wue_fast_eco,bench_lines_per_kcycle,513
+wue_fast_eco,bench_peak_lines_per_kcycle,1000
+wue_fast_eco,bench_sustained_end_ns,3010
+wue_fast_eco,bench_sustained_start_ns,1344
+wue_fast_eco,cell_area_um2,12520.8
+wue_fast_eco,core_area_um2,44323.6
+wue_fast_eco,die_area_um2,46200.4
+wue_fast_eco,excepted_endpoints,232
+wue_fast_eco,exceptions,15
+wue_fast_eco,hold_slack_ns,0.00912
+wue_fast_eco,macro_liberty_power_mw,39.468
+wue_fast_eco,max_delays_ns,10.833
+wue_fast_eco,period_ns,0.833
+wue_fast_eco,power_mw,152.449
+wue_fast_eco,setup_slack_ns,0.055159
+wue_fast_eco,synth_cells,63495
+wue_fast_eco,timed_endpoints,77510
+wue_fast_eco,wire_length_um,714599
