@@ -520,6 +520,35 @@ $(BUILD)/pictures/metal.png: $(BUILD)/final/wue.def flow/picture.tcl
 	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/metal_small.png
 	convert $(BUILD)/pictures/metal_zoom.png -resize 50% -colors 64 $(BUILD)/pictures/metal_zoom_small.png
 
+# masks of release 2.1 against release 2.0's: only M1 to M4 and V1 to V3 may change
+MASKS_ALLOWED := M1 M2 M3 M4 V1 V2 V3
+MASK_DIFF = python3 scripts/mask_diff.py --tech $(PLATFORM)/KLayout/asap7.lyt --allowed $(MASKS_ALLOWED)
+MASKS_BAD := $(METAL_DIR)/masks_bad
+
+$(FAST_FROZEN)/final/wue.gds: FORCE
+	$(MAKE) $@ GRADE=fast LAYOUT=flow BUILD=$(FAST_FROZEN) RTL_DIR=$(ECO_RTL)
+	sha256sum -c eco/fast_start.sha256
+
+.PHONY: metal-masks metal-masks-bad
+metal-masks: $(FAST_FROZEN)/final/wue.gds $(BUILD)/final/wue.gds scripts/mask_diff.py
+	$(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(BUILD)/final/wue.gds --report $(METAL_DIR)/masks.txt
+
+# Release 2.0 against itself changes no mask. A copy with one M5 wire moved must fail on M5 alone, and a copy with
+# one V4 via added must fail on that via's cell, on V4 and on its M5 pad.
+metal-masks-bad: $(FAST_FROZEN)/final/wue.gds scripts/mask_diff.py tests/cases/masks_bad/make_bad.py
+	python3 tests/cases/masks_bad/make_bad.py --gds $(FAST_FROZEN)/final/wue.gds --out $(MASKS_BAD)
+	$(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(FAST_FROZEN)/final/wue.gds --report $(MASKS_BAD)/same.txt
+	grep '^masks changed: 0 ' $(MASKS_BAD)/same.txt
+	! $(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(MASKS_BAD)/m5_moved.gds \
+	  --report $(MASKS_BAD)/m5_moved.txt 2> $(MASKS_BAD)/m5_moved.err
+	grep '^mask-diff: M5 drawing (50/0) differs outside the allowed layers' $(MASKS_BAD)/m5_moved.err
+	test $$(grep -c '^mask-diff: ' $(MASKS_BAD)/m5_moved.err) -eq 1
+	! $(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(MASKS_BAD)/v4_added.gds \
+	  --report $(MASKS_BAD)/v4_added.txt 2> $(MASKS_BAD)/v4_added.err
+	grep '^mask-diff: via placements of VIA_VIA45 differ, and it draws on M5 V4 ' $(MASKS_BAD)/v4_added.err
+	grep '^mask-diff: V4 drawing (45/0) differs outside the allowed layers' $(MASKS_BAD)/v4_added.err
+	! grep '^mask-diff: ' $(MASKS_BAD)/v4_added.err | grep -v -e ' VIA_VIA45 ' -e ' V4 drawing ' -e ' M5 drawing '
+
 # The splice on the same routes with a router's report that names a touched net, which it must reject.
 .PHONY: metal-splice-bad
 metal-splice-bad: $(BUILD)/final/wue.def
@@ -1130,7 +1159,7 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad \
+own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad metal-masks metal-masks-bad \
   bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad) check-loadless \
   own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
 

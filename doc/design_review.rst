@@ -641,6 +641,167 @@ release build.
      - Text and comments corrected, file removed (commit 9bdf704).
      - Reading the plan against the scripts
 
+Release 2.1, the revision register
+----------------------------------
+
+Release 2.1 adds the ``REVISION`` register to the fast grade as a metal-only
+ECO on release 2.0's routed layout (the specification, section Revision
+register). Rows R8-1 to R8-5 are the findings that the change had to answer
+before it was made. The plan's section Revision register was then given, with
+the requirements, to a reviewer who had no part in it; rows R8-6 to R8-16 are
+that reviewer's, checked on the working build and fixed or answered before the
+release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R8-1
+     - The usual incremental route destroys and reroutes each touched net, and
+       its repair passes move neighbouring wires too. A touched net that runs
+       partly on M5 to M7 in 2.0 would change a held mask when rerouted.
+     - High
+     - The plan lists the 21 touched nets with their 2.0 layers, all within
+       M1 to M4, and picks the cut points for that (the address register's QN
+       pins, the AO32's A3 pin, the answer registers' data pins). The touched
+       nets are routed alone in M2 to M4 on a copy in which every other net is
+       special and cannot move, and only their routes are spliced into the
+       patched DEF (commits 53818e0, 377b2fe). After the ECO every touched net
+       uses M1 to M4 and V1 to V3, and the GDS differs from 2.0's in six masks
+       (V1, M2, V2, M3, V3, M4).
+     - Sign-off's frozen check with the held layers; ``make metal-nets``
+       (layers before and after) and the mask comparison, in the release
+       record
+   * - R8-2
+     - The decode of 0x0A, the two OR terms into read data and the change to
+       ``error`` need about a dozen gates of the pool's kinds, and the groups
+       nearest ``u_regs`` may not hold enough of each.
+     - High
+     - The patch reads 2.0's own decode of address bits 7:4 and its inverted
+       address outputs, so it needs eight gates: NAND2x1 twice, AO22x1 three
+       times, one AOI22x1, OAI22x1 and NOR2x1, with paired pins standing in for
+       NOR2, NAND2 and OR2. ``scripts/spare_patch.py`` maps them before routing
+       onto groups 67 (six gates), 66 and 68, at most 32.2 um from the farthest
+       pin.
+     - ``make check-spares`` (each used spare with its distances) and the
+       spare table in the plan and the release record
+   * - R8-3
+     - A testbench that simply expects ``REVISION`` fails 1.3 and 2.0, and
+       one that accepts either answer tests nothing.
+     - Medium
+     - ``+revision=XXXX`` gives the expected value, and release 2.1's design
+       description passes it to every bench run. Without it, 0x0A is unmapped
+       as before (commit 4a809da).
+     - Sign-off's bench check of all three configurations; ``make
+       bench-revision-bad``: 2.0's RTL with the value and 2.1's without it
+       must both fail
+   * - R8-4
+     - Hold at FF is +9.4 and +9.3 ps in 2.0, and an incremental route can move
+       neighbouring wires and clock trunks.
+     - Medium
+     - No wire but the touched nets' moves: the other nets are special in the
+       routing copy and their DEF lines are 2.0's, and the final database must
+       write the final DEF to the byte. The clock nets are untouched.
+     - Sign-off's hold at FF in both modes; the ten worst hold endpoints
+       before and after in the release record
+   * - R8-5
+     - No committed checksum held 2.0's routed database, and the testbench
+       change is an input to the 1.3 and 2.0 builds.
+     - Medium
+     - ``make frozen-fast`` rebuilds 2.0 and checks its final DEF and netlist
+       against eco/fast_start.sha256. The sign-off of 1.3 and of 2.0 runs
+       again in full at the release commit, beside 2.1's.
+     - The reruns' verdicts in the release record
+   * - R8-6
+     - Nothing compares the masks with 2.0's: the frozen check reads the DEF,
+       and 2.0's GDS has no checksum, since its bytes differ between builds.
+     - Medium
+     - ``make metal-masks`` (``scripts/mask_diff.py``) compares the two GDS
+       files layer by layer and cell by cell, and fails on a difference outside
+       M1 to M4 and V1 to V3, in any cell but the top, or in a via placement
+       that draws outside them. On the working build: six masks differ, all 264
+       child cells are equal, in 26 s.
+     - ``make metal-masks`` and its bad case (an M5 shape moved and a V4 via
+       added)
+   * - R8-7
+     - ``make signoff`` builds release 1.3 alone; release 2.1 needs its own
+       command.
+     - Medium
+     - No change: the block is one level, and each release of it is built by
+       its own command from the same commit (``make signoff``, ``make
+       signoff-fast``, ``make signoff-fast-eco``), which the README lists.
+     - The release record holds all three runs
+   * - R8-8
+     - The plan's section on a later value said the select and the tie-offs
+       stay, but every change reroutes the access strobe, the select, the data
+       nets and the ties whole, in the same seven masks; groups 66 to 68 have
+       no AO22 left; bit 0's gate 32 um away took its path from +371 to +267 ps.
+     - Medium
+     - The plan gives that cost, the nearest free AO22 (17 to 25 um away) and
+       how a change could be made cheaper in advance (commit e8195a2).
+     - The plan, section Setting a later value
+   * - R8-9
+     - The plan argued timing from 2.0's figures alone and did not say what was
+       run on 2.1.
+     - Low
+     - The release record gives every check that ran on 2.1, its figures and
+       what was not run.
+     - runs/release_2.1.rst
+   * - R8-10
+     - Five touched nets are scan links, which the plan did not mention.
+     - Low
+     - They keep their scan pins, so the chains keep their order (commit
+       e8195a2).
+     - ``make check-scan SCAN_STAGE=final`` on 2.1's netlist
+   * - R8-11
+     - A special net keeps only the kit's spacing, so the routing copy drops the
+       clock nets' double-spacing rule.
+     - Low
+     - The copy widens those nets' wires by the rule's extra spacing, and the
+       splice stops if any item of the router's report names a touched net
+       (commit 377b2fe). The routes came out the same.
+     - ``make metal-splice-bad``
+   * - R8-12
+     - "Seven of the fifteen masks" is wrong: M1 to M9 and V1 to V9 are
+       eighteen.
+     - Low
+     - Corrected (commit e8195a2).
+     - The plan
+   * - R8-13
+     - The plan said the register lets the firmware tell the grades apart, but
+       1.3 and 2.0 both answer 0x0A with ``error``.
+     - Low
+     - Reworded: it tells release 2.1 from the others (commit e8195a2).
+     - The plan and the interface
+   * - R8-14
+     - Comments cited a section "Metal-only ECO", which is called Revision
+       register, and by file name.
+     - Low
+     - Cited by title and section (commit 377b2fe).
+     - Reading the files
+   * - R8-15
+     - ``make metal-nets`` could not fail, and the final stage writes the
+       antenna report without stopping on it.
+     - Low
+     - ``make metal-nets`` is a report and stands among the reports of the
+       sign-off target, not among the checks; the held layers are sign-off's
+       frozen check, and the antennas sign-off's antenna check, which the
+       project does not repeat. The final stage stops on the router's own
+       violations.
+     - Sign-off's frozen and antenna checks
+   * - R8-16
+     - The bench read no address one bit from 0x0A but 0x0B, so a decode that
+       ignores a bit could pass on the RTL.
+     - Low
+     - 0x0E, 0x1A, 0x2A, 0x4A and 0x8A join the unmapped addresses (0x02 and
+       0x08 are registers and read as such) (commit e2a3e08).
+     - Sign-off's bench and mutant checks
+
 Lesser items
 ------------
 

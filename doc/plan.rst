@@ -1363,9 +1363,13 @@ data pin, where the hold term of the register joins it and a single gate could
 not leave that term alone. The output of ``select_q[8]`` and the counters' terms
 of the read-data sum run on M5 in 2.0, and the patch reads neither.
 
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, seven of the eighteen
-metal and via masks (M1 to M9 and V1 to V9). The masks of M5 to M9 and V4 to V9, the cell layers and
-the fill are 2.0's.
+The masks that may change are M1, V1, M2, V2, M3, V3 and M4, seven of the
+eighteen metal and via masks (M1 to M9 and V1 to V9). The masks of M5 to M9 and
+V4 to V9, the cell layers and the fill are 2.0's. ``make metal-masks`` compares
+the two GDS files layer by layer and cell by cell, and fails on a difference
+outside the seven or in any cell but the top. On the working build six masks
+differ (V1, M2, V2, M3, V3 and M4): the new routes touch M1 only in the landings
+of VIA12 inside the cells' pins, which leave the M1 mask as it was.
 
 Routing with the held layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
