@@ -37,8 +37,10 @@ changes the following, and nothing else:
 - The timing models are release 2.1's own (views/fast_eco/wue_ss.lib and
   views/fast_eco/wue_ff.lib), with the netlist, SPEF and stand-alone constraints
   that ``make views GRADE=fast LAYOUT=metal`` builds in build/fast_eco/views.
-  Eight spare cells now carry logic and 21 nets are routed anew, all inside the
-  register block, so the port timing is 2.0's within a picosecond.
+  Eight spare cells now carry logic and 21 nets are routed anew, all around
+  the register block. The models' figures are 2.0's within 2.8 ps at SS and
+  1.0 ps at FF, the largest at ``ring_in[7]`` and ``ring_clk``, whose ring node
+  sits beside the new wires.
 - The clocks, the port budgets, the clock tree and its insertion delay are
   2.0's, as given in the next section, since the tree is held by the frozen
   check.

@@ -302,3 +302,14 @@ The idle clock network draws more than release 1.1's 0.571 mW because the
 free part of the tree toggles 13% more often, its buffers are SLVT, and the
 tree holds more buffers; it still reaches only the 160 flip-flops and the
 gates' clock pins that the RTL leaves on the free clock.
+
+Release 2.1
+-----------
+
+Release 2.1 adds eight gates on spare cells and 21 rerouted nets to release
+2.0's layout, and its figures are 2.0's: sustained power 152.449 mW at TT
+(0.4 uW more), the macros' Liberty part 39.468 mW, the idle ratio 4.5%, the
+bank macros 4.395 mW and the static drop 1.92%, all from its release run of
+commit 446ee69 (run record Release 2.1). Its latencies and throughput in cycles
+are those above; the bench's workload run takes 72 cycles more, for one more
+register read in each register check.

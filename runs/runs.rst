@@ -19,6 +19,51 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 2.1, ``make signoff-fast-eco`` with ``--release`` on a clean checkout
+     - 446ee69
+     - GDS, SIGNOFF PASS on signoff/wue_fast_eco.toml with the release bars (31
+       passed, frozen 18 of 18, record 23 of 23), every own check passing,
+       models as committed; 0 cells added, removed, resized or moved, 21 nets
+       rerouted, 6 masks changed
+     - +55.2 (sign-off)
+     - 0
+     - +9.1 at FF (shift), +9.2 (func)
+     - none (21 nets routed alone)
+     - 0
+     - 12,521
+     - release_2.1.rst
+   * - Release 2.0 built again, ``make signoff-fast`` with ``--release`` on a clean checkout
+     - 446ee69
+     - GDS, SIGNOFF PASS on signoff/wue_fast.toml with the release bars (30
+       passed, record 23 of 23), every own check passing, final DEF as 2.0's
+     - +55.1 (sign-off)
+     - 0
+     - +9.3 at FF (shift), +9.4 (func)
+     - all over-capacity edges with free tracks
+     - 0
+     - 12,521
+     - release_2.1.rst
+@RUN13@   * - Release 2.1 working build, ``make signoff-fast-eco`` with ``--record``
+     - 9992426
+     - GDS, SIGNOFF FAIL: equiv (599 registers undecided against a new
+       synthesis), power and ir (workload name); 26 passed, frozen 18 of 18
+     - +55.2 (sign-off)
+     - 0
+     - +9.1 at FF (shift)
+     - none (21 nets routed alone)
+     - 0
+     - 12,521
+     - eco_2.1.rst (M3)
+   * - Release 2.1 working build, ``signoff run --only`` equiv, power, ir, size with ``--record``
+     - c2195ed
+     - equiv 6 of 6 against the netlist of record, power 152.45 mW, IR 1.92%
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 12,521
+     - eco_2.1.rst (M4)
    * - Release 2.0, ``make signoff-fast`` with ``--release`` on a clean checkout
      - cb1d654
      - GDS, SIGNOFF PASS on signoff/wue_fast.toml with the release bars (30
