@@ -93,7 +93,17 @@ check passing, the final DEF ab40885e… as eco/fast_start.sha256 holds, bad cas
 826 points apart (runs/signoff/make_signoff_fast_446ee69.txt). Its bench runs
 pass without the plusarg, so 0x0A is unmapped in 2.0 as before.
 
-@RERUN13@
+Release 1.3: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FULL_JOBS=5``,
+started as the 2.0 and 2.1 runs reached their own checks, beside the CI run
+of the same tree, 64 min 59 s, exit status 0: SIGNOFF PASS wue_eco, 31 passed
+(not applicable: antenna, levels, faults), frozen 7 of 7, rebuilt 4 of 4,
+record 23 of 23, every own check passing. ``make frozen`` gave release 1.1's
+DEF and netlist to the byte (eco/start.sha256), and the ECO gave 1.3's final
+DEF df8723c1… (runs/signoff/make_signoff_446ee69.txt). Its bench runs pass
+without the plusarg. Its bad case, 1.1's final netlist against 1.3's synthesis,
+was NOT-EQUIVALENT with 826 points apart, where the release runs of ec03012 and
+cb1d654 counted 823; the verdict is the same, and why the diagnosis counted
+three more was not looked into.
 
 Targets against release 2.0
 ---------------------------

@@ -43,7 +43,18 @@ is built. Area is standard-cell area after the stage, without the macros'
      - 0
      - 12,521
      - release_2.1.rst
-@RUN13@   * - Release 2.1 working build, ``make signoff-fast-eco`` with ``--record``
+   * - Release 1.3 built again, ``make signoff`` with ``--release`` on a clean checkout
+     - 446ee69
+     - GDS, SIGNOFF PASS on signoff/wue_eco.toml with the release bars (31
+       passed, frozen 7 of 7), every own check passing, final DEF as 1.3's
+     - +51.0 (sign-off)
+     - 0
+     - +7.1 at FF (func and shift)
+     - as 1.3
+     - 0
+     - as 1.3
+     - release_2.1.rst
+   * - Release 2.1 working build, ``make signoff-fast-eco`` with ``--record``
      - 9992426
      - GDS, SIGNOFF FAIL: equiv (599 registers undecided against a new
        synthesis), power and ir (workload name); 26 passed, frozen 18 of 18
