@@ -706,7 +706,11 @@ release build.
      - Medium
      - No wire but the touched nets' moves: the other nets are special in the
        routing copy and their DEF lines are 2.0's, and the final database must
-       write the final DEF to the byte. The clock nets are untouched.
+       write the final DEF to the byte. The clock nets are untouched. In the
+       release run hold at FF is +9.2 ps in ``func`` and +9.1 ps in ``shift``
+       (2.0's rerun at the same commit: +9.4 and +9.3 ps), at the same
+       input-port ends, whose launch (the mean clock arrival at the port
+       registers) came 0.2 ps earlier.
      - Sign-off's hold at FF in both modes; the ten worst hold endpoints
        before and after in the release record
    * - R8-5
@@ -716,7 +720,9 @@ release build.
      - ``make frozen-fast`` rebuilds 2.0 and checks its final DEF and netlist
        against eco/fast_start.sha256. The sign-off of 1.3 and of 2.0 runs
        again in full at the release commit, beside 2.1's.
-     - The reruns' verdicts in the release record
+     - The reruns' verdicts in the release record: at 446ee69, 2.0 SIGNOFF
+       PASS (30 passed, final DEF ab40885e…) and 1.3 SIGNOFF PASS (31 passed,
+       frozen 7 of 7, final DEF df8723c1…), every own check passing
    * - R8-6
      - Nothing compares the masks with 2.0's: the frozen check reads the DEF,
        and 2.0's GDS has no checksum, since its bytes differ between builds.
