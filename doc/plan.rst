@@ -1190,12 +1190,13 @@ Revision register
 Release 2.1 adds the read-only ``REVISION`` register at 0x0A (interface,
 Registers) to the fast grade, so that the hub's firmware can tell release 2.1
 from the releases before it. Releases 1.3 and 2.0 both answer a read of 0x0A
-with ``error``, so the register does not tell those two apart. It is made as a metal-only ECO on the routed layout of release 2.0:
-every cell keeps its master and place, the patch's gates are spare cells, and
-only the masks of M1 to M4 and V1 to V3 change. Release 2.0's RTL,
-constraints, flow and sign-off configuration stay as they are, and ``make
-frozen-fast`` rebuilds its routed database in ``build/fast``, which must give
-2.0's final DEF and netlist to the byte (``eco/fast_start.sha256``).
+with ``error``, so the register does not tell those two apart. It is made as
+a metal-only ECO on the routed layout of release 2.0: every cell keeps its
+master and place, the patch's gates are spare cells, and only the masks of M1
+to M4 and V1 to V3 may change. Release 2.0's RTL, constraints, flow and
+sign-off configuration stay as they are, and ``make frozen-fast`` rebuilds its
+routed database in ``build/fast``, which must give 2.0's final DEF, netlist and
+synthesis to the byte (``eco/fast_start.sha256``).
 
 The change is ``eco/revision.patch``, which make applies to a copy of the
 release's RTL (the copy of ``rtl/`` with ``eco/reads_past_end.patch``) in
@@ -1251,8 +1252,8 @@ hold multiplexers. It cuts three pins and needs eight gates.
 
 A gate whose pins are paired takes one net on both pins of a pair, which turns
 an AOI22 into a NOR2, an OAI22 into a NAND2 and an AO22 into an OR2. The unused
-B pair of ``revision_mapped`` stays on its group's tie, and AND with two tied
-pins low is the plain AND of the A pair. The three cuts are the data pins of
+B pair of ``revision_mapped`` stays on its group's tie, and an AO22 whose B
+pair is held low is the plain AND of its A pair. The three cuts are the data pins of
 ``access_rdata[0]`` and ``access_rdata[9]`` and the pin of the unmapped term
 that takes the AND of ``select_q`` 0, 1, 8 and 9. Each cut pin moves to the
 output of its gate, and the net that it left feeds that gate.
