@@ -1,0 +1,126 @@
+# Release 3.0, the compact derivative: the standard grade at 0.941 ns in an outline of 165.24 by 247.86 um, laid
+# out anew from its own synthesis (doc/plan.rst, Compact derivative)
+include = "signoff/wue_compact.limits.toml"
+design = "build/compact/design.json"
+patience = 3
+
+[files]
+synth = "build/compact/synth/wue.v"
+def = "build/compact/final/wue.def"
+gds = "build/compact/final/wue.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The scan outputs follow the last flop of each chain in functional mode too, and are timed there at the
+# tester's 30% share of the period rather than cut by a false path. The specification budgets them in shift only.
+[[timing.port]]
+name = ["scan_out[47]"]
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.282]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# sustained window of the workload run gives the activity for power; the bench expects release 3.0's REVISION
+[power]
+workload = "test=workload,revision=0300"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous ring reset, asserted at once and released through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req", "u_regs.access_ack", "u_regs.core_up"]
+reason = "ring handshake: request and acknowledgment are levels held until the other side answers, and core_up is static once the sweep after reset ends"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q", "u_ring.address_q", "u_ring.data_q"]
+reason = "the ring node holds the access's direction, address and data from before its request rises until the acknowledgment is seen, and the core samples them under the clock gate that its synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_error", "u_regs.access_rdata"]
+reason = "the core holds the answer from before its acknowledgment rises until the request falls, and the ring node loads it in the cycle that its synchronized acknowledgment is seen"
+
+# reserved bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[13]", "cpl_data[14]", "cpl_data[15]", "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "completion word bits 31:13 are reserved and driven low (interface, Completion word)"
+
+[[allow]]
+what = "unread_input"
+names = ["own_req[51]", "own_req[52]", "own_req[53]", "own_req[54]", "own_req[55]", "own_req[56]", "own_req[57]", "own_req[58]", "own_req[59]", "own_req[60]", "own_req[61]", "own_req[62]", "own_req[63]"]
+reason = "ownership request bits 63:51 are reserved and ignored (interface, Ownership request and response)"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]"]
+reason = "acknowledgment slot bits 15:11 and 31:27 are reserved and ignored (interface, Acknowledgment word)"
+
+# hand-off views that integration reads as text, committed beside the ones that make views builds. The outline and
+# the pins are the derivative's own, so its abstract and pin order are new views, as are its timing models.
+[[rebuilt]]
+committed = "views/compact/wue.lef"
+built = "build/compact/views/wue.lef"
+
+[[rebuilt]]
+committed = "views/compact/wue_pins.csv"
+built = "build/compact/views/wue_pins.csv"
+
+[[rebuilt]]
+committed = "views/compact/wue_ss.lib"
+built = "build/compact/views/wue_ss.lib"
+
+[[rebuilt]]
+committed = "views/compact/wue_ff.lib"
+built = "build/compact/views/wue_ff.lib"
+
+# release 1.1's power goal at this clock: sustained power at TT
+[[goal]]
+figure = "power_mw"
+max = 136
+
+# The macros' power less the specification's 78 mW estimate is their Liberty models' part. With the staging
+# macros' 31.2 mW of release 1.0, 37.2 mW leaves the bank macros 6 mW, from 15.9, which make check-macro-power
+# reads from the instance table alone.
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 78.0"
+max = 37.2
