@@ -17,6 +17,10 @@ The final DEF has the same checksum as that of the closure run on ba12c41 and
 of the working build, and the views built in the run equal the committed ones
 byte for byte, so the flow repeats exactly at its pinned thread counts.
 
+The RTL of 1.0 is that of commit 58cc4a8, the last change to rtl/ before the
+freeze. From the freeze on, each RTL change names its reason in its commit
+(doc/plan.rst, RTL freeze).
+
 Figures
 -------
 

@@ -44,6 +44,9 @@ clock allowance to every port timed against ``ring_clk``, and the hand-off
 SPEF is the layout extracted as sign-off extracts it, and the equivalence
 step's netlist script takes the scan outputs off a kept net.
 
+The RTL change of 1.1 is commit 752c5b1, which names the 1.0 power reports as
+its reason.
+
 Release 1.0 against 1.1
 -----------------------
 

@@ -8,7 +8,8 @@ the routed layout of release 1.1 (commit d904bcc) by a functional ECO
 start/rtl and checked against 1.1's final DEF, the patch is found by
 scripts/eco_patch.py against a synthesis of the 1.2 RTL, and
 flow/functional_eco.tcl places, repairs and routes only the patch. A new layout
-of the 1.2 RTL from synthesis is not the 1.2 layout.
+of the 1.2 RTL from synthesis is not the 1.2 layout. The RTL change is commit
+02aedcf, which names the 1.1 records as its reason.
 
 Release run
 -----------

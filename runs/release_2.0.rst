@@ -474,6 +474,8 @@ the builder's because useful skew clocks some registers earlier: its step kept
 left without load (build/fast/cts.log). The moved cells are L1 registers
 (``l1_valid``, ``l1_idx``), bank L5 flags, tracker acknowledgment fields and
 generation bits, and egress read pointers; no macro and no port register moved.
+Sign-off's worst clock slew at a register at TT, 49.8 ps, is at a register that
+useful skew moved up a level.
 
 Power
 -----

@@ -82,7 +82,8 @@ Own checks in the release run, all passing:
 Releases 2.0 and 1.3 built again
 --------------------------------
 
-The testbench changed for 2.1 and is an input to both earlier releases, and
+The testbench changed for 2.1, gaining the revision register's checks with
+none removed. It is an input to both earlier releases, and
 the Makefile changed around their builds, so both were signed off again in
 full at 446ee69, each on a clean clone.
 
