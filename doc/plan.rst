@@ -1464,6 +1464,204 @@ fail against the new synthesis (``make equivalence-metal-bad``). Releases 1.3 an
 their sign-off runs again at each release of 2.1, since the testbench is an
 input to all three.
 
+Compact derivative
+------------------
+
+Release 3.0 is the standard grade, ``clk`` at 0.941 ns, laid out anew in a
+smaller outline for the hub's derivative floorplan. Every clock, mode, budget
+and limit of the specification is the standard grade's except the die area.
+Its function is release 2.1's, with ``REVISION`` reading 0x0300. The RTL is a
+copy of release 2.1's in which only the register's value changes, and the value
+is read from ``eco/compact_revision.txt``. The layout has its own synthesis,
+floorplan, grid, scan, tree, placement, routing, ECO stage, GDS and views, and
+its outline, abstract and pin positions are new.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the standard grade (Floorplan) at 60% starting
+utilization instead of 53%, from the frozen synthesis's 9,818 um2 of cells and
+13,576.6 um2 of macros. The core must hold 38,991 um2. A die 165.24 um wide
+(306 steps of 0.54 um) and 247.86 um high gives a core of 160.92 by 243.54 um,
+39,190 um2, and the next width down, 164.70 um, gives 38,929 um2, too little.
+The die is 40,956.4 um2, inside the specification's 40,955 to 40,958 um2.
+Release 3.0's own synthesis (63,090 cells, 17,993 flip-flops) has 9,822 um2 of
+cells, for a starting utilization of 0.597.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of the standard grade, so the arrangement is kept: the
+ingress strip behind the west pins, the banks in a southern and a northern row
+with each bank's two macros about their 15.12 um channel, the lookup arbiter,
+tracker and ring registers in the centre band between the rows, the staging
+columns east of the banks around their own channel, and the egress strip behind
+the east pins. No macro turns. A bank macro turned on its side would be 84 um
+wide, so two of them would fill half the core's width, and the staging column
+turned would cross the centre band. What the outline takes away comes out of
+the regions that release 1.1's global placement left least used.
+
+Beside two bank pairs (48.53 um each) and the staging columns (31.80 um) the
+core is 32.07 um wider, against 42.33 um in the standard outline. The bank rows
+are 84 um high and the northern one sits 1.08 um off the row grid as before, so
+the centre band is 74.76 um high, against 89.88 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Standard width
+     - Compact width
+     - Cells at 1.1's global placement
+     - Target density
+   * - Ingress strip
+     - 10.53 um
+     - 7.56 um
+     - 535 um2, 0.16 in the bank rows, 0.25 in the band
+     - under 0.35 in the rows, 0.65 in the band
+   * - Bank channels (two)
+     - 15.09 um
+     - 15.09 um
+     - about 980 um2 each in the rows, 0.38
+     - under 0.45 in the rows, 0.65 in the band
+   * - Gap between the bank pairs
+     - 6.34 um
+     - 4.29 um (the two halos)
+     - 54 um2 in the rows, 0.05
+     - none in the rows, 0.65 in the band
+   * - Gap before the staging columns
+     - 8.44 um
+     - 6.45 um
+     - 854 um2, 0.37 to 0.43
+     - under 0.50
+   * - Staging channel
+     - 15.08 um
+     - 15.08 um
+     - 1,261 um2, 0.30 to 0.36
+     - under 0.55
+   * - Egress strip
+     - 17.02 um
+     - 13.78 um
+     - 1,642 um2, 0.36 to 0.39
+     - under 0.55
+   * - Centre band, west of the staging gap
+     - 111.83 by 89.88 um
+     - 107.78 by 74.76 um
+     - 5,037 um2, 0.50
+     - 0.60
+
+The densities count cell area against the region's area less the macros, so a
+strip beside a macro includes its 2.16 um halo. In release 1.1 the bank gap held
+almost nothing in the rows and the ingress strip was a sixth full there, because
+the ingress logic sits mostly in the band near the west pins. Cutting both to
+what the pins' buffers and the halos need returns 5.0 um, and the egress strip
+and staging gap give up the rest in proportion. The band keeps what release 1.1
+placed there, 5,037 um2 of 11,573, at about 0.6 in 8,058 um2. It holds the
+tracker's 60 entries with their address match, the lookup arbiter and the ring
+registers. The wide crossings are those of the standard grade: the 576-bit
+write path from the ingress strip to the staging channel runs east through the
+band on M4 and M6 and over the bank macros on M5 to M7, and the lookup crossbar
+crosses the bank channels on M4 and M6 over the band. After the global
+router's derating of 20% the band has about 1,250 M4 tracks and 930 M6 tracks
+running east and west, against the write path's 576 bits. Global placement runs at a target density of 0.60, and the
+region densities and the congestion map at global placement and global routing
+are in the release record. Detailed routing starts only with no global-route
+overflow.
+
+Pins
+~~~~
+
+Each edge keeps the standard grade's pins in the same groups and bit order at
+the same 0.24 um pitch, taken from the standard grade's pin order
+(``views/wue_pins.csv``). Each edge's run moves as a whole so that its middle
+scales with the edge, on the same M4 or M5 tracks, and its length is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Standard run
+     - Compact run
+     - Edge used
+   * - West
+     - 807
+     - 43.69 to 237.13 um
+     - 35.48 to 228.92 um
+     - 78% of 247.86 um
+   * - East
+     - 737
+     - 29.05 to 205.69 um
+     - 22.19 to 198.83 um
+     - 71%
+   * - North
+     - 117
+     - 65.53 to 93.37 um
+     - 60.88 to 88.72 um
+     - 17% of 165.24 um
+
+The inbound data pins still face the band and the southern bank row, and the
+outbound data pins the egress strip over its whole height. The abstract and
+pin order are new views (``views/compact``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the standard grade's (Power grid), on the same pitches from the new
+core's corner, so its straps follow the outline and the macro grid follows each
+macro where it is placed. About 134 mW now flows through 11% less core, 13% more
+per area, over M1 and M2 rails whose length per cell is unchanged. Release 1.3's
+worst static drop was 1.7% and release 2.0's 1.9% at 152 mW in the standard
+outline, so 3.0 is expected near 2%, inside the 3% limit. Sign-off's grid and
+IR-drop checks judge it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the fast grade's (Fast grade clock tree): gates at the middle of
+their loads, SLVT gates and buffers, clusters of at most 32 pins within 30 um,
+with the fast grade's skew bound of 30 ps. The clock pin is on the north edge
+near its middle, so the farthest sink is about 345 um away by Manhattan
+distance, against 368 um in the standard outline, and the tree has the same
+levels: the root buffer, three levels across the die, up to four gates and a
+leaf. Insertion delay at SS is expected at 240 to 300 ps. No useful skew is
+used, since the standard grade's period leaves its paths over 40 ps at
+placement. Sign-off's port-register skew limit at this period is 47.05 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are the fast grade's (Spare cells): groups of one of each kind
+and a tie, about 1% of the finished block, on a lattice over the core. At this
+outline the lattice is 10 by 15 with 103 groups, a step of about 16 um, so
+every point of the core outside the macros' halos is within about 26 um of a
+group. ``make check-spares`` holds that reach.
+
+Hold
+~~~~
+
+The standard grade's worst hold at FF was +7.1 ps, at a tracker entry's scan
+input. Shorter wires cut the delay on such scan links, and hold buffers need
+room beside those flops. The band's target density of 0.60 leaves room for
+them, and the tree's lower skew takes away part of the need. Hold is repaired
+where it arises, as in the fast grade (Hold): 5 ps after the tree, 10 ps after
+global routing, and 8 ps at the ECO stage with the macros' data pins at 10 ps.
+The ten worst hold endpoints at FF in both modes are in the release record.
+
+Building beside the other releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GRADE=compact`` selects the derivative: its RTL in ``build/compact/rtl``, its
+floorplan script ``flow/compact/floorplan.tcl``, its build folder
+``build/compact`` and its configuration ``signoff/wue_compact.toml``. The shared
+stage scripts take the fast grade's tree, spare cells and setup margin for both
+new layouts and nothing else, and no setting of the standard grade or the fast
+grade changes, so ``make frozen`` and ``make frozen-fast`` still rebuild
+releases 1.1 and 2.0 to their checksums. ``make signoff-compact`` builds 3.0
+from a clean checkout to GDS, views, the whole sign-off run and every own
+check, and ``make signoff``, ``make signoff-fast`` and ``make signoff-fast-eco``
+still build 1.3, 2.0 and 2.1.
+
 Protocol models
 ---------------
 
