@@ -9,12 +9,13 @@ export FLOW_HOOKS
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit
 
-# reference, netlist and job of the equivalence check, in the folder given
+# reference, netlist and job of the equivalence check, in the folder given; the reference is of the build's RTL
+# unless other files are given
 EQ_LIBS = $(addprefix --lib ,$(LIBERTY_RVT) $(LIBERTY_LVT) $(LIBERTY_SLVT) $(LIBERTY_MACROS))
 # The frozen RTL reads past the end of some tables, which its job leaves free; the release's RTL defines them.
 EQ_JOB = $(if $(filter rtl,$(RTL_DIR)),tools/eqcheck/job.yaml,tools/eqcheck/release_job.yaml)
 eq_reference = $(GATESYN) ref --top wue -G N_TRACKERS=$(N_TRACKERS) $(EQ_LIBS) --remove-port scan_out \
-  --findings $(1)/findings.txt -o $(1)/ref.v $(RTL)
+  --findings $(1)/findings.txt -o $(1)/ref.v $(if $(2),$(2),$(RTL))
 eq_netlist = EQ_NETLIST=$(1)/net.v $(LAYPNR) -exit tools/eqcheck/netlist.tcl
 eq_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 
