@@ -1,8 +1,11 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Speed grade: the standard grade is release 1.3 at 0.941 ns, and the fast grade (release 2.0) is the same RTL laid out
-# anew at 0.833 ns in the same outline and pins (doc/plan.rst, Fast grade).
+# anew at 0.833 ns in the same outline and pins (doc/plan.rst, Fast grade). The compact derivative (release 3.0) is
+# the standard grade laid out anew in a smaller outline with pins of its own (doc/plan.rst, Compact derivative).
 GRADE ?= standard
+COMPACT := $(filter compact,$(GRADE))
+NEW_LAYOUT := $(filter fast compact,$(GRADE))
 FUNC_SDC := $(if $(filter fast,$(GRADE)),constraints/fast/func.sdc,constraints/func.sdc)
 CLOCK_PERIOD_PS := $(if $(filter fast,$(GRADE)),833,941)
 PERIOD_NS := $(if $(filter fast,$(GRADE)),0.833,0.941)
@@ -12,7 +15,7 @@ export WUE_GRADE := $(GRADE)
 # layout (LAYOUT=metal; Perthite-WUE specification, section Revision register).
 METAL := $(if $(filter fast,$(GRADE)),$(filter metal,$(LAYOUT)))
 
-BUILD ?= $(if $(filter fast,$(GRADE)),$(if $(METAL),build/fast_eco,build/fast),build/eco)
+BUILD ?= $(if $(COMPACT),build/compact,$(if $(filter fast,$(GRADE)),$(if $(METAL),build/fast_eco,build/fast),build/eco))
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -35,9 +38,10 @@ ECO_RTL := build/eco/rtl
 REVISION_CHANGE := eco/revision.patch
 REVISION_RTL := build/fast_eco/rtl
 METAL_SYNTH := $(BUILD)/synth_eco/wue.v
-RTL_DIR ?= $(if $(METAL),$(REVISION_RTL),$(ECO_RTL))
+COMPACT_RTL := build/compact/rtl
+RTL_DIR ?= $(if $(COMPACT),$(COMPACT_RTL),$(if $(METAL),$(REVISION_RTL),$(ECO_RTL)))
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
-SIGNOFF_CONFIG := $(if $(filter fast,$(GRADE)),$(if $(METAL),signoff/wue_fast_eco.toml,signoff/wue_fast.toml),$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml))
+SIGNOFF_CONFIG := $(if $(COMPACT),signoff/wue_compact.toml,$(if $(filter fast,$(GRADE)),$(if $(METAL),signoff/wue_fast_eco.toml,signoff/wue_fast.toml),$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml)))
 FLOW_COMMON := flow/common.tcl flow/platform.tcl $(FUNC_SDC)
 
 SHELL := /bin/bash
@@ -48,7 +52,7 @@ include tools/tools.mk
 include tb/bench.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast ci-function-fast-eco clean FORCE
+.PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast ci-function-fast-eco ci-function-compact ci-flow-compact clean FORCE
 
 all: frozen
 
@@ -110,6 +114,33 @@ $(REVISION_DESIGN): $(FAST_DESIGN) $(REVISION_RTL)/.patched
 .PHONY: revision-rtl
 revision-rtl: $(REVISION_RTL)/.patched $(REVISION_DESIGN)
 
+# release 3.0's RTL: release 2.1's with the REVISION value of eco/compact_revision.txt, and its design description
+# at the standard grade's clock, whose bench runs expect that value
+COMPACT_DESIGN := build/compact/design.json
+COMPACT_REVISION := $(shell cat eco/compact_revision.txt)
+
+$(COMPACT_RTL)/.patched: $(REVISION_RTL)/.patched eco/compact_revision.txt
+	[[ '$(COMPACT_REVISION)' =~ ^[0-9a-f]{4}$$ ]] || { echo 'eco/compact_revision.txt: not four hex digits'; exit 1; }
+	rm -rf $(COMPACT_RTL)
+	mkdir -p $(dir $(COMPACT_RTL))
+	cp -r $(REVISION_RTL) $(COMPACT_RTL)
+	rm $(COMPACT_RTL)/.patched
+	sed -i "s/REVISION_VALUE = 16'h$(REVISION_VALUE);/REVISION_VALUE = 16'h$(COMPACT_REVISION);/" $(COMPACT_RTL)/wue_regs.sv
+	test $$(diff -r $(REVISION_RTL) $(COMPACT_RTL) | grep -c '^[<>]') -eq 2
+	grep -q "REVISION_VALUE = 16'h$(COMPACT_REVISION);" $(COMPACT_RTL)/wue_regs.sv
+	touch $@
+
+$(patsubst rtl/%,$(COMPACT_RTL)/%,$(FROZEN_RTL)): $(COMPACT_RTL)/.patched ;
+
+$(COMPACT_DESIGN): $(dir $(ECO_RTL))design.json $(COMPACT_RTL)/.patched
+	sed -e 's|"$(ECO_RTL)/|"$(COMPACT_RTL)/|' -e 's|"\(+test=[^"]*\)"|"\1 +revision=$(COMPACT_REVISION)"|g' $< > $@
+	! grep -q '"$(ECO_RTL)/' $@
+	test $$(grep -o '+revision=$(COMPACT_REVISION)' $@ | wc -l) -eq $$(grep -o '+test=' $@ | wc -l)
+	grep -q '^workload = "test=workload,revision=$(COMPACT_REVISION)"$$' signoff/wue_compact.toml
+
+.PHONY: compact-rtl
+compact-rtl: $(COMPACT_RTL)/.patched $(COMPACT_DESIGN)
+
 # content stamps
 # A stamp lists the checksums of a step's inputs and settings and is rewritten only when they change, so a step
 # reruns for a change of content and not of time alone.
@@ -122,7 +153,8 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),N_TRACKERS=$(N_TRACKERS) RTL_DIR=$(RTL_DIR)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl views/wue_pins.csv $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
+FLOORPLAN_SCRIPT := $(if $(COMPACT),flow/compact/floorplan.tcl,flow/floorplan.tcl)
+$(eval $(call stamp,floorplan,$(BUILD)/synth/wue.v $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) flow/pdn.tcl flow/scan_swap.tcl views/wue_pins.csv $(wildcard $(FLOW_HOOKS)/floorplan.tcl)))
 $(eval $(call stamp,global_place,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(wildcard $(FLOW_HOOKS)/global_place.tcl)))
 $(eval $(call stamp,place,$(BUILD)/global_place.odb $(FLOW_COMMON) flow/place.tcl $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place.tcl)))
 
@@ -140,7 +172,7 @@ global-place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) $(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD)/floorplan.log
 
 $(BUILD)/global_place.odb: $(STAMPS)/global_place
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(PLACE_THREADS) $(PNR) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log
@@ -195,7 +227,7 @@ $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 # The ECO's final netlist against the synthesis of the same RTL, register by register. That synthesis is first
 # proved against the RTL as CI proves its placed netlist, so the two proofs take the final netlist to the RTL with
 # no unknown left free. The start netlist of release 1.1 must fail the second proof.
-ECO_EQ_DIR := $(BUILD)/equivalence/$(if $(filter fast,$(GRADE)),final,eco)
+ECO_EQ_DIR := $(BUILD)/equivalence/$(if $(NEW_LAYOUT),final,eco)
 ECO_EQ_JOB := tools/eqcheck/eco_job.yaml
 
 .PHONY: equivalence-eco equivalence-eco-bad
@@ -266,6 +298,23 @@ equivalence-final-bad: $(BUILD)/synth/wue.v $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
+# Release 3.0's bad case is its synthesis against release 2.1's RTL, which differ in the REVISION value alone; the
+# proof must fail at the read data bits where 0x0300 and 0x0201 differ.
+COMPACT_BAD_RTL := $(patsubst rtl/%,$(REVISION_RTL)/%,$(FROZEN_RTL))
+
+.PHONY: equivalence-compact-bad
+equivalence-compact-bad: $(BUILD)/synth/wue.v $(EQ_JOB) $(REVISION_RTL)/.patched scripts/drop_scan_outputs.py
+	rm -rf $(ECO_EQ_DIR)/bad
+	mkdir -p $(ECO_EQ_DIR)/bad/in
+	$(call eq_reference,$(ECO_EQ_DIR)/bad/in,$(COMPACT_BAD_RTL))
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/net.v
+	cp -r $(BUILD)/synth/stages $(ECO_EQ_DIR)/bad/in/stages
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
+	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "equivalence-compact-bad: exit $$status, not 1"; exit 1; }
+	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
+	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+
 # no cell of the finished netlist drives nothing, taps, fill, ties and unused spares aside, and the same on a netlist
 # with one such gate and two used spares that drive nothing, which it must reject
 .PHONY: check-loadless check-loadless-bad
@@ -285,23 +334,38 @@ check-loadless-bad:
 # floorplan and scan targets of the placed design
 CHECK_STAGE ?= place
 CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/final/wue.def,$(BUILD)/$(CHECK_STAGE).def)
-check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(BUILD)/synth/wue.v --flow flow
+# The compact derivative is held to its own outline, and its floorplan script in flow/compact takes the place of
+# that in flow.
+FLOORPLAN_CHECK := $(if $(COMPACT),--outline compact --flow flow flow/compact,--flow flow)
 
-# the same check on a floorplan that breaks every target, the frozen outline too, which it must reject
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(BUILD)/synth/wue.v $(FLOORPLAN_CHECK)
+
+# the same check on a floorplan that breaks every target, the frozen and the compact outline too, which it must
+# reject
 check-floorplan-bad:
 	mkdir -p $(BUILD)/floorplan_bad
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/wue.def \
 	  --netlist tests/cases/floorplan_bad/wue.v --flow tests/cases/floorplan_bad > $(BUILD)/floorplan_bad/check.txt
 	grep '^FAIL outline: die is (0.000, 0.000, 100.000, 120.000) um, not the frozen' $(BUILD)/floorplan_bad/check.txt
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/wue.def --outline compact \
+	  --netlist tests/cases/floorplan_bad/wue.v --flow tests/cases/floorplan_bad > $(BUILD)/floorplan_bad/compact.txt
+	grep '^FAIL outline: die is (0.000, 0.000, 100.000, 120.000) um, not the compact (0.00, 0.00, 165.24, 247.86)$$' \
+	  $(BUILD)/floorplan_bad/compact.txt
+	grep '^FAIL utilization: 0.256 of the core from the synthesized cells and macros, not 0.60$$' \
+	  $(BUILD)/floorplan_bad/compact.txt
 
-# spare cell groups of the fast grade: complete, inputs on their own tie, outputs open, 0.8% to 1.5% of the other
+# spare cell groups of the new layouts: complete, inputs on their own tie, outputs open, 0.8% to 1.5% of the other
 # standard cells, and a group within 30 um of every point of the core outside the macros' 4 um halo
 .PHONY: check-spares check-spares-bad
 
+# The compact derivative's lattice is finer against its core, so it is held to the 26 um that the plan asks of a
+# change's wiring.
+SPARE_REACH_UM := $(if $(COMPACT),26,30)
+
 check-spares: $(BUILD)/$(CHECK_STAGE).odb
 	mkdir -p $(BUILD)/spares
-	python3 scripts/check_spares.py --def $(CHECK_DEF) | tee $(BUILD)/spares/$(CHECK_STAGE).txt
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --reach-um $(SPARE_REACH_UM) | tee $(BUILD)/spares/$(CHECK_STAGE).txt
 
 # The same on a cut of the fast grade's placed DEF, which it must reject. It keeps three groups and 3,000 of the
 # other cells, so that the check runs at its own limits: group 0 has lost its XOR2x1, an input of group 50 is on a
@@ -372,17 +436,33 @@ ci-flow-fast:
 	$(MAKE) early CHECK_STAGE=global_place GRADE=fast
 	$(MAKE) equivalence EQ_STAGE=global_place GRADE=fast
 
+# the compact derivative's function checks on its RTL, its register's bench runs and their bad case, and its flow
+# through global placement
+ci-function-compact: compact-rtl
+	signoff run signoff/wue_compact.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-function-compact
+	$(MAKE) bench-revision-compact bench-revision-compact-bad
+
+ci-flow-compact:
+	$(MAKE) compact-rtl global-place GRADE=compact
+	$(MAKE) check-floorplan CHECK_STAGE=global_place GRADE=compact
+	$(MAKE) check-spares CHECK_STAGE=global_place GRADE=compact
+	$(MAKE) check-floorplan-bad GRADE=compact
+	$(MAKE) early CHECK_STAGE=global_place GRADE=compact
+	$(MAKE) equivalence EQ_STAGE=global_place GRADE=compact
+
 # release 2.1's function checks on its RTL, the register's bench runs and their bad cases
 ci-function-fast-eco: revision-rtl
 	signoff run signoff/wue_fast_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci-function-fast-eco
 	$(MAKE) bench-revision bench-revision-bad
 
-# the test command: function checks beside the layout flow through global placement, for both grades, and
-# release 2.1's function checks
+# the test command: function checks beside the layout flow through global placement, for both grades and the
+# compact derivative, and release 2.1's function checks
 ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) -j2 --output-sync=target ci-function-fast ci-flow-fast
+	$(MAKE) -j2 --output-sync=target ci-function-compact ci-flow-compact
 	$(MAKE) ci-function-fast-eco
 
 clean:
@@ -416,7 +496,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 # The frozen design's finished layout is that of its flow from synthesis on (LAYOUT=flow). The release's is a
 # functional ECO on that routed layout (LAYOUT=eco; doc/plan.rst, Functional ECO).
-LAYOUT ?= $(if $(filter fast,$(GRADE)),flow,$(if $(filter rtl,$(RTL_DIR)),flow,eco))
+LAYOUT ?= $(if $(NEW_LAYOUT),flow,$(if $(filter rtl,$(RTL_DIR)),flow,eco))
 
 # Release 2.0's routed layout is rebuilt by its own flow and must give its final DEF and netlist to the byte.
 .PHONY: frozen-fast
@@ -1134,7 +1214,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) $(if $(filter fast,$(GRADE)),clock-paths worst-hold $(if $(METAL),metal-nets),eco-slew) || status=1; \
+	$(MAKE) $(if $(NEW_LAYOUT),clock-paths worst-hold $(if $(METAL),metal-nets),eco-slew) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -1143,13 +1223,18 @@ signoff:
 signoff-fast:
 	$(MAKE) signoff GRADE=fast
 
+# release 3.0, the compact derivative, from a clean checkout to its sign-off
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) signoff GRADE=compact
+
 # release 2.1, the fast grade's metal-only ECO, from a clean checkout to its sign-off
 .PHONY: signoff-fast-eco
 signoff-fast-eco:
 	$(MAKE) signoff GRADE=fast LAYOUT=metal
 
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(METAL),$(REVISION_DESIGN) $(METAL_SYNTH))
+signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(COMPACT),$(COMPACT_DESIGN)) $(if $(METAL),$(REVISION_DESIGN) $(METAL_SYNTH))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
@@ -1159,9 +1244,11 @@ worst-paths:
 	  "$(mode) FF hold=$(SIGNOFF_OUT)/timing/$(mode)/FF/hold.rpt") | tee $(BUILD)/worst_paths.txt
 
 .PHONY: own-floorplan own-scan
-own-checks: equivalence-eco $(if $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad metal-masks metal-masks-bad \
-  bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad) check-loadless \
-  own-floorplan own-scan check-reset-x check-latency check-gating idle-ratio check-macro-power check-clocks check-views
+OWN_CHECKS_GRADE := $(if $(COMPACT),equivalence-compact-bad bench-revision-compact bench-revision-compact-bad own-spares,$(if \
+  $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad metal-masks metal-masks-bad \
+  bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad))
+own-checks: equivalence-eco $(OWN_CHECKS_GRADE) check-loadless own-floorplan own-scan check-reset-x check-latency check-gating \
+  idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=final

@@ -6,11 +6,17 @@ set grade standard
 if {[info exists ::env(WUE_GRADE)]} {
   set grade $::env(WUE_GRADE)
 }
-set func_sdc [dict get {standard constraints/func.sdc fast constraints/fast/func.sdc} $grade]
+set func_sdc [dict get {standard constraints/func.sdc fast constraints/fast/func.sdc compact constraints/func.sdc} $grade]
 
 # The fast grade repairs setup after global routing and in the ECO stage to 20 ps, since its slack at sign-off
-# moved by that much between layouts of one netlist (runs/fast_grade.rst).
-set setup_repair [dict get {standard {} fast {-setup_margin 20}} $grade]
+# moved by that much between layouts of one netlist (runs/fast_grade.rst). The compact derivative, a new layout
+# too, takes the same margin.
+set setup_repair [dict get {standard {} fast {-setup_margin 20} compact {-setup_margin 20}} $grade]
+
+# The fast grade and the compact derivative are laid out anew, with spare cells and the tree of the fast grade.
+# The compact derivative's spare groups must reach every point of its narrower strips (flow/spare_cells.tcl).
+set new_layout [expr {$grade in {fast compact}}]
+set spare_fill_reach [dict get {standard 0 fast 0 compact 23.0} $grade]
 
 # signal layers, with M8 and M9 kept for the grid
 proc routing_layers {} {

@@ -30,7 +30,7 @@ set slew_misses [scan_slew_misses]
 puts "eco: $slew_misses pins over 280 ps of slew, the scan ports' analysis lifted"
 
 # The margins are those that sign-off has taken from the flow's own slack so far, in each mode.
-set setup_margin [expr {$grade eq "fast" ? 20 : 10}]
+set setup_margin [expr {$new_layout ? 20 : 10}]
 set hold_margin 8
 
 # macro pins

@@ -28,7 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "global_place: $kept_port_nets port nets kept between their ports and their buffers"
 
-if {$grade eq "fast"} {
+if {$new_layout} {
   source flow/spare_cells.tcl
   global_connect
 }

@@ -82,11 +82,59 @@ while 1 {
 }
 
 # the finest lattice that fits has some points over, so every group keeps an even share of them
+set lattice $points
 set spread {}
 for {set group 0} {$group < $groups_wanted} {incr group} {
   lappend spread [lindex $points [expr {$group * [llength $points] / $groups_wanted}]]
 }
 set points $spread
+
+# In a narrow strip beside a macro the even share can leave a stretch of the core edge out of reach. While a core
+# point outside the macros' halos is farther than the reach from every group, the nearest lattice point left over
+# joins, or the point itself where no left-over point is near enough.
+if {$spare_fill_reach > 0} {
+  set added 0
+  while {$added < 12} {
+    set worst 0.0
+    set worst_point {}
+    for {set x $core_left} {$x <= $core_left + $core_width} {set x [expr {$x + 5.0}]} {
+      for {set y $core_bottom} {$y <= $core_bottom + $core_height} {set y [expr {$y + 5.0}]} {
+        if {[on_macro $x $y]} {
+          continue
+        }
+        set nearest 1e9
+        foreach point $points {
+          lassign $point point_x point_y
+          set nearest [expr {min($nearest, hypot($x - $point_x, $y - $point_y))}]
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+          set worst_point [list $x $y]
+        }
+      }
+    }
+    if {$worst <= $spare_fill_reach} {
+      break
+    }
+    lassign $worst_point x y
+    set best {}
+    set best_distance $spare_fill_reach
+    foreach point $lattice {
+      lassign $point point_x point_y
+      set distance [expr {hypot($x - $point_x, $y - $point_y)}]
+      if {$point ni $points && $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    if {![llength $best]} {
+      set best [list [expr {min($x, $core_left + $core_width - 6.0)}] [expr {min($y, $core_bottom + $core_height - 1.0)}]]
+    }
+    lappend points $best
+    incr added
+  }
+  puts [format "spare cells: %d groups added for core points over %.1f um from every group" $added $spare_fill_reach]
+}
 
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
 set group 0

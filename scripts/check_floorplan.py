@@ -5,12 +5,16 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.53
+# outlines: name in the faults, die, core, starting utilization
+# The standard and fast grades keep the outline frozen at RTL freeze. The compact derivative's outline is smaller and
+# starts at 0.60, with the same 15.12 um macro channels, halos and edge rows.
+OUTLINES = {
+    "standard": ("frozen", (0.0, 0.0, 175.50, 263.25), (2.16, 2.16, 173.34, 261.09), 0.53),
+    "compact": ("compact", (0.0, 0.0, 165.24, 247.86), (2.16, 2.16, 163.08, 245.70), 0.60),
+}
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-DIE_UM = (0.0, 0.0, 175.50, 263.25)
-CORE_UM = (2.16, 2.16, 173.34, 261.09)
 OUTLINE_TOLERANCE_UM = 0.001
 HALO_UM = 2.0
 CHANNEL_UM = (14.0, 16.0)
@@ -155,11 +159,12 @@ class Design:
 
 
 class Checker:
-    def __init__(self, design, directions, netlist_area, flow_dir):
+    def __init__(self, design, directions, netlist_area, flow_dirs, outline):
         self.design = design
         self.directions = directions
         self.netlist_area = netlist_area
-        self.flow_dir = flow_dir
+        self.flow_dirs = flow_dirs
+        self.frozen_label, self.frozen_die, self.frozen_core, self.utilization_target = OUTLINES[outline]
         self.faults = []
         self.notes = []
         self.macros = {name: part for name, part in design.components.items()
@@ -185,11 +190,12 @@ class Checker:
         return self.directions.get(master, {}).get(pin) == "OUTPUT"
 
     def outline(self):
-        # frozen at RTL freeze, so a changed netlist may not move it
-        for label, frozen, found in (("die", DIE_UM, self.design.die), ("core", CORE_UM, self.core)):
+        # fixed before layout, so a changed netlist may not move it
+        for label, frozen, found in (("die", self.frozen_die, self.design.die),
+                                     ("core", self.frozen_core, self.core)):
             if any(abs(a - b) > OUTLINE_TOLERANCE_UM for a, b in zip(frozen, found)):
                 self.fault(f"outline: {label} is ({', '.join(f'{v:.3f}' for v in found)}) um, "
-                           f"not the frozen ({', '.join(f'{v:.2f}' for v in frozen)})")
+                           f"not the {self.frozen_label} ({', '.join(f'{v:.2f}' for v in frozen)})")
         x0, y0, x1, y1 = self.design.die
         aspect = (y1 - y0) / (x1 - x0)
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
@@ -198,14 +204,21 @@ class Checker:
         macro_area = sum((part["box"][2] - part["box"][0]) * (part["box"][3] - part["box"][1])
                          for part in self.macros.values())
         utilization = (self.netlist_area + macro_area) / core_area
-        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        if abs(utilization - self.utilization_target) > UTILIZATION_TOLERANCE:
             self.fault(f"utilization: {utilization:.3f} of the core from the synthesized cells and macros, "
-                       f"not {UTILIZATION}")
+                       f"not {self.utilization_target:.2f}")
         placed_area = sum((part["box"][2] - part["box"][0]) * (part["box"][3] - part["box"][1])
                           for part in self.design.components.values()
                           if not part["master"].startswith(("FILLER", "DECAP")))
+        placed_cells = [part for name, part in self.design.components.items()
+                        if name not in self.macros and not part["master"].startswith(("FILLER", "DECAP"))]
         self.notes.append(f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, starting utilization {utilization:.3f}, "
                           f"placed {placed_area / core_area:.3f}")
+        # Fill and decaps are left out of the placed figure, so that it is the same before and after filling.
+        self.notes.append(f"utilization of the {core_area:.1f} um2 core: starting {utilization:.3f} from "
+                          f"{self.netlist_area:.1f} um2 of synthesized cells, placed {placed_area / core_area:.3f} "
+                          f"from {placed_area - macro_area:.1f} um2 in {len(placed_cells)} cells of this stage, "
+                          f"taps included, both with {macro_area:.1f} um2 in {len(self.macros)} macros")
 
     def halos(self):
         # no row, and so no placed cell, within a macro's halo
@@ -387,11 +400,17 @@ class Checker:
             self.notes.append(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
 
     def layers(self):
+        # A script in a later folder takes the place of one of the same name in an earlier folder, as the compact
+        # derivative's floorplan script does that of flow/.
+        scripts = {}
+        for folder in self.flow_dirs:
+            for name in sorted(os.listdir(folder)):
+                if name.endswith(".tcl"):
+                    scripts[name] = os.path.join(folder, name)
         settings = ""
-        for name in sorted(os.listdir(self.flow_dir)):
-            if name.endswith(".tcl"):
-                with open(os.path.join(self.flow_dir, name)) as script:
-                    settings += script.read()
+        for name in sorted(scripts):
+            with open(scripts[name]) as script:
+                settings += script.read()
         ranges = re.findall(r"set_routing_layers\s+(.*)", settings)
         if not ranges:
             self.fault("layers: the flow sets no routing layers")
@@ -435,12 +454,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed design")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--flow", required=True, help="folder of the flow's Tcl settings")
+    parser.add_argument("--flow", required=True, nargs="+", help="folders of the flow's Tcl settings, in order")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="standard", help="outline and starting utilization")
     arguments = parser.parse_args()
 
     sizes, directions = read_lef(platform_lefs())
     design = Design(arguments.def_path, sizes)
-    checker = Checker(design, directions, netlist_area(arguments.netlist, sizes), arguments.flow)
+    checker = Checker(design, directions, netlist_area(arguments.netlist, sizes), arguments.flow, arguments.outline)
     for step in (checker.outline, checker.halos, checker.macro_rows, checker.pin_sides,
                  checker.chains, checker.layers, checker.thresholds):
         step()

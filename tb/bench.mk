@@ -34,3 +34,24 @@ bench-revision-bad: $(BENCH_REVISION_DIR)/revision.f $(BENCH_REVISION_DIR)/relea
 	  > $(BENCH_REVISION_DIR)/bad/revision.log 2>&1
 	grep '^BENCH FAIL ring: read of unmapped 0a gives $(REVISION_VALUE), error 0 ' $(BENCH_REVISION_DIR)/bad/revision.log
 	! grep '^BENCH FAIL' $(BENCH_REVISION_DIR)/bad/revision.log | grep -v -e ' 0a ' -e ' REVISION '
+
+# ring test of release 3.0's RTL with its own value, and with release 2.1's value, which the testbench must reject
+# at 0x0A alone
+$(BENCH_REVISION_DIR)/compact.f: compact-rtl tb/sim.f
+	mkdir -p $(@D)
+	sed 's|^rtl/|$(COMPACT_RTL)/|' tb/sim.f > $@
+
+.PHONY: bench-revision-compact bench-revision-compact-bad
+
+bench-revision-compact: $(BENCH_REVISION_DIR)/compact.f
+	$(call simulate,$(BENCH_REVISION_DIR)/compact.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  +revision=$(COMPACT_REVISION) 2>&1 | tee $(BENCH_REVISION_DIR)/compact.log
+	grep -x 'BENCH PASS' $(BENCH_REVISION_DIR)/compact.log
+
+bench-revision-compact-bad: $(BENCH_REVISION_DIR)/compact.f
+	mkdir -p $(BENCH_REVISION_DIR)/bad
+	! $(call simulate,$(BENCH_REVISION_DIR)/compact.f,wue_tb,$(BENCH_REVISION_SEED)) +test=ring \
+	  +revision=$(REVISION_VALUE) > $(BENCH_REVISION_DIR)/bad/compact.log 2>&1
+	grep '^BENCH FAIL ring: read of REVISION gives $(COMPACT_REVISION), error 0, expected $(REVISION_VALUE) ' \
+	  $(BENCH_REVISION_DIR)/bad/compact.log
+	! grep '^BENCH FAIL' $(BENCH_REVISION_DIR)/bad/compact.log | grep -v -e ' 0a ' -e ' REVISION '
