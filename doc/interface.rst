@@ -743,8 +743,8 @@ them.
    * - 0x0A
      - ``REVISION``
      - R
-     - 0x0201
-     - Release 2.1 alone: bits 15:8 release major, bits 7:0 release minor
+     - 0x0201 in release 2.1, 0x0300 in release 3.0
+     - Releases 2.1 and 3.0: bits 15:8 release major, bits 7:0 release minor
 
 A write to ``ID`` or ``STATUS`` is ignored and answers without ``error``. A
 write to ``REVISION`` is ignored and answers with ``error``, since the
@@ -753,11 +753,28 @@ register holds a mask-set value that no write can change. Every address above
 
 ``REVISION`` tells the hub's firmware which release is fitted, so that it can
 set ``clk`` to the grade's rate. It exists in release 2.1, the fast grade with
-the register added by a change of the metal layers alone. Releases 1.3 (the
-standard grade) and 2.0 (the fast grade) leave 0x0A unmapped: a read answers
-with ``error`` and returns 0, and a write answers with ``error``. A part that
-answers a read of 0x0A with ``error`` is therefore release 1.3 or 2.0, and
-``ID`` cannot tell them apart.
+the register added by a change of the metal layers alone, and in release 3.0,
+the standard grade in the compact outline. Releases 1.3 (the standard grade)
+and 2.0 (the fast grade) leave 0x0A unmapped: a read answers with ``error`` and
+returns 0, and a write answers with ``error``. A part that answers a read of
+0x0A with ``error`` is therefore release 1.3 or 2.0, and ``ID`` cannot tell
+them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read of 0x0A
+     - Release
+     - ``clk``
+   * - 0x0201
+     - 2.1, fast grade
+     - 0.833 ns (1.2 GHz)
+   * - 0x0300
+     - 3.0, standard grade, compact outline
+     - 0.941 ns (1.0625 GHz)
+   * - ``error``
+     - 1.3 (standard grade) or 2.0 (fast grade)
+     - 0.941 ns unless the part is known to be 2.0
 
 ``INJECT`` exists to test the entry code: the next ``SHARE`` that writes a way
 stores that way's code word with the selected data bits inverted, so bit 0

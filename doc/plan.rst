@@ -1533,7 +1533,7 @@ the centre band is 74.76 um high, against 89.88 um.
      - 8.44 um
      - 6.45 um
      - 854 um2, 0.37 to 0.43
-     - under 0.50
+     - under 0.55
    * - Staging channel
      - 15.08 um
      - 15.08 um
@@ -1548,25 +1548,37 @@ the centre band is 74.76 um high, against 89.88 um.
      - 111.83 by 89.88 um
      - 107.78 by 74.76 um
      - 5,037 um2, 0.50
-     - 0.60
+     - 0.65
 
 The densities count cell area against the region's area less the macros, so a
-strip beside a macro includes its 2.16 um halo. In release 1.1 the bank gap held
+strip beside a macro includes its 2.16 um halo. They are the densities expected
+at global placement, which runs at one uniform target, and no region is bounded
+by a blockage. ``scripts/region_density.py`` measures them on a placed DEF for
+the release record. In release 1.1 the bank gap held
 almost nothing in the rows and the ingress strip was a sixth full there, because
 the ingress logic sits mostly in the band near the west pins. Cutting both to
-what the pins' buffers and the halos need returns 5.0 um, and the egress strip
-and staging gap give up the rest in proportion. The band keeps what release 1.1
-placed there, 5,037 um2 of 11,573, at about 0.6 in 8,058 um2. It holds the
-tracker's 60 entries with their address match, the lookup arbiter and the ring
-registers. The wide crossings are those of the standard grade: the 576-bit
-write path from the ingress strip to the staging channel runs east through the
-band on M4 and M6 and over the bank macros on M5 to M7, and the lookup crossbar
-crosses the bank channels on M4 and M6 over the band. After the global
-router's derating of 20% the band has about 1,250 M4 tracks and 930 M6 tracks
-running east and west, against the write path's 576 bits. Global placement runs at a target density of 0.60, and the
-region densities and the congestion map at global placement and global routing
-are in the release record. Detailed routing starts only with no global-route
-overflow.
+what the pins' buffers and the halos need returns 5.0 um. The other 5.2 um come
+from the egress strip (3.2 um) and the gap before the staging columns (2.0 um),
+which leaves both near half full. The band keeps what release 1.1 placed there,
+5,037 um2 of 11,573, at about 0.63 in 8,058 um2. It holds the tracker's 60
+entries with their address match, the lookup arbiter and the ring registers.
+Global placement runs at a target density of 0.60.
+
+The widest crossing is the 640-bit staging write word (data, check bits and
+byte enables) from the ingress strip to the staging channel. The western
+staging column is mirrored to face its pins to the channel, so every write bit
+crosses that column or goes round its ends. Over the column M1 to M4 are
+blocked, M5 and M7 run north and south, and only M6 runs east and west. Within
+the band's 74.76 um M6 has 1,168 tracks, about 1,000 after its straps and about
+800 after the global router's derating of 20%. Over the column's whole height
+of 140.4 um it has about 1,500 after derating. In the standard outline the band
+gave about 20% more. The lookup crossbar crosses the bank channels on M4 and
+M6 in the band, which has about 1,250 M4 tracks after derating. The nets that
+cross the western staging column on M6, the region densities, the global
+router's over-capacity edges and the detailed router's violations are in the
+release record. Detailed routing starts only when the global router reports no
+edge over its capacity without free tracks beside it, as in release 2.0, and
+the detailed router must end with no violation.
 
 Pins
 ~~~~
@@ -1600,8 +1612,11 @@ scales with the edge, on the same M4 or M5 tracks, and its length is unchanged.
      - 60.88 to 88.72 um
      - 17% of 165.24 um
 
-The inbound data pins still face the band and the southern bank row, and the
-outbound data pins the egress strip over its whole height. The abstract and
+The inbound header, byte enable and check pins face the southern bank row, and
+the inbound data pins run from there across the band and along bank 2 (from
+y = 78.2 to 200.8 um), as they ran along bank 2 in the standard outline. Their
+port registers sit in the ingress strip and the western end of the band. The
+outbound data pins face the egress strip over its whole height. The abstract and
 pin order are new views (``views/compact``).
 
 Power grid
@@ -1618,24 +1633,50 @@ IR-drop checks judge it.
 Clock tree
 ~~~~~~~~~~
 
-The tree is the fast grade's (Fast grade clock tree): gates at the middle of
-their loads, SLVT gates and buffers, clusters of at most 32 pins within 30 um,
-with the fast grade's skew bound of 30 ps. The clock pin is on the north edge
-near its middle, so the farthest sink is about 345 um away by Manhattan
-distance, against 368 um in the standard outline, and the tree has the same
-levels: the root buffer, three levels across the die, up to four gates and a
-leaf. Insertion delay at SS is expected at 240 to 300 ps. No useful skew is
-used, since the standard grade's period leaves its paths over 40 ps at
-placement. Sign-off's port-register skew limit at this period is 47.05 ps.
+The tree is the standard grade's: LVT buffers (BUFx12f at the leaves, a BUFx24
+root) built by the tree builder over the gates where placement put them, with
+a skew bound of 30 ps. The clock pin is on the north edge near its middle, so
+the farthest sink is about 348 um away by Manhattan distance, against 369 um in
+the standard outline, and the tree has the same levels: the root buffer, three
+levels across the die, up to four gates and a leaf. Release 1.1's tree gave 320
+to 364 ps of insertion delay at SS, and the derivative's is expected about 6%
+shorter, at 300 to 345 ps. The root gate leads the registers by most of that,
+which leaves its enable under 500 ps of the period, and the inbound read into
+the staging write word is captured early. These are the paths to watch, and
+useful skew (Useful skew) is the remedy should either fall under the 20 ps
+setup margin after routing. No useful skew is used otherwise. Sign-off's
+port-register skew limit at this period is 47.05 ps.
+
+The fast grade's tree (Fast grade clock tree) was tried first. It met timing
+at sign-off (+37.7 ps at SS, +3.3 ps of hold at FF in scan shift) and drew
+134.9 mW, but its idle ratio was 5.5% against the 5% target. In idle only the
+free part of the tree runs, from the root to the unit gates and the 160 free
+registers, and that part held 65 SLVT buffers and 1,670 um of wire, against 49
+LVT buffers and 1,412 um in release 1.3. The tree balances the free registers
+against the gated ones, whose insertion delay is longer in the compact layout,
+so the free part needs more buffers, and SLVT buffers leak about eight times
+as much as LVT ones (0.125 mW of the clock's 0.945 mW in idle, against 0.017
+mW in release 1.3, 4.0%). The standard grade's tree was chosen for that
+reason, since the fast tree's speed serves 0.833 ns and not 0.941 ns.
+
+Release 1.3 drew 134.46 mW at TT against the goal of 136 mW. With the
+standard grade's tree and about 1% less wire the derivative is expected near
+that figure, with its idle ratio near release 1.3's 4.0%.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spare cells are the fast grade's (Spare cells): groups of one of each kind
 and a tie, about 1% of the finished block, on a lattice over the core. At this
-outline the lattice is 10 by 15 with 103 groups, a step of about 16 um, so
-every point of the core outside the macros' halos is within about 26 um of a
-group. ``make check-spares`` holds that reach.
+outline the lattice is 10 by 15, a step of about 16 um, and 103 of its points
+take a group in an even share. The share can drop every point of a narrow strip
+beside a macro: it kept one group in the ingress strip beside bank 0, whose
+rows are 3.6 um wide outside the halo, and left the core's west edge 32 um from
+the nearest group. The derivative alone then adds groups, at the nearest
+left-over lattice point, until every point of the core outside the macros'
+halos is within 23 um of a group's corner. At global placement that gives 109
+groups and a farthest point 17.6 um from a group's middle. ``make
+check-spares`` holds the reach to 26 um.
 
 Hold
 ~~~~
@@ -1655,12 +1696,25 @@ Building beside the other releases
 floorplan script ``flow/compact/floorplan.tcl``, its build folder
 ``build/compact`` and its configuration ``signoff/wue_compact.toml``. The shared
 stage scripts take the fast grade's tree, spare cells and setup margin for both
-new layouts and nothing else, and no setting of the standard grade or the fast
-grade changes, so ``make frozen`` and ``make frozen-fast`` still rebuild
-releases 1.1 and 2.0 to their checksums. ``make signoff-compact`` builds 3.0
+new layouts, and the spare fill step for the derivative alone. No setting of
+the standard grade or the fast grade changes, so ``make frozen`` and ``make
+frozen-fast`` still rebuild releases 1.1 and 2.0 to their checksums. The own
+checks that all releases share (the floorplan check takes the derivative's
+outline as an option) run again with them. ``make signoff-compact`` builds 3.0
 from a clean checkout to GDS, views, the whole sign-off run and every own
 check, and ``make signoff``, ``make signoff-fast`` and ``make signoff-fast-eco``
-still build 1.3, 2.0 and 2.1.
+are run again at 3.0's release commit from clean checkouts, with their verdicts
+in 3.0's release record.
+
+CI runs the derivative's lock, design, bench, mutant and coverage checks on its
+RTL, its ``REVISION`` bench runs and their bad case, and its flow through
+global placement with the floorplan and spare checks, the early sign-off run
+and the proof of its placed netlist.
+
+The interface gives ``REVISION`` by release (Registers): 0x0201 for 2.1, 0x0300
+for 3.0, with bits 15:8 the major release, so that the hub's firmware sets
+``clk`` to 0.833 ns for major 2 and 0.941 ns for major 3. The integration notes
+give 3.0's new outline, abstract, pin positions and models.
 
 Protocol models
 ---------------

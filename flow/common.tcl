@@ -13,8 +13,8 @@ set func_sdc [dict get {standard constraints/func.sdc fast constraints/fast/func
 # too, takes the same margin.
 set setup_repair [dict get {standard {} fast {-setup_margin 20} compact {-setup_margin 20}} $grade]
 
-# The fast grade and the compact derivative are laid out anew, with spare cells and the tree of the fast grade.
-# The compact derivative's spare groups must reach every point of its narrower strips (flow/spare_cells.tcl).
+# The fast grade and the compact derivative are laid out anew with spare cells. The compact derivative's groups must
+# reach every point of its narrower strips (flow/spare_cells.tcl).
 set new_layout [expr {$grade in {fast compact}}]
 set spare_fill_reach [dict get {standard 0 fast 0 compact 23.0} $grade]
 

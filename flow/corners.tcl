@@ -44,8 +44,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
 
-# The new layouts' clock gates are SLVT, and no repair may swap them back, since the tree is balanced with them.
-if {$::new_layout} {
+# The fast grade's clock gates are SLVT, and no repair may swap them back, since the tree is balanced with them.
+if {$::grade eq "fast"} {
   set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 }
 

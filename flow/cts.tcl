@@ -33,7 +33,7 @@ puts "macro clock pins moved onto the register tree: [expr {[llength $macro_cloc
 set_wire_rc -clock -layer M5
 set clock_tree_limits {}
 hook clock_tree
-if {$new_layout} {
+if {$grade eq "fast"} {
   source flow/clock_tree_fast.tcl
 } else {
   set clock_buffer BUFx12f_ASAP7_75t_L
