@@ -462,8 +462,8 @@ ci-function-fast-eco: revision-rtl
 ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) -j2 --output-sync=target ci-function-fast ci-flow-fast
-	$(MAKE) -j2 --output-sync=target ci-function-compact ci-flow-compact
-	$(MAKE) ci-function-fast-eco
+	$(MAKE) revision-rtl compact-rtl
+	$(MAKE) -j3 --output-sync=target ci-function-compact ci-flow-compact ci-function-fast-eco
 
 clean:
 	rm -rf $(BUILD)

@@ -808,6 +808,188 @@ release build.
        0x08 are registers and read as such) (commit e2a3e08).
      - Sign-off's bench and mutant checks
 
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 lays the standard grade out anew in the compact outline of the
+specification (the specification, section Compact derivative). Rows R9-1 to
+R9-7 are the findings that the derivative had to answer before its layout
+work. The plan's section Compact derivative was then given, with the
+requirements, to a reviewer who had no part in it; rows R9-8 to R9-15 are that
+reviewer's, answered in the plan and on the working build before the release
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9-1
+     - The core is 160.92 um wide. Two bank pairs and the staging columns
+       leave 31.96 um beside them, against 42.22 um at 53%, so the shares of
+       the standard grade give an ingress strip of about 8 um behind 807 west
+       pins, a gap of about 4.8 um between the bank pairs and an egress strip
+       of about 12.8 um.
+     - High
+     - The strips are derived anew from release 1.1's region densities at
+       global placement (the plan, Compact derivative, Floorplan): the bank
+       pairs stand apart by their halos alone, since the gap held 54 um2 in
+       the bank rows, the ingress strip is 7.56 um, the gap before the staging
+       columns 6.45 um and the egress strip 13.78 um. No macro moves or turns,
+       and the plan gives the reason. Each region's expected cells and density
+       are tabled (commit f3c4e08).
+     - Region densities at global placement (``scripts/region_density.py``)
+       and the congestion map, in the release record
+   * - R9-2
+     - Between two bank rows of 84 um the centre band is 75.5 um high, against
+       90.9 um at 53%, and holds the tracker, the lookup arbiter and the ring
+       registers, while the staging write word and the lookup crossbar cross
+       it or the macros.
+     - High
+     - The plan gives the band's 5,037 um2 of cells at about 0.63 in 8,058 um2
+       and the tracks of the wide crossings on M4 and M6, the binding cut being
+       M6 over the western staging column (R9-9).
+     - Global-route over-capacity edges and the detailed router's violations
+       (0), in the release record
+   * - R9-3
+     - About 134 mW now flows through 11% less core, and the grid's straps must
+       line up with the new macro positions.
+     - Medium
+     - The grid keeps the standard grade's pitches from the new core's corner,
+       and the macro grid follows each macro. The plan estimates the drop near
+       2%.
+     - Sign-off's grid and IR-drop checks (at most 3% a rail)
+   * - R9-4
+     - The standard grade's hold at FF is +7.1 ps at a tracker entry's scan
+       input. Shorter wires cut it, and hold buffers need room beside those
+       flops.
+     - Medium
+     - Hold is repaired where it arises (5 ps after the tree, 10 ps after
+       global routing, 8 ps at the ECO stage), and the band's expected density
+       leaves room for the buffers.
+     - Hold of at least 0 at FF in both modes, and the ten worst hold
+       endpoints, in the release record
+   * - R9-5
+     - The derivative adds a variant to flow scripts that 1.1, 1.3, 2.0 and 2.1
+       also read.
+     - Medium
+     - The derivative's floorplan is a script of its own
+       (``flow/compact/floorplan.tcl``). The shared scripts switch on the grade
+       (``new_layout`` for the fast grade's tree, spares and margin in both new
+       layouts, ``spare_fill_reach`` for the derivative alone), and no setting
+       of the standard or fast grade changes.
+     - ``make frozen`` and ``make frozen-fast`` match their checksums, and
+       full sign-off reruns of 1.3, 2.0 and 2.1 with ``--release`` at the
+       release commit, in the release record
+   * - R9-6
+     - 3.0 and 2.1 differ in ``REVISION`` alone, so a wrong value or a build
+       that takes the wrong patch passes every check but a read of 0x0A.
+     - Medium
+     - The value is read from ``eco/compact_revision.txt`` alone, the build
+       checks that the copy of 2.1's RTL differs in that line, and the bench
+       runs with ``+revision=0300``.
+     - ``make bench-revision-compact-bad`` (3.0's RTL with 0201 fails at 0x0A
+       alone) and ``make equivalence-compact-bad`` (3.0's synthesis against
+       2.1's RTL fails)
+   * - R9-7
+     - The README has grown to about 27,000 characters with a narrative of
+       every release.
+     - Low
+     - Cut to the design, one picture, the releases table, one table of
+       targets with a column a release, the build commands and what is open;
+       the narratives stay in runs/ (commit 3b513ed).
+     - Reading the README
+   * - R9-8
+     - The plan's lattice of 10 by 15 with 103 groups, kept by an even share of
+       its points, leaves one group in the ingress strip beside bank 0, whose
+       rows are 3.6 um wide outside the halo. The core's west edge at
+       (2.16, 67.16) is 32.2 um from the nearest group, over the 26 um reach.
+     - Medium
+     - The derivative alone adds groups at the nearest left-over lattice point
+       until every core point outside the halos is within 23 um of a group's
+       corner (``flow/spare_cells.tcl``, ``spare_fill_reach``): 109 groups,
+       the farthest point 17.6 um from a group. The plan says so.
+     - ``make check-spares`` at 26 um, in CI at global placement and in the
+       release run
+   * - R9-9
+     - The write word is 640 bits, not 576, and the binding cut is M6 over the
+       western staging column, where M1 to M4 are blocked and M5 and M7 run
+       north and south: about 800 tracks after straps and derating within the
+       band, crossed by 751 nets on the working build (291 of them write data).
+       The global router left 31 edges over capacity, all at x 116.9 to 125.4.
+     - Medium
+     - The plan restates the crossing on that cut, and defines the gate before
+       detailed routing as in release 2.0: no edge over capacity without free
+       tracks beside it, and no violation after detailed routing. The
+       standard grade's and the fast grade's own runs left 39 and 74 such
+       edges, and detailed routing ended clean in every run.
+     - The congestion map and the router's violations (0), in the release
+       record
+   * - R9-10
+     - The region table breaks its own targets on release 1.1's cells: the
+       staging gap at 0.54 against 0.50, the band at 0.625 against 0.60, and
+       the split of the last 5.24 um is not in proportion.
+     - Low
+     - Arithmetic corrected: the egress strip gives 3.2 um and the staging gap
+       2.0 um, the targets are those expected at global placement (staging gap
+       under 0.55, band 0.65), and no blockage bounds them.
+     - Region densities at global placement, in the release record
+   * - R9-11
+     - Power and the idle ratio are not budgeted. Release 1.3 had 1.54 mW under
+       the 136 mW goal, and the fast grade's tree adds about 0.84 mW at this
+       clock, for an estimate of 135.3 to 135.7 mW and an idle ratio near 4.5%.
+     - Medium
+     - The plan gives the budget. The first sign-off run with the fast grade's
+       tree drew 134.9 mW but idled at 5.5%, over the 5% target, since the
+       tree's free part held 65 SLVT buffers. The derivative takes the
+       standard grade's LVT tree, with 41 buffers in its free part, and idles
+       at 3.7% (commit 3d1197f).
+     - Sign-off's power goal and ``make idle-ratio``, in the release record
+   * - R9-12
+     - The plan expects 240 to 300 ps of insertion delay at SS, and the working
+       build has 297 to 326 ps. The root gate leads the registers by about
+       254 ps, its enable was the worst endpoint after the tree (-6.9 ps), and
+       the worst routed path captures 49 ps early.
+     - Low
+     - The plan gives the standard grade's tree (R9-11), whose insertion delay
+       is expected at 300 to 345 ps, the root gate's lead and its enable's
+       budget, and useful skew as the remedy should either path fall under the
+       20 ps margin after routing. The working build's tree gives 329 to
+       354 ps at SS, and no useful skew was needed.
+     - ``make check-clocks`` and the ten worst setup paths with their clock
+       arrivals (``make clock-paths``), in the release record
+   * - R9-13
+     - The interface gives ``REVISION`` as 0x0201 in release 2.1 alone, and its
+       rule for setting ``clk`` does not say that 0x0300 is a part at the
+       standard rate.
+     - Low
+     - The interface gives the value by release and the clock by major
+       release, and the integration notes give 3.0's outline, abstract, pins
+       and models.
+     - Reading the interface and the integration notes
+   * - R9-14
+     - The plan says that the inbound data pins face the band and the southern
+       row; 166 of them lie along bank 2 in the northern row.
+     - Low
+     - Sentence corrected: the inbound data pins run from the southern row
+       across the band and along bank 2, as in the standard outline.
+     - Reading the plan against ``views/compact/wue_pins.csv``
+   * - R9-15
+     - The plan does not commit to rerunning the older releases' sign-off after
+       the shared scripts and own checks change, and is silent on CI, where
+       mutants of an RTL that differs from 2.1's in one constant take
+       7 to 15 minutes.
+     - Low
+     - The plan states the reruns of 1.3, 2.0 and 2.1 at the release commit
+       and what CI runs. The mutant and coverage runs stay, because the
+       derivative is a release of its own whose testbench results must stand
+       on its own RTL.
+     - The reruns in the release record, and CI's time on the last commit
+
 Lesser items
 ------------
 

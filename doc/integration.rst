@@ -16,6 +16,40 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Release 3.0
+-----------
+
+Release 3.0 is the standard grade in a compact outline: ``clk`` at 0.941 ns,
+every port budget, mode and limit of the standard grade, and release 2.1's
+function with ``REVISION`` reading 0x0300 (the Perthite-WUE interface, section
+Registers). It is a layout of its own, built by ``make signoff-compact`` into
+build/compact (the Perthite-WUE specification, section Compact derivative), and
+it does not drop into the place of 1.x or 2.x. For a top it changes the
+following:
+
+- The die is 165.24 by 247.86 um (40,956.4 um2), against 175.50 by 263.25 um.
+  The core is 2.16 um inside each edge, as before.
+- The abstract and pin order are new views (views/compact/wue.lef and
+  views/compact/wue_pins.csv). Every pin is on the same edge, in the same
+  group and bit order and at the same 0.24 um pitch as in the standard grade,
+  on the same layer. Each edge's run has moved as a whole: the west pins by
+  -8.208 um (35.484 to 228.924 um), the east pins by -6.864 um (22.188 to
+  198.828 um), both along y, and the north pins by -4.656 um along x (60.876 to
+  88.716 um), with the east and north pins on the new die edges.
+- The timing models are release 3.0's own (views/compact/wue_ss.lib and
+  views/compact/wue_ff.lib), with the netlist, SPEF and stand-alone
+  constraints that ``make views GRADE=compact`` builds in build/compact/views.
+  The constraints are the standard grade's (constraints/func.sdc and
+  constraints/shift.sdc).
+- The clock tree is the standard grade's kind, built anew, so its insertion
+  delay at SS is 329 to 354 ps (mean 341 ps), against 320 to 364 ps in release
+  1.1, with the figures at each corner in the release record.
+- ``REVISION`` reads 0x0300, so the hub's firmware can tell 3.0 from 2.1
+  (0x0201) and from 1.3 and 2.0 (``error``). Major release 3 runs ``clk`` at
+  0.941 ns.
+- The block holds about 1% spare cells (``spare_g*``) for metal-only changes,
+  as release 2.0 does.
+
 Release 2.1
 -----------
 

@@ -19,6 +19,38 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 3.0 working run C3, standard grade's tree, ``make signoff-compact`` with ``--record``
+     - 3d1197f
+     - GDS, SIGNOFF PASS on signoff/wue_compact.toml (29 passed, 21 figures
+       recorded), idle ratio 3.7%
+     - +51.2 (sign-off)
+     - 0
+     - +8.2 at FF (func and shift)
+     - 41 edges over capacity after repair, with free tracks beside them
+     - 0
+     - 12,440
+     - compact_3.0.rst
+   * - Release 3.0 working run C2, fast grade's tree, ``make signoff-compact``
+     - c5d4346
+     - GDS, SIGNOFF FAIL on the record check alone (29 passed, no rows yet);
+       idle ratio 5.5%, over the 5% target
+     - +37.7 (sign-off)
+     - 0
+     - +3.3 at FF (shift), +6.0 (func)
+     - 31 edges over capacity after repair
+     - 0
+     - 12,513
+     - compact_3.0.rst
+   * - Release 3.0 working run C1, first compact layout
+     - before c5d4346
+     - GDS; check-spares failed (32.2 um from a group, over 26 um)
+     - +38.0 (flow)
+     - 0
+     - +8.8 at the fast corner (flow)
+     - 43 edges over capacity, 31 after repair
+     - 0
+     - not measured
+     - compact_3.0.rst
    * - Release 2.1, ``make signoff-fast-eco`` with ``--release`` on a clean checkout
      - 446ee69
      - GDS, SIGNOFF PASS on signoff/wue_fast_eco.toml with the release bars (31

@@ -20,6 +20,27 @@ wue,setup_slack_ns,0.069712
 wue,synth_cells,63037
 wue,timed_endpoints,77510
 wue,wire_length_um,694545
+wue_compact,bench_cycles,5486
+wue_compact,bench_idle_end_ns,4492
+wue_compact,bench_idle_start_ns,3551
+wue_compact,bench_lines_per_kcycle,513
+wue_compact,bench_peak_lines_per_kcycle,1000
+wue_compact,bench_sustained_end_ns,3401
+wue_compact,bench_sustained_start_ns,1519
+wue_compact,cell_area_um2,12439.7
+wue_compact,core_area_um2,39190.5
+wue_compact,die_area_um2,40956.4
+wue_compact,excepted_endpoints,232
+wue_compact,exceptions,15
+wue_compact,hold_slack_ns,0.008174
+wue_compact,macro_liberty_power_mw,35.1749
+wue_compact,max_delays_ns,10.941
+wue_compact,period_ns,0.941
+wue_compact,power_mw,134.259
+wue_compact,setup_slack_ns,0.051218
+wue_compact,synth_cells,63072
+wue_compact,timed_endpoints,77510
+wue_compact,wire_length_um,694095
 wue_eco,bench_cycles,5422
 wue_eco,bench_idle_end_ns,4492
 wue_eco,bench_idle_start_ns,3551
