@@ -313,3 +313,40 @@ bank macros 4.395 mW and the static drop 1.92%, all from its release run of
 commit 446ee69 (run record Release 2.1). Its latencies and throughput in cycles
 are those above; the bench's workload run takes 72 cycles more, for one more
 register read in each register check.
+
+Release 3.0
+-----------
+
+Release 3.0 is the standard grade laid out anew in the compact outline, with
+2.1's function. Its latencies and throughput in cycles are those above: lookup
+6 cycles when taken at once, staging read to the outbound port 1 cycle, 513
+lines per 1000 cycles sustained and 1000 at peak. Its power at TT is close to
+release 1.3's, since the tree is the standard grade's kind and the wires are
+about 1% shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0
+     - 1.3
+   * - Sustained power at TT
+     - 134.26 mW
+     - 134.46 mW
+   * - Standard cells, of which clock network
+     - 21.08 mW, 6.53 mW
+     - 21.30 mW, 6.38 mW
+   * - Macros' Liberty part
+     - 35.17 mW
+     - 35.16 mW
+   * - Idle standard-cell power, share of the sustained
+     - 0.784 mW, 3.7%
+     - 0.861 mW, 4.0%
+   * - Static drop, worst rail
+     - 1.56%
+     - 1.70%
+
+The 3.0 figures come from the working build that the release run repeats (run
+record Release 3.0); 1.3's from its rerun at commit 446ee69. Power and drop
+rest on typical SRAM models and the specification's macro power, so they are
+estimates.

@@ -19,6 +19,18 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 3.0, ``make signoff-compact`` with ``--release`` on a clean checkout
+     - 4930013
+     - GDS, SIGNOFF PASS on signoff/wue_compact.toml with the release bars (30
+       passed, record 23 of 23), every own check passing, views as committed,
+       final DEF as the working build's
+     - +51.2 (sign-off)
+     - 0
+     - +8.2 at FF (func and shift)
+     - 41 edges over capacity after repair, with free tracks beside them
+     - 0
+     - 12,440
+     - release_3.0.rst
    * - Release 3.0 working run C3, standard grade's tree, ``make signoff-compact`` with ``--record``
      - 3d1197f
      - GDS, SIGNOFF PASS on signoff/wue_compact.toml (29 passed, 21 figures

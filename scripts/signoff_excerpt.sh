@@ -9,7 +9,7 @@ grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF) |^        note: ' "$log"
 echo
 grep -E '^(func|shift) (SS|FF) (setup|hold): |^  (launch|clock uncertainty)' "$log"
 echo
-grep -E '^(floorplan|scan-chains|scan-shift|reset-x|latency|gating|check-gating|idle-ratio|macro-power|clock-report|check-abstract|port-timing|check-models|check-liberty|check-floorplan|check-spares|loadless-cells)[a-z-]*: |^[0-9]+ cells, SLVT|^[0-9]+ chains|^run +cycles|^build/(wue|eco|fast|fast_eco)/gating|^(SS|TT|FF) +(clk|ring_clk)|^corner clock|^group|^(clock network|registers|logic|standard cells|macros, left out) ' "$log" \
+grep -E '^(floorplan|scan-chains|scan-shift|reset-x|latency|gating|check-gating|idle-ratio|macro-power|clock-report|check-abstract|port-timing|check-models|check-liberty|check-floorplan|check-spares|loadless-cells)[a-z-]*: |^[0-9]+ cells, SLVT|^[0-9]+ chains|^run +cycles|^build/(wue|eco|fast|fast_eco|compact)/gating|^(SS|TT|FF) +(clk|ring_clk)|^corner clock|^group|^(clock network|registers|logic|standard cells|macros, left out) ' "$log" \
   | grep -v '^check-models: .*\(no arc\|clock port\|not compared\|setup alone\)' | grep -v '^scan-shift: chain [0-9]*, clk, 382 flops' || true
 grep -E '^slew-by-origin: |^floorplan check passed|^die [0-9.]+ x ' "$log" || true
 grep -E '^build/(wue|fast)/(final|synth)/wue\.(def|v): ' "$log" | sort -u || true
