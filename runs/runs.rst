@@ -19,6 +19,18 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Releases 1.3, 2.0 and 2.1 built again at 4930013 with ``--release`` on clean checkouts
+     - 4930013
+     - GDS, SIGNOFF PASS for each (1.3: 31 passed, frozen 7 of 7; 2.0: 30
+       passed; 2.1: 31 passed, frozen 18 of 18), every own check passing, final DEFs as
+       released
+     - as released
+     - 0
+     - as released
+     - as released
+     - 0
+     - as released
+     - release_3.0.rst
    * - Release 3.0, ``make signoff-compact`` with ``--release`` on a clean checkout
      - 4930013
      - GDS, SIGNOFF PASS on signoff/wue_compact.toml with the release bars (30
