@@ -12,7 +12,7 @@ package wue_ref_model_pkg;
   class wue_ref_model;
 
     bit way_valid [1024][4];
-    bit [24:0] way_tag [1024][4];
+    bit [26:0] way_tag [1024][4];
     bit [7:0] way_vector [1024][4];
     int way_code [1024][4];
     bit [1:0] pointer [1024];
@@ -55,7 +55,7 @@ package wue_ref_model_pkg;
       int row;
       row = int'(line_row(line));
       for (int way = 0; way < 4; way++) begin
-        if (way_valid[row][way] && way_code[row][way] != WAY_DOUBLE && way_tag[row][way] == line[36:12]) begin
+        if (way_valid[row][way] && way_code[row][way] != WAY_DOUBLE && way_tag[row][way] == {line[36:12], line[1:0]}) begin
           return way;
         end
       end
@@ -138,7 +138,7 @@ package wue_ref_model_pkg;
             end
             rewrite(row);
             way_valid[row][victim] = 1'b1;
-            way_tag[row][victim] = line[36:12];
+            way_tag[row][victim] = {line[36:12], line[1:0]};
             way_vector[row][victim] = 8'h00;
             way_vector[row][victim][socket] = 1'b1;
             way_code[row][victim] = injected_code();

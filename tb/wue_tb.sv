@@ -1968,6 +1968,7 @@ module wue_tb;
     logic [36:0] a;
     logic [36:0] alias_line;
     logic [36:0] b;
+    logic [36:0] c;
     logic [36:0] lines[6];
     logic [36:0] op_line;
     logic [36:0] write_target;
@@ -1990,7 +1991,7 @@ module wue_tb;
     queue_op(OP_SHARE, 3'd4, a, 1'b0);
     queue_op(OP_EVICT, 3'd1, a, 1'b0);
     queue_op(OP_RESERVED, 3'd2, a, 1'b0);
-    // bits 1:0 make another line for the trackers, but the cache entry is shared
+    // bits 1:0 make another line, for the trackers and the cache alike
     alias_line = a ^ 37'h1;
     queue_op(OP_SHARE, 3'd5, alias_line, 1'b0);
     wait_ops();
@@ -2007,10 +2008,24 @@ module wue_tb;
     count = accepted_writes;
     write_line(a, 3'd0);
     wait_accepted(count + 1);
-    expect_status(writes.size() - 1, CPL_DONE, 8'b0010_0111);
+    expect_status(writes.size() - 1, CPL_DONE, 8'b0000_0111);
     wait_quiet(2000);
-    queue_op(OP_EVICT, 3'd5, a, 1'b0);
+    queue_op(OP_EVICT, 3'd5, alias_line, 1'b0);
     wait_quiet(2000);
+
+    // operations on a line that differs in bits 1:0 leave the entry alone, and a write to it misses
+    c = spread_line(22);
+    queue_op(OP_SHARE, 3'd3, c, 1'b1);
+    wait_ops();
+    queue_op(OP_SHARE, 3'd3, c ^ 37'h2, 1'b0);
+    wait_ops();
+    queue_op(OP_EVICT, 3'd3, c ^ 37'h2, 1'b0);
+    wait_ops();
+    write_line(c, 3'd6);
+    write_line(c ^ 37'h1, 3'd6);
+    wait_quiet(2000);
+    expect_status(writes.size() - 2, CPL_DONE, 8'b0100_1000);
+    expect_status(writes.size() - 1, CPL_MISS, 8'b0100_0000);
 
     // an empty vector stays a valid entry
     queue_op(OP_EVICT, 3'd1, a, 1'b0);
