@@ -1,8 +1,9 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Speed grade: the standard grade is release 1.3 at 0.941 ns, and the fast grade (release 2.0) is the same RTL laid out
-# anew at 0.833 ns in the same outline and pins (doc/plan.rst, Fast grade). The compact derivative (release 3.0) is
-# the standard grade laid out anew in a smaller outline with pins of its own (doc/plan.rst, Compact derivative).
+# Speed grade: the standard grade is release 1.4 at 0.941 ns, and the fast grade (release 2.2) is its RTL with the
+# REVISION register, laid out anew at 0.833 ns in the same outline and pins (doc/plan.rst, Fast grade). The compact
+# derivative (release 3.1) is the fast grade's RTL at the standard grade's clock, laid out anew in a smaller outline
+# with pins of its own (doc/plan.rst, Compact derivative).
 GRADE ?= standard
 COMPACT := $(filter compact,$(GRADE))
 NEW_LAYOUT := $(filter fast compact,$(GRADE))
@@ -11,11 +12,7 @@ CLOCK_PERIOD_PS := $(if $(filter fast,$(GRADE)),833,941)
 PERIOD_NS := $(if $(filter fast,$(GRADE)),0.833,0.941)
 export WUE_GRADE := $(GRADE)
 
-# Release 2.1 is the fast grade with the REVISION register, added by a metal-only ECO on release 2.0's routed
-# layout (LAYOUT=metal; Perthite-WUE specification, section Revision register).
-METAL := $(if $(filter fast,$(GRADE)),$(filter metal,$(LAYOUT)))
-
-BUILD ?= $(if $(COMPACT),build/compact,$(if $(filter fast,$(GRADE)),$(if $(METAL),build/fast_eco,build/fast),build/eco))
+BUILD ?= $(if $(COMPACT),build/compact,$(if $(filter fast,$(GRADE)),build/fast,build/eco))
 N_TRACKERS ?= 60
 THREADS ?= 4
 SYNTH_THREADS ?= 8
@@ -27,21 +24,19 @@ LIBERTY_LVT := $(subst _RVT_,_LVT_,$(LIBERTY_RVT))
 LIBERTY_SLVT := $(subst _RVT_,_SLVT_,$(LIBERTY_RVT))
 LIBERTY_MACROS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-# The frozen design is release 1.1, built by the layout flow from rtl/ in build/wue. The release is a functional
-# ECO on its routed database, and its RTL is a copy of rtl/ with the change of eco/ applied (doc/plan.rst,
-# Functional ECO).
+# The frozen design is release 1.1, built by the layout flow from rtl/ in build/wue. The standard grade's release
+# is a functional ECO on its routed database, and its RTL is a copy of rtl/ with the changes of eco/ applied in turn
+# (doc/plan.rst, Functional ECO).
 FROZEN := build/wue
-FAST_FROZEN := build/fast
 FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
-ECO_CHANGE := eco/reads_past_end.patch
+ECO_CHANGE := eco/reads_past_end.patch eco/sharer_line_bits.patch eco/ring_acknowledge.patch
 ECO_RTL := build/eco/rtl
 REVISION_CHANGE := eco/revision.patch
-REVISION_RTL := build/fast_eco/rtl
-METAL_SYNTH := $(BUILD)/synth_eco/wue.v
+REVISION_RTL := build/fast/rtl
 COMPACT_RTL := build/compact/rtl
-RTL_DIR ?= $(if $(COMPACT),$(COMPACT_RTL),$(if $(METAL),$(REVISION_RTL),$(ECO_RTL)))
+RTL_DIR ?= $(if $(COMPACT),$(COMPACT_RTL),$(if $(filter fast,$(GRADE)),$(REVISION_RTL),$(ECO_RTL)))
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(FROZEN_RTL))
-SIGNOFF_CONFIG := $(if $(COMPACT),signoff/wue_compact.toml,$(if $(filter fast,$(GRADE)),$(if $(METAL),signoff/wue_fast_eco.toml,signoff/wue_fast.toml),$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml)))
+SIGNOFF_CONFIG := $(if $(COMPACT),signoff/wue_compact.toml,$(if $(filter fast,$(GRADE)),signoff/wue_fast.toml,$(if $(filter rtl,$(RTL_DIR)),signoff/wue.toml,signoff/wue_eco.toml)))
 FLOW_COMMON := flow/common.tcl flow/platform.tcl $(FUNC_SDC)
 
 SHELL := /bin/bash
@@ -50,20 +45,21 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tb/bench.mk
+include tests/ring_reset/ring_reset.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan global-place place picture picture-final picture-eco equivalence check-floorplan check-floorplan-bad early ci-flow ci ci-function ci-flow-fast ci-function-fast ci-function-fast-eco ci-function-compact ci-flow-compact clean FORCE
 
 all: frozen
 
-# the release's RTL: a copy of rtl/ with the change applied, its file list for simulation, and its sign-off sources
+# the release's RTL: a copy of rtl/ with the changes applied, its file list for simulation, and its sign-off sources
 RTL_LIST := $(BUILD)/rtl.f
 
 $(ECO_RTL)/.patched: $(FROZEN_RTL) $(ECO_CHANGE)
 	rm -rf $(ECO_RTL)
 	mkdir -p $(dir $(ECO_RTL))
 	cp -r rtl $(ECO_RTL)
-	patch -s -p1 -d $(dir $(ECO_RTL)) --no-backup-if-mismatch < $(ECO_CHANGE)
+	for change in $(ECO_CHANGE); do patch -s -p1 -d $(dir $(ECO_RTL)) --no-backup-if-mismatch < $$change || exit 1; done
 	touch $@
 
 $(patsubst rtl/%,$(ECO_RTL)/%,$(FROZEN_RTL)): $(ECO_RTL)/.patched ;
@@ -79,43 +75,43 @@ $(dir $(ECO_RTL))design.json: design.json $(ECO_RTL)/.patched
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL)/.patched $(dir $(ECO_RTL))design.json
 
-# the fast grade's design description: the release's RTL, the core clock at 0.833 ns and its own constraints
-FAST_DESIGN := build/fast/design.json
-
-$(FAST_DESIGN): $(dir $(ECO_RTL))design.json
-	mkdir -p $(@D)
-	sed -e 's|"period_ns": 0.941|"period_ns": 0.833|' -e 's|"target_ns": 0.941|"target_ns": 0.833|' \
-	  -e 's|"constraints/func.sdc"|"constraints/fast/func.sdc"|' $< > $@
-	test $$(grep -c '0\.833\|constraints/fast/func\.sdc' $@) -eq 3
-
-.PHONY: fast-rtl
-fast-rtl: eco-rtl $(FAST_DESIGN)
-
-# release 2.1's RTL: the release's RTL with the revision register, and its design description, whose bench runs
-# expect the register's value
-REVISION_DESIGN := build/fast_eco/design.json
+# the fast grade's RTL: the standard grade's with the REVISION register of eco/revision.patch, which holds the
+# value of eco/fast_revision.txt
+FAST_REVISION := $(shell cat eco/fast_revision.txt)
 REVISION_VALUE := 0201
 
-$(REVISION_RTL)/.patched: $(ECO_RTL)/.patched $(REVISION_CHANGE)
+$(REVISION_RTL)/.patched: $(ECO_RTL)/.patched $(REVISION_CHANGE) eco/fast_revision.txt
+	[[ '$(FAST_REVISION)' =~ ^[0-9a-f]{4}$$ ]] || { echo 'eco/fast_revision.txt: not four hex digits'; exit 1; }
 	rm -rf $(REVISION_RTL)
 	mkdir -p $(dir $(REVISION_RTL))
 	cp -r $(ECO_RTL) $(REVISION_RTL)
 	rm $(REVISION_RTL)/.patched
 	patch -s -p1 -d $(dir $(REVISION_RTL)) --no-backup-if-mismatch < $(REVISION_CHANGE)
+	sed -i "s/REVISION_VALUE = 16'h$(REVISION_VALUE);/REVISION_VALUE = 16'h$(FAST_REVISION);/" $(REVISION_RTL)/wue_regs.sv
+	grep -q "REVISION_VALUE = 16'h$(FAST_REVISION);" $(REVISION_RTL)/wue_regs.sv
 	touch $@
 
 $(patsubst rtl/%,$(REVISION_RTL)/%,$(FROZEN_RTL)): $(REVISION_RTL)/.patched ;
 
-$(REVISION_DESIGN): $(FAST_DESIGN) $(REVISION_RTL)/.patched
-	sed -e 's|"$(ECO_RTL)/|"$(REVISION_RTL)/|' -e 's|"\(+test=[^"]*\)"|"\1 +revision=$(REVISION_VALUE)"|g' $< > $@
+# its design description: that RTL, the core clock at 0.833 ns, its own constraints, and bench runs that expect the
+# register's value
+FAST_DESIGN := build/fast/design.json
+
+$(FAST_DESIGN): $(dir $(ECO_RTL))design.json $(REVISION_RTL)/.patched
+	mkdir -p $(@D)
+	sed -e 's|"period_ns": 0.941|"period_ns": 0.833|' -e 's|"target_ns": 0.941|"target_ns": 0.833|' \
+	  -e 's|"constraints/func.sdc"|"constraints/fast/func.sdc"|' -e 's|"$(ECO_RTL)/|"$(REVISION_RTL)/|' \
+	  -e 's|"\(+test=[^"]*\)"|"\1 +revision=$(FAST_REVISION)"|g' $< > $@
+	test $$(grep -c '0\.833\|constraints/fast/func\.sdc' $@) -eq 3
 	! grep -q '"$(ECO_RTL)/' $@
-	test $$(grep -o '+revision=$(REVISION_VALUE)' $@ | wc -l) -eq $$(grep -o '+test=' $@ | wc -l)
+	test $$(grep -o '+revision=$(FAST_REVISION)' $@ | wc -l) -eq $$(grep -o '+test=' $@ | wc -l)
+	grep -q '^workload = "test=workload,revision=$(FAST_REVISION)"$$' signoff/wue_fast.toml
 
-.PHONY: revision-rtl
-revision-rtl: $(REVISION_RTL)/.patched $(REVISION_DESIGN)
+.PHONY: fast-rtl
+fast-rtl: $(REVISION_RTL)/.patched $(FAST_DESIGN)
 
-# release 3.0's RTL: release 2.1's with the REVISION value of eco/compact_revision.txt, and its design description
-# at the standard grade's clock, whose bench runs expect that value
+# the compact derivative's RTL: the fast grade's with the REVISION value of eco/compact_revision.txt, and its design
+# description at the standard grade's clock, whose bench runs expect that value
 COMPACT_DESIGN := build/compact/design.json
 COMPACT_REVISION := $(shell cat eco/compact_revision.txt)
 
@@ -125,7 +121,7 @@ $(COMPACT_RTL)/.patched: $(REVISION_RTL)/.patched eco/compact_revision.txt
 	mkdir -p $(dir $(COMPACT_RTL))
 	cp -r $(REVISION_RTL) $(COMPACT_RTL)
 	rm $(COMPACT_RTL)/.patched
-	sed -i "s/REVISION_VALUE = 16'h$(REVISION_VALUE);/REVISION_VALUE = 16'h$(COMPACT_REVISION);/" $(COMPACT_RTL)/wue_regs.sv
+	sed -i "s/REVISION_VALUE = 16'h$(FAST_REVISION);/REVISION_VALUE = 16'h$(COMPACT_REVISION);/" $(COMPACT_RTL)/wue_regs.sv
 	test $$(diff -r $(REVISION_RTL) $(COMPACT_RTL) | grep -c '^[<>]') -eq 2
 	grep -q "REVISION_VALUE = 16'h$(COMPACT_REVISION);" $(COMPACT_RTL)/wue_regs.sv
 	touch $@
@@ -264,25 +260,6 @@ equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
-# Release 2.1's bad case is release 2.0's final netlist, which has no revision register, against 2.1's new
-# synthesis and against its netlist of record; both proofs must fail.
-.PHONY: equivalence-metal-bad
-equivalence-metal-bad: $(BUILD)/synth/wue.v $(METAL_SYNTH) $(FAST_FROZEN)/final/wue.def $(ECO_EQ_JOB)
-	rm -rf $(ECO_EQ_DIR)/bad
-	mkdir -p $(ECO_EQ_DIR)/bad/in
-	WUE_BUILD=$(FAST_FROZEN) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
-	for reference in $(BUILD)/synth/wue.v $(METAL_SYNTH); do \
-	  case=$$(basename $$(dirname $$reference)); \
-	  mkdir -p $(ECO_EQ_DIR)/bad/$$case/in; \
-	  cp $(ECO_EQ_DIR)/bad/in/net.v $(ECO_EQ_DIR)/bad/$$case/in/net.v; \
-	  python3 scripts/drop_scan_outputs.py $$reference > $(ECO_EQ_DIR)/bad/$$case/in/reference.v; \
-	  sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/$$case/job.yaml; \
-	  status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad/$$case) ) > $(ECO_EQ_DIR)/bad/$$case/run.log 2>&1 || status=$$?; \
-	  test $$status -eq 1 || { echo "equivalence-metal-bad: $$case: exit $$status, not 1"; exit 1; }; \
-	  grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/$$case/run.log || exit 1; \
-	  grep 'points that differ' $(ECO_EQ_DIR)/bad/$$case/run.log || exit 1; \
-	done
-
 # The fast grade's bad case is release 1.1's synthesis, which leaves the reads past a table's end free, against the
 # fast grade's synthesis of the release's RTL.
 .PHONY: equivalence-final-bad
@@ -298,8 +275,8 @@ equivalence-final-bad: $(BUILD)/synth/wue.v $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
-# Release 3.0's bad case is its synthesis against release 2.1's RTL, which differ in the REVISION value alone; the
-# proof must fail at the read data bits where 0x0300 and 0x0201 differ.
+# The compact derivative's bad case is its synthesis against the fast grade's RTL, which differ in the REVISION
+# value alone; the proof must fail at the read data bits where the two values differ.
 COMPACT_BAD_RTL := $(patsubst rtl/%,$(REVISION_RTL)/%,$(FROZEN_RTL))
 
 .PHONY: equivalence-compact-bad
@@ -407,6 +384,8 @@ ci-flow:
 	$(MAKE) equivalence EQ_STAGE=global_place
 	$(MAKE) check-reset-x
 	$(MAKE) check-reset-x-bad
+	$(MAKE) check-ring-reset
+	$(MAKE) check-ring-reset-bad
 	$(MAKE) check-scan SCAN_STAGE=global_place
 	$(MAKE) check-scan-bad SCAN_STAGE=global_place
 	$(MAKE) check-latency
@@ -424,9 +403,12 @@ SIGNOFF_JOBS ?= 6
 ci-function: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-# the fast grade's function checks and its flow through global placement
+# the fast grade's function checks on its RTL, the register's bench runs and their bad cases, and its flow through
+# global placement
 ci-function-fast: fast-rtl
-	signoff run signoff/wue_fast.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-fast
+	signoff run signoff/wue_fast.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-function-fast
+	$(MAKE) bench-revision bench-revision-bad
 
 ci-flow-fast:
 	$(MAKE) global-place GRADE=fast
@@ -451,19 +433,13 @@ ci-flow-compact:
 	$(MAKE) early CHECK_STAGE=global_place GRADE=compact
 	$(MAKE) equivalence EQ_STAGE=global_place GRADE=compact
 
-# release 2.1's function checks on its RTL, the register's bench runs and their bad cases
-ci-function-fast-eco: revision-rtl
-	signoff run signoff/wue_fast_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci-function-fast-eco
-	$(MAKE) bench-revision bench-revision-bad
-
 # the test command: function checks beside the layout flow through global placement, for both grades and the
-# compact derivative, and release 2.1's function checks
+# compact derivative
 ci: eco-rtl
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) fast-rtl compact-rtl
 	$(MAKE) -j2 --output-sync=target ci-function-fast ci-flow-fast
-	$(MAKE) revision-rtl compact-rtl
-	$(MAKE) -j3 --output-sync=target ci-function-compact ci-flow-compact ci-function-fast-eco
+	$(MAKE) -j2 --output-sync=target ci-function-compact ci-flow-compact
 
 clean:
 	rm -rf $(BUILD)
@@ -498,151 +474,10 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 # functional ECO on that routed layout (LAYOUT=eco; doc/plan.rst, Functional ECO).
 LAYOUT ?= $(if $(NEW_LAYOUT),flow,$(if $(filter rtl,$(RTL_DIR)),flow,eco))
 
-# Release 2.0's routed layout is rebuilt by its own flow and must give its final DEF and netlist to the byte.
-.PHONY: frozen-fast
-frozen-fast:
-	$(MAKE) $(FAST_FROZEN)/final/wue.def GRADE=fast LAYOUT=flow BUILD=$(FAST_FROZEN) RTL_DIR=$(ECO_RTL)
-	sha256sum -c eco/fast_start.sha256
-
 ifeq ($(LAYOUT),flow)
 $(BUILD)/final/wue.def: $(STAMPS)/final
 	mkdir -p $(BUILD)/final
 	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/final.log
-else ifeq ($(LAYOUT),metal)
-# Release 2.1: the patch's gates take spare cells of release 2.0's layout, its touched nets lose their wires and
-# are routed alone in M2 to M4 with every other wire held, and their routes are spliced into the patched DEF
-# (Perthite-WUE specification, section Revision register).
-METAL_DIR := $(BUILD)/eco_metal
-METAL_PATCH := eco/revision_gates.txt
-
-$(FAST_FROZEN)/final/wue.def: FORCE
-	$(MAKE) frozen-fast
-
-$(FAST_FROZEN)/final/wue.v $(FAST_FROZEN)/final.odb $(FAST_FROZEN)/synth/wue.v: $(FAST_FROZEN)/final/wue.def ;
-
-# Release 2.1's netlist of record is release 2.0's synthesis with the same patch as the layout, since a new
-# synthesis of 2.1's RTL differs from 2.0's in structure across the flat netlist, where the layout's netlist does
-# not. It is proved against 2.1's RTL like a synthesis, and the sign-off configuration names it.
-
-$(METAL_SYNTH): $(FAST_FROZEN)/synth/wue.v $(METAL_PATCH) scripts/netlist_patch.py scripts/spare_patch.py
-	sha256sum -c eco/fast_start.sha256
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	python3 scripts/netlist_patch.py --netlist $(FAST_FROZEN)/synth/wue.v --patch $(METAL_PATCH) --out $@
-	cp -r $(FAST_FROZEN)/synth/stages $(@D)/stages
-
-# the patched synthesis against 2.1's RTL, and the final netlist against it with registers paired
-METAL_EQ_DIR := $(BUILD)/equivalence/metal
-
-.PHONY: equivalence-metal
-equivalence-metal: $(METAL_EQ_DIR)/pass
-
-$(METAL_EQ_DIR)/reference/pass: $(METAL_SYNTH) $(RTL) $(EQ_JOB) scripts/drop_scan_outputs.py
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	$(call eq_reference,$(@D)/in)
-	python3 scripts/drop_scan_outputs.py $(METAL_SYNTH) > $(@D)/in/net.v
-	cp -r $(dir $(METAL_SYNTH))stages $(@D)/in/stages
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(@D)/job.yaml
-	$(call eq_run,$(@D))
-	touch $@
-
-$(METAL_EQ_DIR)/pass: $(METAL_EQ_DIR)/reference/pass $(BUILD)/final/wue.def $(ECO_EQ_JOB)
-	rm -rf $(METAL_EQ_DIR)/final
-	mkdir -p $(METAL_EQ_DIR)/final/in
-	python3 scripts/drop_scan_outputs.py $(METAL_SYNTH) > $(METAL_EQ_DIR)/final/in/reference.v
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(METAL_EQ_DIR)/final/in)
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(METAL_EQ_DIR)/final/job.yaml
-	$(call eq_run,$(METAL_EQ_DIR)/final)
-	touch $@
-
-$(eval $(call stamp,metal_patch,$(FAST_FROZEN)/final/wue.def $(METAL_PATCH) scripts/spare_patch.py scripts/def_nets.py,))
-$(eval $(call stamp,metal_eco,$(METAL_DIR)/patch.tcl $(FLOW_LATE) eco/fast_start.sha256 eco/metal_patch.tcl \
-  eco/metal_route.tcl eco/metal_final.tcl scripts/splice_routes.py,))
-
-$(METAL_DIR)/patch.tcl: $(STAMPS)/metal_patch
-	mkdir -p $(METAL_DIR)
-	python3 scripts/spare_patch.py --def $(FAST_FROZEN)/final/wue.def --patch $(METAL_PATCH) --tcl $@ \
-	  --report $(METAL_DIR)/spares.tsv --touched $(METAL_DIR)/touched.txt 2>&1 | tee $(METAL_DIR)/spares.log
-
-$(METAL_DIR)/touched.txt: $(METAL_DIR)/patch.tcl ;
-
-$(BUILD)/final/wue.def: $(STAMPS)/metal_eco
-	sha256sum -c eco/fast_start.sha256
-	mkdir -p $(BUILD)/final $(BUILD)/reports
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
-	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_patch.tcl 2>&1 | tee $(METAL_DIR)/patch.log
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_route.tcl 2>&1 \
-	  | tee $(METAL_DIR)/route.log
-	grep -q '^metal eco: [0-9]* nets held as' $(METAL_DIR)/route.log
-	python3 scripts/splice_routes.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-	  --touched $(METAL_DIR)/touched.txt --drc $(METAL_DIR)/route_drc.rpt --out $@
-	WUE_BUILD=$(BUILD) WUE_THREADS=$(ROUTE_THREADS) ECO_START=$(FAST_FROZEN) ECO_PATCH=$(METAL_DIR)/patch.tcl \
-	  ECO_TOUCHED=$(METAL_DIR)/touched.txt $(PNR) eco/metal_final.tcl 2>&1 | tee $(BUILD)/final.log
-
-# the finished layout with the spares that the patch uses and the touched nets highlighted, whole and around the
-# spares
-.PHONY: picture-metal
-picture-metal: $(BUILD)/pictures/metal.png
-
-$(BUILD)/pictures/metal.png: $(BUILD)/final/wue.def flow/picture.tcl
-	mkdir -p $(BUILD)/pictures
-	used="$$(awk -F'\t' 'NR > 2 && $$2 ~ /^spare_/ {print $$2}' $(METAL_DIR)/spares.tsv)"; \
-	area="$$(awk -F'\t' 'NR > 2 && $$2 ~ /^spare_/ {x[NR] = $$4; y[NR] = $$5} END {n = 1e9; w = -1e9; s = 1e9; e = -1e9; \
-	  for (i in x) {if (x[i] < n) n = x[i]; if (x[i] > w) w = x[i]; if (y[i] < s) s = y[i]; if (y[i] > e) e = y[i]} \
-	  printf "%.1f %.1f %.1f %.1f", n - 6, s - 8, w + 6, e + 12}' $(METAL_DIR)/spares.tsv)"; \
-	test -n "$$used" && test -n "$$area"; \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT="$$used" \
-	  PICTURE_HIGHLIGHT_NETS="$$(cat $(METAL_DIR)/touched.txt)" PICTURE=$@ openroad -exit flow/picture.tcl; \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/wue.def PICTURE_HIGHLIGHT="$$used" \
-	  PICTURE_HIGHLIGHT_NETS="$$(cat $(METAL_DIR)/touched.txt)" PICTURE_AREA="$$area" PICTURE=$(BUILD)/pictures/metal_zoom.png \
-	  openroad -exit flow/picture.tcl
-	convert $@ -resize 50% -colors 64 $(BUILD)/pictures/metal_small.png
-	convert $(BUILD)/pictures/metal_zoom.png -resize 50% -colors 64 $(BUILD)/pictures/metal_zoom_small.png
-
-# masks of release 2.1 against release 2.0's: only M1 to M4 and V1 to V3 may change
-MASKS_ALLOWED := M1 M2 M3 M4 V1 V2 V3
-MASK_DIFF = python3 scripts/mask_diff.py --tech $(PLATFORM)/KLayout/asap7.lyt --allowed $(MASKS_ALLOWED)
-MASKS_BAD := $(METAL_DIR)/masks_bad
-
-$(FAST_FROZEN)/final/wue.gds: FORCE
-	$(MAKE) $@ GRADE=fast LAYOUT=flow BUILD=$(FAST_FROZEN) RTL_DIR=$(ECO_RTL)
-	sha256sum -c eco/fast_start.sha256
-
-.PHONY: metal-masks metal-masks-bad
-metal-masks: $(FAST_FROZEN)/final/wue.gds $(BUILD)/final/wue.gds scripts/mask_diff.py
-	$(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(BUILD)/final/wue.gds --report $(METAL_DIR)/masks.txt
-
-# Release 2.0 against itself changes no mask. A copy with one M5 wire moved must fail on M5 alone, and a copy with
-# one V4 via added must fail on that via's cell, on V4 and on its M5 pad.
-metal-masks-bad: $(FAST_FROZEN)/final/wue.gds scripts/mask_diff.py tests/cases/masks_bad/make_bad.py
-	python3 tests/cases/masks_bad/make_bad.py --gds $(FAST_FROZEN)/final/wue.gds --out $(MASKS_BAD)
-	$(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(FAST_FROZEN)/final/wue.gds --report $(MASKS_BAD)/same.txt
-	grep '^masks changed: 0 ' $(MASKS_BAD)/same.txt
-	! $(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(MASKS_BAD)/m5_moved.gds \
-	  --report $(MASKS_BAD)/m5_moved.txt 2> $(MASKS_BAD)/m5_moved.err
-	grep '^mask-diff: M5 drawing (50/0) differs outside the allowed layers' $(MASKS_BAD)/m5_moved.err
-	test $$(grep -c '^mask-diff: ' $(MASKS_BAD)/m5_moved.err) -eq 1
-	! $(MASK_DIFF) --start $(FAST_FROZEN)/final/wue.gds --final $(MASKS_BAD)/v4_added.gds \
-	  --report $(MASKS_BAD)/v4_added.txt 2> $(MASKS_BAD)/v4_added.err
-	grep '^mask-diff: via placements of VIA_VIA45 differ, and it draws on M5 V4 ' $(MASKS_BAD)/v4_added.err
-	grep '^mask-diff: V4 drawing (45/0) differs outside the allowed layers' $(MASKS_BAD)/v4_added.err
-	! grep '^mask-diff: ' $(MASKS_BAD)/v4_added.err | grep -v -e ' VIA_VIA45 ' -e ' V4 drawing ' -e ' M5 drawing '
-
-# The splice on the same routes with a router's report that names a touched net, which it must reject.
-.PHONY: metal-splice-bad
-metal-splice-bad: $(BUILD)/final/wue.def
-	! python3 scripts/splice_routes.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-	  --touched $(METAL_DIR)/touched.txt --drc tests/cases/splice_bad/route_drc.rpt --out $(METAL_DIR)/bad.def \
-	  2> $(METAL_DIR)/splice_bad.txt
-	grep '^splice-routes: the router leaves a violation on revision_select ' $(METAL_DIR)/splice_bad.txt
-	test $$(grep -c '^splice-routes: ' $(METAL_DIR)/splice_bad.txt) -eq 1
-
-# the rerouted nets with their layers before and after, and the masks that they lie on
-.PHONY: metal-nets
-metal-nets: $(BUILD)/final/wue.def scripts/metal_nets.py
-	python3 scripts/metal_nets.py --start $(FAST_FROZEN)/final/wue.def --final $(BUILD)/final/wue.def \
-	  --touched $(METAL_DIR)/touched.txt | tee $(METAL_DIR)/nets.tsv
 else
 # The frozen design is rebuilt by its own flow and must give release 1.1's final DEF and netlist to the byte.
 ECO_DIR := $(BUILD)/eco_functional
@@ -1214,7 +1049,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) $(if $(NEW_LAYOUT),clock-paths worst-hold $(if $(METAL),metal-nets),eco-slew) || status=1; \
+	$(MAKE) $(if $(NEW_LAYOUT),clock-paths worst-hold,eco-slew) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -1223,18 +1058,13 @@ signoff:
 signoff-fast:
 	$(MAKE) signoff GRADE=fast
 
-# release 3.0, the compact derivative, from a clean checkout to its sign-off
+# the compact derivative, from a clean checkout to its sign-off
 .PHONY: signoff-compact
 signoff-compact:
 	$(MAKE) signoff GRADE=compact
 
-# release 2.1, the fast grade's metal-only ECO, from a clean checkout to its sign-off
-.PHONY: signoff-fast-eco
-signoff-fast-eco:
-	$(MAKE) signoff GRADE=fast LAYOUT=metal
-
 # SIGNOFF_FLAGS takes --release for a release run, or --record where the figures moved
-signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(COMPACT),$(COMPACT_DESIGN)) $(if $(METAL),$(REVISION_DESIGN) $(METAL_SYNTH))
+signoff-run: eco-rtl $(if $(filter fast,$(GRADE)),$(FAST_DESIGN)) $(if $(COMPACT),$(COMPACT_DESIGN))
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
@@ -1245,9 +1075,9 @@ worst-paths:
 
 .PHONY: own-floorplan own-scan
 OWN_CHECKS_GRADE := $(if $(COMPACT),equivalence-compact-bad bench-revision-compact bench-revision-compact-bad own-spares,$(if \
-  $(filter fast,$(GRADE)),$(if $(METAL),equivalence-metal equivalence-metal-bad metal-splice-bad metal-masks metal-masks-bad \
-  bench-revision bench-revision-bad,equivalence-final-bad) own-spares,equivalence-eco-bad))
-own-checks: equivalence-eco $(OWN_CHECKS_GRADE) check-loadless own-floorplan own-scan check-reset-x check-latency check-gating \
+  $(filter fast,$(GRADE)),equivalence-final-bad bench-revision bench-revision-bad own-spares,equivalence-eco-bad))
+own-checks: equivalence-eco $(OWN_CHECKS_GRADE) check-loadless own-floorplan own-scan check-reset-x check-ring-reset \
+  check-latency check-gating \
   idle-ratio check-macro-power check-clocks check-views
 
 own-floorplan:

@@ -1,1 +1,1 @@
-0300
+0301

@@ -1,4 +1,4 @@
-# Release 3.0, the compact derivative: the standard grade at 0.941 ns in an outline of 165.24 by 247.86 um, laid
+# The compact derivative (release 3.1): the standard grade at 0.941 ns in an outline of 165.24 by 247.86 um, laid
 # out anew from its own synthesis (doc/plan.rst, Compact derivative)
 include = "signoff/wue_compact.limits.toml"
 design = "build/compact/design.json"
@@ -42,9 +42,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# sustained window of the workload run gives the activity for power; the bench expects release 3.0's REVISION
+# sustained window of the workload run gives the activity for power; the bench expects the derivative's REVISION
 [power]
-workload = "test=workload,revision=0300"
+workload = "test=workload,revision=0301"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
@@ -54,14 +54,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on clk"
+reason = "asynchronous core reset, asserted and released through a plain two-flop synchronizer on clk, behind which every unit resets synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through a two-flop synchronizer on ring_clk"
+reason = "asynchronous ring reset, asserted and released through a plain two-flop synchronizer on ring_clk, behind which the ring node resets synchronously"
 
 [[crossing]]
 scheme = "synchroniser"

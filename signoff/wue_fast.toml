@@ -40,9 +40,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# sustained window of the workload run gives the activity for power
+# sustained window of the workload run gives the activity for power; the bench expects the fast grade's REVISION
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=0202"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
@@ -52,14 +52,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on clk"
+reason = "asynchronous core reset, asserted and released through a plain two-flop synchronizer on clk, behind which every unit resets synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through a two-flop synchronizer on ring_clk"
+reason = "asynchronous ring reset, asserted and released through a plain two-flop synchronizer on ring_clk, behind which the ring node resets synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
