@@ -310,7 +310,8 @@ Ownership request and response
      - Request tag, returned in the response
    * - 50
      - ``sole``
-     - ``SHARE`` only: the home agent knows no other sharer of the line
+     - Set in a ``SHARE`` when the home agent knows no other sharer of the
+       line, ignored by the other operations
 
 Bits 63:51 are reserved and ignored.
 
@@ -447,8 +448,14 @@ one credit from each of its destinations.
 
 A tracker completes when every destination has acknowledged it and every older
 tracker of the same line has completed. Completions of different lines may
-leave in any order. The tracker and its slot stay held until the completion
-word is taken, so a low ``cpl_ready`` uses up trackers and lowers ``in_ready``.
+leave in any order. For a write that pushes, the completion word is presented
+at most six cycles after the later of two edges, the one at which the
+acknowledgment port register takes the tracker's last acknowledgment and the
+one that takes the completion of the older tracker of its line. Each other
+completion word presented in between adds one cycle, and so does each cycle in
+which a low ``cpl_ready`` holds a word at the port. The tracker and its slot
+stay held until the completion word is taken, so a low ``cpl_ready`` uses up
+trackers and lowers ``in_ready``.
 ``in_ready`` is high while the skid buffer has room and the engine is out of
 reset; an accepted write waits in the buffer for a free tracker.
 
@@ -462,12 +469,13 @@ ports have a request, the arbiter alternates between them.
 
 An ownership operation is answered ``CONFLICT``, and changes nothing, when its
 line matches a write that was accepted at the same edge as the operation or
-earlier and whose completion has not been taken when the operation is decided.
-This includes writes still waiting in the inbound port register or its skid
-buffer. A write to the line accepted after the operation may also make it
-``CONFLICT``; if it does not, the write is decided after the operation and sees
-its effect. Otherwise the answer is ``CLEAR`` (``REJECT`` for ``op`` 3, which changes
-nothing) and the cache changes as follows.
+earlier and whose completion was not taken two or more edges before the
+operation is decided (the edge that drives its response). This includes writes
+still waiting in the inbound port register or its skid buffer. A write to the
+line accepted after the operation may also make it ``CONFLICT``; if it does
+not, the write is decided after the operation and sees its effect. Otherwise
+the answer is ``CLEAR`` (``REJECT`` for ``op`` 3, which changes nothing) and the
+cache changes as follows.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +508,11 @@ A ``SHARE`` without ``sole`` never allocates, because an entry made on a miss
 would hold only the new sharer while older copies of the line may still exist.
 An uncorrectable entry is treated as absent by every operation, and a row
 rewrite keeps the other ways' code words exactly as they were read, so an
-uncorrectable way stays uncorrectable until it is replaced. A correctable way
-is written back corrected when its row is rewritten.
+uncorrectable way stays uncorrectable until it is replaced. An ``OWN``,
+``SHARE`` or ``EVICT`` that finds its entry rewrites the row also when the
+entry does not change, so a ``SHARE`` of a bit that is already set takes
+``INJECT``. A correctable way is written back corrected when its row is
+rewritten.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -519,8 +530,8 @@ Requests that meet
        ends with the younger one
    * - Write and any ownership operation to one line, write accepted at the
        same edge or earlier
-     - The operation is answered ``CONFLICT`` until the write's completion is
-       taken
+     - The operation is answered ``CONFLICT`` when it is decided no later than
+       the edge after the one that takes the write's completion
    * - Ownership operation accepted before a write to its line
      - Either the operation is answered ``CONFLICT``, or it is decided first
        and the write sees its effect; which one depends on timing
@@ -547,10 +558,14 @@ The engine relies on the home agent and the sockets for the following.
 
 - ``sole`` is set only when no other socket holds the line or has a ``SHARE``
   of it outstanding.
+- The home agent sends a ``SHARE`` only for a socket without a copy of the
+  line, and an ``EVICT`` only for a socket with one, each while that socket has
+  no other request of the line outstanding. With these rules ``sole`` stays
+  true until its ``SHARE`` is decided.
 - The home agent sends an ``OWN`` only when no other ownership request of the
-  line is outstanding, and accepts no write to the line until the ``OWN`` is
-  answered. After ``CLEAR`` it invalidates every other copy before it grants
-  ownership.
+  line is outstanding. While the ``OWN`` is outstanding it sends no other
+  request of the line and accepts no write to it. After ``CLEAR`` it
+  invalidates every other copy before it grants ownership.
 - After ``CONFLICT`` the home agent repeats the request later. An ``EVICT``
   answered ``CONFLICT`` need not be repeated.
 - The copy granted after a ``SHARE`` answered ``CLEAR`` reaches the socket
@@ -605,14 +620,24 @@ responses already driven stand.
 After ``rst_n`` rises the engine spends two cycles leaving reset and then
 sweeps the cache, writing an invalid entry into every row of every bank, one
 set per cycle, for 256 cycles. ``in_ready`` and ``own_req_ready`` rise after the
-sweep, no more than 264 cycles after ``rst_n`` rises. Every line is then absent,
-so the first write misses. Acknowledgments and credits that arrive during and
-after the reset for abandoned updates find every tracker free or every counter
-full, and are dropped and counted.
+sweep, 260 to 264 cycles after ``rst_n`` rises. Every line is then absent, so
+the first write misses. The fabric must return the acknowledgments and credits
+of abandoned updates by the last edge at which ``in_ready`` is low after the
+reset. They find every tracker free or every counter full and are dropped.
+Those that arrive from the third rising edge at which ``rst_n`` is high are
+also counted.
 
-A ring reset alone abandons the ring access in flight without an answer. A core
-reset during a ring access makes the node answer it with ``error`` set, and the
-node answers every access with ``error`` while the core is in reset or sweeping.
+A ring reset alone abandons the ring access in flight without an answer. The
+node takes or passes a frame whose first byte it samples at the third rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is high, or later, and the ring
+master starts no frame before then.
+
+A core reset makes the node answer with ``error`` every ring access that the
+core has not performed when the reset takes effect. This always holds when
+``rst_n`` is low by the ``ring_clk`` edge at which the node takes the frame's
+last byte. An access that the core performed earlier is answered as usual, and
+the reset then sets its register to the reset value. The node answers every
+access with ``error`` while the core is in reset or sweeping.
 
 Register ring
 -------------
@@ -669,16 +694,22 @@ decremented. A frame with ``done`` = 1 is passed unchanged. A frame with
 four bytes by idle bytes, performs the access in the core through the
 handshake crossing, and then sends the answer frame, with ``done`` set and, for
 a read, the register's value in bytes 2 and 3. A frame that is addressed to the
-node while it is still answering an earlier one is passed at once with ``done``
-and ``error`` set and its data unchanged. An unmapped address answers with
-``error`` set; a read of it returns 0.
+node while it waits to answer an earlier one is passed at once with ``done``
+and ``error`` set and its data unchanged. A frame that arrives while the node's
+own answer is on ``ring_out`` is lost. The ring master's rule of one frame at a
+time excludes both cases. An unmapped address answers with ``error`` set; a
+read of it returns 0.
+
+``ring_clk`` may stop while no ring access is in flight and ``ring_rst_n`` is
+high. The core runs on, and the next access after the clock restarts is
+answered as usual.
 
 Registers
 ---------
 
 All registers are 16 bits wide, lie in the core domain and are reset by the
-core reset alone. Counters saturate at 0xFFFF, and a write of any value clears
-them.
+core reset alone. The counters (access RC) saturate at 0xFFFF. A read leaves a
+counter unchanged, and a write of any value clears it.
 
 .. list-table::
    :header-rows: 1
@@ -779,4 +810,7 @@ them apart.
 ``INJECT`` exists to test the entry code: the next ``SHARE`` that writes a way
 stores that way's code word with the selected data bits inverted, so bit 0
 alone makes the entry correctable and bits 0 and 1 make it uncorrectable. A
-``CREDIT_LIMIT`` write of 0 is stored as 1.
+``SHARE`` that writes a way and is decided after the answer to the ``INJECT``
+write has left the node takes the injection, unless an earlier ``SHARE`` has
+taken it. A ``SHARE`` decided while that write is in flight may take it or
+not. A ``CREDIT_LIMIT`` write of 0 is stored as 1.

@@ -102,8 +102,8 @@ of every outcome are held until then, so a low ``cpl_ready`` uses up the
 trackers and lowers ``in_ready``.
 
 Ownership operations share the lookup with the writes and are decided at L6 in
-the same order. An operation that is answered ``CLEAR`` and changes its row
-writes the new row back at W8.
+the same order. An operation that is answered ``CLEAR`` and finds its entry or
+allocates one writes the row back at W8, also when the entry does not change.
 
 Pipeline
 --------
@@ -662,10 +662,12 @@ flight, is given in the Perthite-WUE interface, section Resets.
      - Derivation
    * - ``rst_n``
      - 24 ``clk`` cycles (22.6 ns)
-     - The ring node must see the core reset through its own synchronizer to
-       abandon an access in flight. Two core edges and three ``ring_clk``
-       edges take at most 13.9 ns, which leaves two ring periods of margin.
-       The core itself needs four edges.
+     - The ring node must see the core reset to abandon an access in flight.
+       Its view passes the synchronizer's two stages, the register block's
+       reset register and ``core_up``, and then three ``ring_clk`` edges,
+       which take at most about 15.8 ns and leave 6.8 ns of margin.
+       ``core_up`` also stays low through the sweep. The core itself needs
+       four edges.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (16 ns)
      - The ring node resets at the third ring edge. The fourth cycle holds the
@@ -675,8 +677,12 @@ flight, is given in the Perthite-WUE interface, section Resets.
 A core reset alone abandons every outstanding write and ownership request,
 clears trackers, credits, pipelines and registers, and keeps ``in_ready`` and
 ``own_req_ready`` low through the 256-cycle initialization sweep. The ring node
-keeps running. It answers the access in flight, and every access while the
-core is in reset or sweeping, with ``error`` set. Its copy of the core reset
+keeps running. It answers with ``error`` every access that the core has not
+performed when the reset takes effect, which always holds when ``rst_n`` is low
+by the ``ring_clk`` edge at which the node takes the frame's last byte. An
+access that the core performed earlier is answered as usual, and the reset then
+sets its register to the reset value. The node answers every access with
+``error`` while the core is in reset or sweeping. Its copy of the core reset
 resets to the in-reset value. Acknowledgments and credits of abandoned updates
 that arrive during the sweep find every tracker free or every counter full,
 and are dropped and counted, which the 96-cycle round trip allows.

@@ -53,14 +53,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on clk"
+reason = "asynchronous core reset, asserted and released through a plain two-flop synchronizer on clk, behind which every unit resets synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through a two-flop synchronizer on ring_clk"
+reason = "asynchronous ring reset, asserted and released through a plain two-flop synchronizer on ring_clk, behind which the ring node resets synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
