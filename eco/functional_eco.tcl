@@ -200,7 +200,24 @@ proc place_new {cells} {
     }
   }
 }
-place_new $eco_cells
+
+# A new register starts on its sibling's place, since the clock net that it joins already reaches there, and is
+# legalized beside it. The cones that it reads and drives then grow from it like the rest of the patch.
+set new_registers {}
+foreach pair $eco_registers {
+  lassign $pair name sibling
+  set inst [$block findInst $name]
+  set other [$block findInst $sibling]
+  if {$inst eq "NULL" || $other eq "NULL"} {
+    error "eco: no new register $name or sibling $sibling"
+  }
+  $inst setLocation {*}[$other getLocation]
+  $inst setOrient [$other getOrient]
+  $inst setPlacementStatus PLACED
+  lappend new_registers $name
+}
+place_new [lmap inst $eco_cells { if {[$inst getName] in $new_registers} continue; set inst }]
+puts "eco: [llength $new_registers] new registers placed on their siblings"
 
 # A wide net of the patch (the in-range flags, the buffered index bits) gets a tree of strong buffers: its sinks
 # are halved along the longer side of their box until each group has at most 16, and each group takes a buffer at
@@ -277,6 +294,15 @@ foreach net [$block getNets] {
 puts "eco: $tree_buffers buffers in the trees of the patch's wide nets"
 detailed_placement
 check_placement
+
+# how far each new register landed from its sibling, um
+set farthest 0.0
+foreach pair $eco_registers {
+  lassign [[$block findInst [lindex $pair 0]] getLocation] x y
+  lassign [[$block findInst [lindex $pair 1]] getLocation] x0 y0
+  set farthest [expr {max($farthest, (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]))}]
+}
+puts [format "eco: new registers at most %.2f um from their siblings" $farthest]
 
 # Electrical repair of the patch before it is routed: the in-range flags and the copied cones' wide nets get
 # buffers. Every start cell and every start net is kept from it, so it can only size and buffer the patch's nets.

@@ -31,6 +31,8 @@ FAST_SINKS = 16
 FAST_BELOW_PS = 60.0
 # a copied cone never loads a start net with less slack than this, ps; it reads a clone of the net's driver
 CLONE_BELOW_PS = 150.0
+SCAN_LIMIT = 400
+SCAN_PATH_CELLS = ('BUF', 'HB', 'INV', 'CKINVDC')
 
 
 def fail(message):
@@ -51,7 +53,7 @@ def is_macro(master):
 
 
 def is_output(master, pin):
-    return pin in OUTPUT_PINS or (is_macro(master) and pin.startswith('rd_out['))
+    return pin in OUTPUT_PINS or (is_macro(master) and pin.startswith(('rd_out[', 'rdata_out[')))
 
 
 # the reads past an end, as the plan lists them: index registers, table size and the table's registers
@@ -381,12 +383,17 @@ def main():
     points_two = synth.points()
     common = sorted(set(points_one) & set(points_two), key=str)
     missing = sorted(set(points_two) - set(points_one), key=str)
-    if missing:
-        fail(f'{len(missing)} compare points of the synthesis are not in the start netlist, such as {missing[0]}')
+    added_points = [p for p in missing if p[0] == 'reg' and p[1] not in start.cells]
+    if len(added_points) != len(missing):
+        other = next(p for p in missing if p not in added_points)
+        fail(f'{len(missing) - len(added_points)} compare points of the synthesis are not in the start netlist, '
+             f'such as {other}')
+    for point in added_points:
+        points_one[point] = (point[1], 'D')
 
-    def apart(sim):
+    def apart(sim, points=None):
         result = []
-        for point in common:
+        for point in common if points is None else points:
             a = sim.sig[point_net(sim.netlist, point)]
             b = two.sig[synth.point_net(points_two[point])]
             if a != b:
@@ -414,6 +421,116 @@ def main():
         net = f'eco_n{counter[0]}'
         cells_new.append((name, master, dict(inputs), {output_pin: net}))
         return name, net
+
+    # --- new registers of the reference ---
+    # The start's scan chains, traced from each scan input through buffers and inverters: the chain of each flop
+    # and the loads that lead from its output to the next scan input or scan output.
+    def scan_step(net):
+        found = []
+        stack = [(net, [])]
+        seen = set()
+        while stack:
+            here, path = stack.pop()
+            if here in seen:
+                continue
+            seen.add(here)
+            if here.startswith('scan_out['):
+                found.append((None, path))
+            for cell, pin in start.loads.get(here, []):
+                master, pins = start.cells[cell]
+                if pin == 'SI' and is_register(master):
+                    found.append((cell, path + [(cell, pin)]))
+                elif pin == 'A' and master.startswith(SCAN_PATH_CELLS) and 'Y' in pins:
+                    stack.append((pins['Y'], path + [(cell, pin)]))
+        return found
+
+    chain_of = {}
+    chain_length = {}
+    scan_next = {}
+    for port in sorted((p for p in start.inputs if p.startswith('scan_in[')), key=lambda p: int(p[8:-1])):
+        chain = int(port[8:-1])
+        net, flop, length = port, None, 0
+        while True:
+            found = scan_step(net)
+            if len(found) != 1:
+                fail(f'scan chain {chain} branches or ends nowhere after {flop or port}')
+            target, path = found[0]
+            if flop is not None:
+                scan_next[flop] = path
+            if target is None:
+                break
+            chain_of[target] = chain
+            length += 1
+            flop, net = target, start.cells[target][1]['QN']
+        chain_length[chain] = length
+
+    # The load on a flop's scan path that moves to a new flop behind it: the first one from which the path serves
+    # the scan chain alone, so that no buffer of the start is left without load.
+    def scan_cut(flop):
+        path = scan_next.get(flop, [])
+        for first in range(len(path)):
+            alone = True
+            for step in range(first, len(path) - 1):
+                cell = path[step][0]
+                output = start.cells[cell][1]['Y']
+                if start.loads.get(output, []) != [path[step + 1]] or output in start.outputs:
+                    alone = False
+                    break
+            if alone:
+                return path[first]
+        return None
+
+    # Each new register is a scan flop of its sibling's master on its sibling's clock net and scan enable, and
+    # is stitched into the chain right behind that sibling. A sibling is a start register of the same group whose
+    # reference clock net is the new register's, nearest in index, on a chain with room.
+    group_name = re.compile(r'^(.*)\[(\d+)\](\$\w+)?$')
+    groups = defaultdict(list)
+    for name, (master, pins) in start.cells.items():
+        match = group_name.match(name)
+        if is_register(master) and match:
+            groups[(match.group(1), match.group(3))].append((int(match.group(2)), name))
+    new_registers = {}
+    behind = defaultdict(list)
+    for point in added_points:
+        name = point[1]
+        match = group_name.match(name)
+        if not match:
+            fail(f'new register {name} belongs to no group')
+        clock = synth.cells[name][1]['CLK']
+        place = int(match.group(2))
+        sibling = None
+        for _, other in sorted(groups.get((match.group(1), match.group(3)), []),
+                               key=lambda item: (abs(item[0] - place), -item[0])):
+            if other not in chain_of or synth.cells.get(other, (None, {}))[1].get('CLK') != clock:
+                continue
+            if chain_length[chain_of[other]] >= SCAN_LIMIT or scan_cut(other) is None:
+                continue
+            sibling = other
+            break
+        if sibling is None:
+            fail(f'new register {name} has no sibling in the start on its clock and on a chain with room')
+        master = synth.cells[name][0]
+        if not re.match(r'^DFFHQNx\d_ASAP7_75t_(R|L|SL)$', master):
+            fail(f'new register {name} is a {master}, which has no scan twin')
+        chain_length[chain_of[sibling]] += 1
+        sibling_pins = start.cells[sibling][1]
+        new_registers[name] = (sibling, start.cells[sibling][0])
+        behind[sibling].append(name)
+        cells_new.append((name, start.cells[sibling][0],
+                          {'CLK': sibling_pins['CLK'], 'SE': sibling_pins['SE']}, {'QN': f'eco_q{len(new_registers)}'}))
+    new_outputs = {c[0]: c[3]['QN'] for c in cells_new if c[0] in new_registers}
+    for sibling, names in sorted(behind.items()):
+        previous = start.cells[sibling][1]['QN']
+        for name in sorted(names):
+            next(c for c in cells_new if c[0] == name)[2]['SI'] = previous
+            previous = new_outputs[name]
+        cell, pin = scan_cut(sibling)
+        rewires.append((cell, pin, previous))
+    scan_rewires = list(rewires)
+    if new_registers:
+        report.append(f'new registers {len(new_registers)}, behind {len(behind)} siblings on '
+                      f'{len({chain_of[s] for s in behind})} chains, longest chain now {max(chain_length.values())}')
+        print(f'eco-patch: {report[-1]}', flush=True)
 
     flags = {}
 
@@ -563,8 +680,8 @@ def main():
     def drop_unread_gates():
         while True:
             read = {r[2] for r in rewires} | {n for c in cells_new for n in c[2].values()}
-            keep = [c for c in cells_new if any(n in read for n in c[3].values()) or c[3] in
-                    [{'Y': f} for f in flags.values()]]
+            keep = [c for c in cells_new if c[0] in new_registers or any(n in read for n in c[3].values())
+                    or c[3] in [{'Y': f} for f in flags.values()]]
             if len(keep) == len(cells_new):
                 break
             cells_new[:] = keep
@@ -723,10 +840,10 @@ def main():
                 trusted[n] = (not here or n in gated_outputs
                               or (inputs_trusted and here <= before_sites))
     report.append(f'start nets behind an ungated read, not taken: {sum(1 for v in trusted.values() if not v)}')
-    point_names = {p: ':'.join(p[1:]) for p in common}
+    point_names = {p: ':'.join(p[1:]) for p in common + added_points}
     # every point still apart in the simulation, and every point behind an ungated read, takes a copy
     behind_read = {p for p in common if not trusted.get(point_net(current, p), True)}
-    todo_points = sorted(set(after_gating) | behind_read, key=str)
+    todo_points = sorted(set(after_gating) | behind_read, key=str) + added_points
     report.append(f'compare points behind an ungated read: {len(behind_read)}, of them apart in the simulation '
                   f'{len(behind_read & set(after_gating))}; apart and not behind one: '
                   f'{len(set(after_gating) - behind_read)}')
@@ -779,7 +896,7 @@ def main():
         leaf = synth.leaf_key(net)
         if leaf is not None:
             if leaf[0] == 'reg':
-                result = start.cells[leaf[1]][1]['QN']
+                result = new_outputs[leaf[1]] if leaf[1] in new_registers else start.cells[leaf[1]][1]['QN']
             elif leaf[0] == 'port':
                 # an input is read behind its port buffer, never on the pin's own net
                 loads = start.loads.get(leaf[1], [])
@@ -816,6 +933,9 @@ def main():
     for point in todo_points:
         target = realize(synth.point_net(points_two[point]))
         cell, pin = points_one[point]
+        if cell in new_registers:
+            next(c for c in cells_new if c[0] == cell)[2][pin] = target
+            continue
         if cell is None:
             # an output port: its buffer beside the pin takes the new function
             found_driver = current.driver.get(pin)
@@ -825,12 +945,13 @@ def main():
             port_rewires += 1
         rewires.append((cell, pin, target))
     current, sim = patched_simulation()
-    final = apart(sim)
+    final = apart(sim, common + added_points)
     report.append(f'step 2: {len(todo_points)} compare points take a copy of the synthesis, '
                   f'{copied[0]} cells copied ({port_rewires} output ports)')
     report.append(f'after the patch: {len(final)} compare points apart in the simulation')
     if final:
         report.append('apart: ' + ', '.join(point_names[p] for p in final[:10]))
+    print(f'eco-patch: {report[-1]}', flush=True)
 
     # A start net that the patch reads in more than one pin is read through one buffer, so that every start net
     # gains one load at most.
@@ -843,6 +964,9 @@ def main():
         if set(outputs.values()) & index_sources:
             continue
         for pin, net in inputs.items():
+            # a new register's clock and scan enable join the sibling's nets themselves
+            if name in new_registers and pin in ('CLK', 'SE'):
+                continue
             if net in start_nets:
                 readers[net].append((number, pin))
     taps = 0
@@ -854,7 +978,7 @@ def main():
             cells_new[number][2][pin] = tap
         taps += 1
     current, sim = patched_simulation()
-    if apart(sim):
+    if apart(sim, common + added_points):
         fail('the buffers on start nets changed the function')
     report.append(f'{taps} start nets that the patch reads more than once are read through a buffer')
 
@@ -916,7 +1040,7 @@ def main():
         for net in outputs.values():
             lines.append(f'lappend eco_nets [eco_net {{{net}}}]')
     for name, master, inputs, outputs in cells_new:
-        lines.append(f'set c [eco_cell {name} {master}]')
+        lines.append(f'set c [eco_cell {{{name}}} {master}]')
         lines.append('lappend eco_cells $c')
         for pin, net in list(inputs.items()) + list(outputs.items()):
             lines.append(f'[$c findITerm {pin}] connect [old_net {{{net}}}]')
@@ -926,6 +1050,8 @@ def main():
         lines.append('$t disconnect')
         lines.append(f'$t connect [old_net {{{net}}}]')
     lines.append('set eco_removed {' + ' '.join('{' + name + '}' for name in removed) + '}')
+    lines.append('set eco_registers {' + ' '.join(f'{{{{{name}}} {{{sibling}}}}}' for name, (sibling, _)
+                                                   in sorted(new_registers.items())) + '}')
     lines.append(f'puts "eco: patch of {len(cells_new)} cells and {len(rewires)} moved pins, '
                  f'{len(removed)} start cells to remove"')
     open(args.tcl, 'w').write('\n'.join(lines) + '\n')
@@ -934,10 +1060,10 @@ def main():
         json.dump({'realized': [[k, v] for k, v in realized.items()],
                    'gated': {k: [v[0], v[1], v[2], v[3], v[5]] for k, v in gated.items()}}, open(args.map, 'w'))
 
-    report.append(f'new cells {len(cells_new)}: flags {len(flags)}, index bits {len(bits_buffered) + fast_bits}, read gates '
+    report.append(f'new cells {len(cells_new)}: registers {len(new_registers)}, flags {len(flags)}, index bits {len(bits_buffered) + fast_bits}, read gates '
                   f'{at_output + len(leg_gates)}, copied {copied[0]}, clones {len(clones)}, buffers {taps}, '
                   f'ties {len(constants)}')
-    report.append(f'start pins moved {len(rewires)}')
+    report.append(f'start pins moved {len(rewires)}, {len(scan_rewires)} of them on scan chains')
     open(args.report, 'w').write('\n'.join(report) + '\n')
     print('\n'.join(f'eco-patch: {line}' for line in report))
     if final:
