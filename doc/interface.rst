@@ -282,10 +282,11 @@ Inbound header
      - ``tag``
      - Home agent tag, returned in the completion
 
-Within the slice, ``line[3:2]`` selects the bank, ``line[11:4]`` the set and
-``line[36:12]`` is the tag stored in the cache. ``line[1:0]`` and ``line[36:12]``
-together with the bank and set name one line exactly, and every comparison of
-lines in this document compares all 37 bits.
+Within the slice, ``line[3:2]`` selects the bank and ``line[11:4]`` the set.
+``line[36:12]`` and ``line[1:0]`` form the tag stored in the cache, and
+``line[1:0]`` may take any value in requests to one engine. ``line[1:0]`` and
+``line[36:12]`` together with the bank and set name one line exactly, and every
+comparison of lines in this document compares all 37 bits.
 
 Ownership request and response
 ------------------------------
@@ -774,8 +775,8 @@ counter unchanged, and a write of any value clears it.
    * - 0x0A
      - ``REVISION``
      - R
-     - 0x0201 in release 2.1, 0x0300 in release 3.0
-     - Releases 2.1 and 3.0: bits 15:8 release major, bits 7:0 release minor
+     - The release's number (table below)
+     - Bits 15:8 release major, bits 7:0 release minor
 
 A write to ``ID`` or ``STATUS`` is ignored and answers without ``error``. A
 write to ``REVISION`` is ignored and answers with ``error``, since the
@@ -783,13 +784,12 @@ register holds a mask-set value that no write can change. Every address above
 0x0A answers with ``error``, and a read of it returns 0.
 
 ``REVISION`` tells the hub's firmware which release is fitted, so that it can
-set ``clk`` to the grade's rate. It exists in release 2.1, the fast grade with
-the register added by a change of the metal layers alone, and in release 3.0,
-the standard grade in the compact outline. Releases 1.3 (the standard grade)
-and 2.0 (the fast grade) leave 0x0A unmapped: a read answers with ``error`` and
-returns 0, and a write answers with ``error``. A part that answers a read of
-0x0A with ``error`` is therefore release 1.3 or 2.0, and ``ID`` cannot tell
-them apart.
+set ``clk`` to the grade's rate. It exists in the fast grade from release 2.1
+on and in the compact outline from release 3.0 on. The standard grade (releases
+1.3 and 1.4) and release 2.0 of the fast grade leave 0x0A unmapped: a read
+answers with ``error`` and returns 0, and a write answers with ``error``. A part
+that answers a read of 0x0A with ``error`` is therefore release 1.3, 1.4 or
+2.0, and ``ID`` cannot tell them apart.
 
 .. list-table::
    :header-rows: 1
@@ -797,14 +797,14 @@ them apart.
    * - Read of 0x0A
      - Release
      - ``clk``
-   * - 0x0201
-     - 2.1, fast grade
+   * - 0x0201, 0x0202
+     - 2.1, 2.2, fast grade
      - 0.833 ns (1.2 GHz)
-   * - 0x0300
-     - 3.0, standard grade, compact outline
+   * - 0x0300, 0x0301
+     - 3.0, 3.1, standard grade, compact outline
      - 0.941 ns (1.0625 GHz)
    * - ``error``
-     - 1.3 (standard grade) or 2.0 (fast grade)
+     - 1.3, 1.4 (standard grade) or 2.0 (fast grade)
      - 0.941 ns unless the part is known to be 2.0
 
 ``INJECT`` exists to test the entry code: the next ``SHARE`` that writes a way

@@ -898,13 +898,16 @@ The change is taken into the signed-off layout of release 1.1 by a functional EC
 RTL from synthesis is not the release's layout. Release 1.1 is the frozen design: its RTL in ``rtl/``, its
 constraints, its layout flow and its sign-off configuration (``signoff/wue.toml``) stay as they were, and ``make
 frozen`` rebuilds its routed database in ``build/wue``. The build stops unless that database gives 1.1's final DEF
-and netlist to the byte (``eco/start.sha256``). The change itself is ``eco/reads_past_end.patch``, which make applies
-to a copy of ``rtl/`` in ``build/eco/rtl``. That copy is the release's RTL: it is synthesized as the ECO's reference,
+and netlist to the byte (``eco/start.sha256``). The changes are ``eco/reads_past_end.patch``,
+``eco/sharer_line_bits.patch`` and ``eco/ring_acknowledge.patch``, which make applies in turn to a copy of ``rtl/``
+in ``build/eco/rtl``. The first defines the reads past a table's end. The second makes the sharer cache store
+``line[1:0]`` in way bits 37:36 and compare it with the tag, which carries it from L2 to L5 in eight new registers a
+bank. The third keeps the register block's acknowledge high until the ring node's request falls, also across a core
+reset. That copy is the release's RTL: it is synthesized as the ECO's reference,
 it is what the testbench, the mutants, coverage and the flow through global placement run on in CI, and it is the
 design of the ECO's own sign-off configuration, ``signoff/wue_eco.toml``. That configuration includes the same
 locked limits, names the ECO's outputs, compares them with the frozen design's DEF in its [frozen] table, and holds
-the ECO's own goals. Release 1.2 took the same change with the 1.2 RTL in ``rtl/``; release 1.3 redoes it in this
-form, and gives the same function at every port.
+the ECO's own goals. Release 1.3 took the first change in this form, and release 1.4 takes all three.
 
 The patch is found by script (``scripts/eco_patch.py``), which compares the frozen design's final netlist (the
 start) with the reference. Both are simulated on the same 16,384 states, with every register, memory output and
@@ -996,10 +999,10 @@ Fast grade
 ----------
 
 The fast grade is the same engine with the core clock at 0.833 ns (1.2 GHz),
-for a part of the hub that needs the higher rate. It synthesizes the release's
-RTL, the copy of ``rtl/`` with the change of ``eco/`` applied, so it has the
-function of release 1.3 at every port, and the locked testbench runs on it
-unchanged. It is a layout of its own, not an ECO: its own synthesis at the new
+for a part of the hub that needs the higher rate. It synthesizes the standard
+grade's RTL with the ``REVISION`` register (Revision register), so it has the
+function of release 1.4 at every port and register but 0x0A, and the locked
+testbench runs on it unchanged. It is a layout of its own, not an ECO: its own synthesis at the new
 target, its own floorplan run in the standard grade's outline, its own clock
 tree, placement, routing and views. Its limits are the specification's for the
 fast grade (``signoff/wue_fast.limits.toml``), which change only the core
@@ -1186,39 +1189,43 @@ its build folder ``build/fast`` and its sign-off configuration
 ``signoff/wue_fast.toml``. Everything else is shared with the standard grade,
 whose build is unchanged: ``make frozen`` still gives release 1.1's DEF to the
 byte. ``make signoff-fast`` builds the fast grade from a clean checkout to GDS,
-views, the whole sign-off run and every own check, and ``make signoff`` still
-builds release 1.3. CI runs both grades' function checks and their flows
+views, the whole sign-off run and every own check, and ``make signoff`` builds
+the standard grade's ECO. CI runs both grades' function checks and their flows
 through global placement.
 
 Revision register
 -----------------
 
-Release 2.1 adds the read-only ``REVISION`` register at 0x0A (interface,
-Registers) to the fast grade, so that the hub's firmware can tell release 2.1
-from the releases before it. Releases 1.3 and 2.0 both answer a read of 0x0A
-with ``error``, so the register does not tell those two apart. It is made as
-a metal-only ECO on the routed layout of release 2.0: every cell keeps its
-master and place, the patch's gates are spare cells, and only the masks of M1
-to M4 and V1 to V3 may change. Release 2.0's RTL, constraints, flow and
-sign-off configuration stay as they are, and ``make frozen-fast`` rebuilds its
-routed database in ``build/fast``, which must give 2.0's final DEF, netlist and
-synthesis to the byte (``eco/fast_start.sha256``).
+The read-only ``REVISION`` register at 0x0A (interface, Registers) lets the
+hub's firmware tell the fast grade and the compact derivative from the releases
+before them. It is ``eco/revision.patch``, which make applies to a copy of the
+standard grade's RTL in ``build/fast/rtl`` with the value of
+``eco/fast_revision.txt`` (0x0202). That copy is the fast grade's RTL. The
+register is decoded from the address that the ring node holds and not from a
+select register. The node holds the address from before its request rises until
+the acknowledgment is seen, and the core loads its answer only in that window,
+so the decode has settled whenever it is used. The path from the ring node's
+address register to the answer registers is a crossing of the held-data kind
+that the other select decodes already use, under the same 0.833 ns bound. A
+read of 0x0A returns the value without ``error``, and a write answers with
+``error``, so the answer's error term becomes ``unmapped & !(revision_select &
+!write_q)``.
 
-The change is ``eco/revision.patch``, which make applies to a copy of the
-release's RTL (the copy of ``rtl/`` with ``eco/reads_past_end.patch``) in
-``build/fast_eco/rtl``. That copy is 2.1's RTL. The register is decoded from
-the address that the ring node holds and not from a select register, since a
-change of the metal layers can add no register. The node holds the address from
-before its request rises until the acknowledgment is seen, and the core loads
-its answer only in that window, so the decode has settled whenever it is used.
-The path from the ring node's address register to the answer registers is a
-crossing of the held-data kind that the other select decodes already use, under
-the same 0.833 ns bound. A read of 0x0A returns 0x0201 without ``error``, and a
-write answers with ``error``, so the answer's error term becomes
-``unmapped & !(revision_select & !write_q)``.
+Release 2.1 took the register into release 2.0's routed layout by a metal-only
+ECO: every cell kept its master and place, the patch's gates were spare cells,
+and only the masks of M1 to M4 and V1 to V3 changed. That form cannot carry the
+sharer cache's mend, which needs eight registers a bank, so release 2.2 lays the
+fast grade out anew from its own synthesis, as release 2.0 was. The metal-only
+ECO's gate list, stages, scripts and sign-off configuration
+(``eco/revision_gates.txt``, ``eco/metal_*.tcl``, ``eco/fast_start.sha256``,
+``scripts/spare_patch.py``, ``scripts/netlist_patch.py``,
+``scripts/splice_routes.py``, ``scripts/mask_diff.py``,
+``scripts/metal_nets.py``, ``signoff/wue_fast_eco.toml``) stay in the tree
+outside the build and CI. They build release 2.1 at commit 4930013, and the
+subsections below describe them as they ran there.
 
-Patch and spare mapping
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1's patch and spare mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch is written by hand in gates of the spare kinds
 (``eco/revision_gates.txt``) against 2.0's netlist, whose names are fixed by
@@ -1416,36 +1423,10 @@ and after and the masks that they lie on, and ``make check-spares`` lists the
 spares used with their distances to their loads and holds the unused ones to the
 2.0 rules.
 
-Setting a later value
-~~~~~~~~~~~~~~~~~~~~~
-
-The value is wired as the set of read-data bits whose AO22 takes the select,
-bits 0 and 9 for 0x0201. A later release sets another value by a metal change of
-the same kind: each bit that becomes 1 takes an unused AO22 of a nearby group
-onto its data pin, with its A pair on the old data net and its B pair on the
-access strobe and ``revision_select``, and each bit that becomes 0 has its AO22
-taken out by wiring the register's data pin back to the old net and the spare's
-inputs back to its group's tie. Release 2.2 (0x0202) would move bit 0's gate to
-bit 1, and release 3.0 (0x0300) would take bits 8 and 9 and drop bit 0.
-
-Such a change costs as much as this one. Every net whose pins change is
-routed again whole, so the access strobe (23 pins, the hold select of all 17
-answer registers), ``revision_select``, each changed data net and each group's
-tie net are rerouted each time, in the same seven masks, and the release needs
-its own sign-off run. Groups 66 to 68 have no AO22 left. The nearest unused
-ones are in groups 59, 74, 58 and 60, 17 to 25 um from ``u_regs``, and a value
-with many bits set would reach groups some 55 um away. The wire costs slack:
-bit 0's gate in group 66, 32 um from its register, took bit 0's path from
-+371 ps to +267 ps at SS in the flow's timing, which is still far from its
-limit. A change that is expected in advance could be made cheaper by wiring an
-AO22 onto each likely bit now, with its select pin brought over both the tie and
-``revision_select``, so that a later value needs only a via; release 2.1 does
-not do that, since every gate wired in now is one fewer spare for a repair.
-
 Building and signing off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``LAYOUT=metal`` with ``GRADE=fast`` builds release 2.1 in ``build/fast_eco``:
+At commit 4930013, ``LAYOUT=metal`` with ``GRADE=fast`` built release 2.1 in ``build/fast_eco``:
 2.1's RTL and its design description, whose bench runs pass ``+revision=0201``,
 its netlist of record, the ECO stage on the rebuilt 2.0 database, the GDS and
 the views. The netlist of record is 2.0's synthesized netlist with the same
@@ -1457,7 +1438,7 @@ datapaths undecided. The patched synthesis keeps 2.0's structure where the
 layout does. It is proved against 2.1's RTL like a synthesis, and the final
 netlist is proved against it with every register paired (``make
 equivalence-metal``). A new synthesis of 2.1's RTL is made as well, and the
-same two proofs are run against it (``make equivalence-eco``). ``make signoff-fast-eco`` runs it from a clean
+same two proofs are run against it (``make equivalence-eco``). ``make signoff-fast-eco`` ran it from a clean
 checkout to the sign-off of ``signoff/wue_fast_eco.toml`` and every own check.
 That configuration includes the locked limits of the fast grade, takes 2.0's
 final DEF as the start of its [frozen] table, keeps ports, pins, pin order,
@@ -1466,19 +1447,18 @@ M5 to M9 and V4 to V9. Its goals are 0 cells added, removed, resized and moved,
 at most 154 mW of power and 42.0 mW for the macros' Liberty part, and +45 ps of
 functional setup at SS. The strict proofs take both netlists to 2.1's RTL and the
 final netlist to each with every register paired, and 2.0's final netlist must
-fail against the new synthesis (``make equivalence-metal-bad``). Releases 1.3 and 2.0 build as before, and
-their sign-off runs again at each release of 2.1, since the testbench is an
-input to all three.
+fail against the new synthesis (``make equivalence-metal-bad``).
 
 Compact derivative
 ------------------
 
-Release 3.0 is the standard grade, ``clk`` at 0.941 ns, laid out anew in a
-smaller outline for the hub's derivative floorplan. Every clock, mode, budget
-and limit of the specification is the standard grade's except the die area.
-Its function is release 2.1's, with ``REVISION`` reading 0x0300. The RTL is a
-copy of release 2.1's in which only the register's value changes, and the value
-is read from ``eco/compact_revision.txt``. The layout has its own synthesis,
+The compact derivative (release 3.1) is the standard grade, ``clk`` at 0.941
+ns, laid out anew in a smaller outline for the hub's derivative floorplan.
+Every clock, mode, budget and limit of the specification is the standard
+grade's except the die area. Its function is the fast grade's, with
+``REVISION`` reading 0x0301. The RTL is a copy of the fast grade's in which only
+the register's value changes, and the value is read from
+``eco/compact_revision.txt``. The layout has its own synthesis,
 floorplan, grid, scan, tree, placement, routing, ECO stage, GDS and views, and
 its outline, abstract and pin positions are new.
 
@@ -1703,24 +1683,21 @@ floorplan script ``flow/compact/floorplan.tcl``, its build folder
 ``build/compact`` and its configuration ``signoff/wue_compact.toml``. The shared
 stage scripts take the fast grade's tree, spare cells and setup margin for both
 new layouts, and the spare fill step for the derivative alone. No setting of
-the standard grade or the fast grade changes, so ``make frozen`` and ``make
-frozen-fast`` still rebuild releases 1.1 and 2.0 to their checksums. The own
-checks that all releases share (the floorplan check takes the derivative's
-outline as an option) run again with them. ``make signoff-compact`` builds 3.0
-from a clean checkout to GDS, views, the whole sign-off run and every own
-check, and ``make signoff``, ``make signoff-fast`` and ``make signoff-fast-eco``
-are run again at 3.0's release commit from clean checkouts, with their verdicts
-in 3.0's release record.
+the standard grade or the fast grade changes, so ``make frozen`` still
+rebuilds release 1.1 to its checksum. The own checks that all releases share
+(the floorplan check takes the derivative's outline as an option) run on it
+too. ``make signoff-compact`` builds the derivative from a clean checkout to
+GDS, views, the whole sign-off run and every own check.
 
 CI runs the derivative's lock, design, bench, mutant and coverage checks on its
 RTL, its ``REVISION`` bench runs and their bad case, and its flow through
 global placement with the floorplan and spare checks, the early sign-off run
 and the proof of its placed netlist.
 
-The interface gives ``REVISION`` by release (Registers): 0x0201 for 2.1, 0x0300
-for 3.0, with bits 15:8 the major release, so that the hub's firmware sets
-``clk`` to 0.833 ns for major 2 and 0.941 ns for major 3. The integration notes
-give 3.0's new outline, abstract, pin positions and models.
+The interface gives ``REVISION`` by release (Registers), with bits 15:8 the
+major release, so that the hub's firmware sets ``clk`` to 0.833 ns for major 2
+and 0.941 ns for major 3. The integration notes give the derivative's outline,
+abstract, pin positions and models.
 
 Protocol models
 ---------------
