@@ -260,16 +260,18 @@ equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
 	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
 
-# The fast grade's bad case is release 1.1's synthesis, which leaves the reads past a table's end free, against the
-# fast grade's synthesis of the release's RTL.
+# The fast grade's bad case is its synthesis against the standard grade's RTL, which has no REVISION register; the
+# proof must fail at the read data bits that the register's value sets.
+FAST_BAD_RTL := $(patsubst rtl/%,$(ECO_RTL)/%,$(FROZEN_RTL))
+
 .PHONY: equivalence-final-bad
-equivalence-final-bad: $(BUILD)/synth/wue.v $(ECO_EQ_JOB)
-	$(MAKE) synth BUILD=$(FROZEN) RTL_DIR=rtl GRADE=standard
+equivalence-final-bad: $(BUILD)/synth/wue.v $(EQ_JOB) $(ECO_RTL)/.patched scripts/drop_scan_outputs.py
 	rm -rf $(ECO_EQ_DIR)/bad
 	mkdir -p $(ECO_EQ_DIR)/bad/in
-	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
-	python3 scripts/drop_scan_outputs.py $(FROZEN)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/net.v
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
+	$(call eq_reference,$(ECO_EQ_DIR)/bad/in,$(FAST_BAD_RTL))
+	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/net.v
+	cp -r $(BUILD)/synth/stages $(ECO_EQ_DIR)/bad/in/stages
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
 	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
 	  test $$status -eq 1 || { echo "equivalence-final-bad: exit $$status, not 1"; exit 1; }
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
