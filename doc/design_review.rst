@@ -990,6 +990,83 @@ build.
        on its own RTL.
      - The reruns in the release record, and CI's time on the last commit
 
+The cache and acknowledge mends (releases 1.4, 2.2 and 3.1)
+-----------------------------------------------------------
+
+Two faults were found in the RTL that every release shared: the sharer cache
+compared ``line[36:12]`` alone, and a core reset cut the ring acknowledge
+short. The mends (the specification, section Functional ECO) were given, with
+the requirements and the specification, to a reviewer who had no part in them,
+who worked cases through the mended RTL in simulation and in the flow's timing
+of the working builds. The reviewer found no fault in the compare, the
+allocation, the check bits, the edits of hit ways, the sweep, the acknowledge
+across core, ring and both resets, the access gate or the idle gating; the L4
+to L5 paths from the new bits have at least 139.8 ps of setup slack at SS in
+the fast grade's working build (104.0 ps is the stage's worst, from other bits)
+and 238.6 ps in the standard grade's ECO. Rows R10-1 to R10-6 are that
+reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R10-1
+     - The crossing's reason says request and acknowledgment are levels held
+       until the other side answers, but a ring reset 6 ring cycles after the
+       acknowledge rises drops the request unanswered, and the acknowledge
+       then falls less than one ``ring_clk`` period after it rose (7 of 90
+       offsets).
+     - Low
+     - The reason stands as it is. The request falls unanswered only while the
+       node is in reset, or while ``core_up`` is low and the core does not act
+       on it, and the node raises no new request until it sees the
+       acknowledge low.
+     - ``make check-ring-reset``, whose ring reset sweep requires that the node
+       raises no request while its synchronized acknowledge is high
+   * - R10-2
+     - The specification resets every control register from its unit's reset
+       register, which the acknowledge no longer follows, and never asks for
+       both resets at power-up: with ``ring_rst_n`` held high and the node in
+       an unknown state with its request high, the acknowledge stays unknown
+       after the sweep.
+     - Low
+     - The specification names the acknowledge as the one exception and adds
+       the held acknowledge to the access gate's enable; the interface asks
+       for both resets at power-up, with both clocks running.
+     - ``make check-reset-x`` (both resets from an unknown state)
+   * - R10-3
+     - The pipeline table put the entry correction at L5, but the RTL corrects
+       the ways before the L4 register, so L4 to L5 holds the tag compare and
+       way choice alone, on which the widened compare's timing rests.
+     - Low
+     - The table says what the RTL does.
+     - Sign-off's slack check in each release run
+   * - R10-4
+     - The flip-flop counts of the scan capacity and of the fast grade's tree
+       predate the 32 new tag registers.
+     - Low
+     - The release records give the new counts and chain lengths.
+     - ``make check-scan`` and the floorplan check in each release run
+   * - R10-5
+     - The cache's entry format is given nowhere, though ``INJECT`` and the
+       shortened code refer to it and bits 37:36 now hold ``line[1:0]``.
+     - Low
+     - The specification gives it in a table (section Operation).
+     - The testbench's ecc and ownership runs
+   * - R10-6
+     - The ring reset test ran only at 0.941 ns. At 0.833 ns its 30-cycle core
+       reset ended before the 6-cycle ring reset and a later wait became a
+       negative delay.
+     - Low
+     - The test takes the grade's period and derives its waits from both
+       clocks.
+     - ``make check-ring-reset GRADE=fast``
+
 Lesser items
 ------------
 

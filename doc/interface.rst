@@ -592,7 +592,9 @@ in its own domain by two flip-flops, so the synchronized reset is low from the
 second rising edge at which the pin is low. In the core each unit registers it
 once more, so the core's registers take their reset values at the fourth rising
 edge at which ``rst_n`` is low. The ring node resets straight from its
-synchronizer, at the third rising edge at which ``ring_rst_n`` is low.
+synchronizer, at the third rising edge at which ``ring_rst_n`` is low. At
+power-up both resets must be asserted, with both clocks running, since neither
+domain's state is known until its own reset has taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,10 @@ Those that arrive from the third rising edge at which ``rst_n`` is high are
 also counted.
 
 A ring reset alone abandons the ring access in flight without an answer. The
-node takes or passes a frame whose first byte it samples at the third rising
+core may or may not have performed the access. A ring reset that takes effect
+while the node sends its answer cuts the frame short, with idle bytes in place
+of the rest, so the ring master discards every frame that is not whole when it
+asserts ``ring_rst_n``. The node takes or passes a frame whose first byte it samples at the third rising
 edge of ``ring_clk`` at which ``ring_rst_n`` is high, or later, and the ring
 master starts no frame before then.
 

@@ -105,6 +105,30 @@ Ownership operations share the lookup with the writes and are decided at L6 in
 the same order. An operation that is answered ``CLEAR`` and finds its entry or
 allocates one writes the row back at W8, also when the entry does not change.
 
+Each bank row holds four ways of 64 bits, a shortened SEC-DED code word over 56
+data bits. The sweep after a reset writes the all-zero word, which is a valid
+code word of an invalid entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way bits
+     - Content
+   * - 24:0
+     - ``line[36:12]``
+   * - 32:25
+     - Sharer vector, one bit per socket
+   * - 33
+     - Valid
+   * - 35:34
+     - Victim pointer of the row (way 0 alone, 0 in the other ways)
+   * - 37:36
+     - ``line[1:0]``
+   * - 55:38
+     - Zero
+   * - 63:56
+     - Check bits
+
 Pipeline
 --------
 
@@ -147,12 +171,13 @@ multicycle.
    * - L4
      - 3
      - Bank channel
-     - Four ways (256 bits) registered, entry syndrome computed behind the
-       read
+     - Four ways (256 bits) corrected behind the read and registered with
+       their syndrome status
    * - L5
      - 4
      - Bank channel and tracker
-     - Entry correction, tag compare, hit way and vector registered, new row
+     - 27-bit tag compare (``line[36:12]`` and ``line[1:0]``), hit way and
+       vector registered, new row
        of an ownership operation formed. Address match against every decided
        tracker registered.
    * - L6
@@ -537,7 +562,7 @@ gates, and their enables are the OR of their children's.
    * - Root
      - Register block's access, event and counter gates (7)
      - root gate
-     - Synchronized ring request, events, clear, local reset
+     - Synchronized ring request, held acknowledge, events, clear, local reset
    * - Root
      - Staging macro write and read gates (10 each)
      - root gate
@@ -650,7 +675,9 @@ Resets
 Both resets are active low and are synchronized in their own domain by plain
 flip-flops, so every register is scannable. Each unit registers the core reset
 once more and resets its control registers synchronously from that register.
-Datapath registers have no reset. Both clocks must run while either reset is
+The register block's acknowledge to the ring node is the one exception: it
+falls only once the node's request is low, so that a core reset cannot cut the
+handshake short. Datapath registers have no reset. Both clocks must run while either reset is
 asserted. When each reset takes effect, and what becomes of the transfers in
 flight, is given in the Perthite-WUE interface, section Resets.
 
