@@ -31,6 +31,8 @@ FAST_SINKS = 16
 FAST_BELOW_PS = 60.0
 # a copied cone never loads a start net with less slack than this, ps; it reads a clone of the net's driver
 CLONE_BELOW_PS = 150.0
+# a copy that drives this many pins or more takes the next drive of its function
+SIZE_FANOUT = 3
 SCAN_LIMIT = 400
 SCAN_PATH_CELLS = ('BUF', 'HB', 'INV', 'CKINVDC')
 
@@ -923,12 +925,14 @@ def main():
         for p in outputs:
             outputs[p] = f'eco_n{counter[0]}_{p}'
         cells_new.append((copy, fast(master), inputs, outputs))
+        copies.add(copy)
         copied[0] += 1
         for p, n in pins.items():
             if p in OUTPUT_PINS:
                 realized[n] = outputs[p]
         return realized[key]
 
+    copies = set()
     port_rewires = 0
     for point in todo_points:
         target = realize(synth.point_net(points_two[point]))
@@ -944,10 +948,34 @@ def main():
             cell, pin = found_driver[0], 'A'
             port_rewires += 1
         rewires.append((cell, pin, target))
+
+    # A copy that drives three pins or more takes the next drive of its function, since the reference was sized
+    # without wires: the copied grant cone of the inbound and ownership heads kept its INVx1 on seven loads.
+    fanout = defaultdict(int)
+    for name, master, inputs, outputs in cells_new:
+        for net in inputs.values():
+            fanout[net] += 1
+    for cell, pin, net in rewires:
+        fanout[net] += 1
+    drives = defaultdict(list)
+    for master in functions:
+        match = re.match(r'^(\w+?)x(\d+)_ASAP7_75t_SL$', master)
+        if match:
+            drives[match.group(1)].append(int(match.group(2)))
+    upsized = 0
+    for number, (name, master, inputs, outputs) in enumerate(cells_new):
+        match = re.match(r'^(\w+?)x(\d+)_ASAP7_75t_SL$', master)
+        if name not in copies or not match or max(fanout[n] for n in outputs.values()) < SIZE_FANOUT:
+            continue
+        stronger = sorted(d for d in drives[match.group(1)] if d > int(match.group(2)))
+        if stronger:
+            cells_new[number] = (name, f'{match.group(1)}x{stronger[0]}_ASAP7_75t_SL', inputs, outputs)
+            upsized += 1
+
     current, sim = patched_simulation()
     final = apart(sim, common + added_points)
     report.append(f'step 2: {len(todo_points)} compare points take a copy of the synthesis, '
-                  f'{copied[0]} cells copied ({port_rewires} output ports)')
+                  f'{copied[0]} cells copied ({port_rewires} output ports), {upsized} of them a drive up')
     report.append(f'after the patch: {len(final)} compare points apart in the simulation')
     if final:
         report.append('apart: ' + ', '.join(point_names[p] for p in final[:10]))
