@@ -512,8 +512,8 @@ def main():
         if sibling is None:
             fail(f'new register {name} has no sibling in the start on its clock and on a chain with room')
         master = synth.cells[name][0]
-        if not re.match(r'^DFFHQNx\d_ASAP7_75t_(R|L|SL)$', master):
-            fail(f'new register {name} is a {master}, which has no scan twin')
+        if not re.match(r'^DFFHQNx\d_ASAP7_75t_(R|L|SL)$', master) or not start.cells[sibling][0].startswith('SDFH'):
+            fail(f'new register {name} is a {master} beside a {start.cells[sibling][0]}, not a flop with a scan twin')
         chain_length[chain_of[sibling]] += 1
         sibling_pins = start.cells[sibling][1]
         new_registers[name] = (sibling, start.cells[sibling][0])
