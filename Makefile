@@ -222,7 +222,7 @@ $(EQ_DIR)/pass: $(BUILD)/$(EQ_STAGE).odb $(BUILD)/synth/wue.v $(RTL) $(EQ_JOB)
 
 # The ECO's final netlist against the synthesis of the same RTL, register by register. That synthesis is first
 # proved against the RTL as CI proves its placed netlist, so the two proofs take the final netlist to the RTL with
-# no unknown left free. The start netlist of release 1.1 must fail the second proof.
+# no unknown left free.
 ECO_EQ_DIR := $(BUILD)/equivalence/$(if $(NEW_LAYOUT),final,eco)
 ECO_EQ_JOB := tools/eqcheck/eco_job.yaml
 
@@ -249,16 +249,29 @@ $(ECO_EQ_DIR)/pass: $(ECO_EQ_DIR)/reference/pass $(BUILD)/final/wue.def $(ECO_EQ
 	$(call eq_run,$(ECO_EQ_DIR)/final)
 	touch $@
 
-equivalence-eco-bad: $(BUILD)/synth/wue.v $(FROZEN)/final/wue.def $(ECO_EQ_JOB)
+# The ECO's bad case is its final netlist against a synthesis of the release's RTL without the ring acknowledge mend,
+# which has the same registers; the proof must fail at the acknowledge.
+ECO_BAD_RTL := build/eco/bad_rtl
+ECO_BAD_BUILD := build/eco/bad
+
+$(ECO_BAD_RTL)/.patched: $(ECO_RTL)/.patched eco/ring_acknowledge.patch
+	rm -rf $(ECO_BAD_RTL)
+	cp -r $(ECO_RTL) $(ECO_BAD_RTL)
+	rm $(ECO_BAD_RTL)/.patched
+	patch -s -R -p2 -d $(ECO_BAD_RTL) --no-backup-if-mismatch < eco/ring_acknowledge.patch
+	touch $@
+
+equivalence-eco-bad: $(BUILD)/final/wue.def $(ECO_EQ_JOB) $(ECO_BAD_RTL)/.patched scripts/drop_scan_outputs.py
+	$(MAKE) synth BUILD=$(ECO_BAD_BUILD) RTL_DIR=$(ECO_BAD_RTL) GRADE=standard
 	rm -rf $(ECO_EQ_DIR)/bad
 	mkdir -p $(ECO_EQ_DIR)/bad/in
-	python3 scripts/drop_scan_outputs.py $(BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
-	WUE_BUILD=$(FROZEN) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
+	python3 scripts/drop_scan_outputs.py $(ECO_BAD_BUILD)/synth/wue.v > $(ECO_EQ_DIR)/bad/in/reference.v
+	WUE_BUILD=$(BUILD) WUE_THREADS=$(THREADS) EQ_STAGE=final $(call eq_netlist,$(ECO_EQ_DIR)/bad/in)
 	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' $(ECO_EQ_JOB) > $(ECO_EQ_DIR)/bad/job.yaml
 	status=0; ( $(call eq_run,$(ECO_EQ_DIR)/bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1 || status=$$?; \
 	  test $$status -eq 1 || { echo "equivalence-eco-bad: exit $$status, not 1"; exit 1; }
 	grep 'NOT-EQUIVALENT' $(ECO_EQ_DIR)/bad/run.log
-	grep 'points that differ' $(ECO_EQ_DIR)/bad/run.log
+	grep 'points that differ.*access_ack' $(ECO_EQ_DIR)/bad/run.log
 
 # The fast grade's bad case is its synthesis against the standard grade's RTL, which has no REVISION register; the
 # proof must fail at the read data bits that the register's value sets.
@@ -510,14 +523,16 @@ $(ECO_DIR)/patch.tcl: $(STAMPS)/eco_patch
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --netlist $(FROZEN)/final/wue.v --reference $(BUILD)/synth/wue.v \
 	  --timing $(ECO_DIR)/start_timing.tsv --liberty $(ECO_LIBERTY) --tcl $@ \
-	  --report $(ECO_DIR)/patch.txt --map $(ECO_DIR)/map.json --removed $(ECO_DIR)/removed.txt 2>&1 | tee $(ECO_DIR)/patch.log
+	  --report $(ECO_DIR)/patch.txt --map $(ECO_DIR)/map.json --removed $(ECO_DIR)/removed.txt --added $(ECO_DIR)/added.txt \
+	  2>&1 | tee $(ECO_DIR)/patch.log
 
-# The start cells that the patch removes are except entries of the ECO's [frozen] table, in a file that its
-# configuration includes; the committed file must be the patch's own (make eco-removed renews it).
+# The start cells that the patch removes, and the registers that it adds as new sinks of the clock tree, are except
+# entries of the ECO's [frozen] table, in a file that its configuration includes; the committed file must be the
+# patch's own (make eco-removed renews it).
 ECO_REMOVED := eco/removed_cells.toml
 
 $(ECO_DIR)/removed_cells.toml: $(ECO_DIR)/patch.tcl scripts/frozen_except.py
-	python3 scripts/frozen_except.py --removed $(ECO_DIR)/removed.txt --out $@
+	python3 scripts/frozen_except.py --removed $(ECO_DIR)/removed.txt --added $(ECO_DIR)/added.txt --out $@
 
 .PHONY: eco-removed
 eco-removed: $(ECO_DIR)/removed_cells.toml

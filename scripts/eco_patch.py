@@ -281,6 +281,7 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--timing', required=True, help='arrival, required time and slack of the start\'s pins (TSV)')
     parser.add_argument('--removed', help='where to write the start cells that the patch removes, one a line')
+    parser.add_argument('--added', help='where to write the registers that the patch adds, one a line')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--map', help='where to write which start net stands in for which synthesis net (JSON)')
@@ -1034,6 +1035,8 @@ def main():
                   + ', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) + ')')
     if args.removed:
         open(args.removed, 'w').write(''.join(f'{name}\n' for name in removed))
+    if args.added:
+        open(args.added, 'w').write(''.join(f'{name}\n' for name in sorted(new_registers)))
 
     # --- the Tcl ---
     new_nets = set()

@@ -40,14 +40,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Release 1.3 is a functional ECO on the routed layout of release 1.1, the frozen design (doc/plan.rst, Functional
-# ECO). The patch adds cells and moves pins of start cells to new nets, and the start cells that drive nothing
-# after it are removed; those are the except entries in eco/removed_cells.toml. No other start cell moves, goes or
-# changes its master.
+# The standard grade's release is a functional ECO on the routed layout of release 1.1, the frozen design
+# (doc/plan.rst, Functional ECO). The patch adds cells and registers and moves pins of start cells to new nets, and
+# the start cells that drive nothing after it are removed. Those and the new registers, which are new sinks of the
+# clock tree's leaf nets, are the except entries in eco/removed_cells.toml. No other start cell moves, goes or
+# changes its master, and the tree's cells and places stay.
 [frozen]
 start = "build/wue/final/wue.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the reads past a table's end are defined as zero by an ECO on the signed-off layout of release 1.1, and the start cells that drive nothing after the patch are removed"
+reason = "the reads past a table's end, the sharer cache's line bits and the ring acknowledge are mended by an ECO on the signed-off layout of release 1.1; the start cells that drive nothing after the patch are removed, and the cache's 32 new tag registers join the tree's leaf nets beside their siblings"
 
 # sustained window of the workload run gives the activity for power
 [power]
