@@ -468,8 +468,10 @@ Scan capacity
 Full scan uses 48 chains of at most 400 flip-flops, with separate chains for
 each clock, so at most 19,200 flip-flops can be stitched. The ring domain has
 66 and takes one chain, which leaves 47 chains, or 18,800 flip-flops, for the
-core clock. At 60 trackers the core clock has 17,927, stitched as 47 chains of
-at most 382. Each tracker adds about 135, so 64 trackers would still fit. An
+core clock. At 60 trackers the core clock has 17,959, stitched as 47 chains of
+at most 383 in a new layout. The standard grade's ECO puts its 32 new registers
+behind their siblings, so its longest chain holds 394. Each tracker adds about
+135, so 64 trackers would still fit. An
 earlier RTL revision registered the staging buffer's write and read data a
 second time and had 18,961 core flip-flops at 58 trackers, over the limit.
 
@@ -986,6 +988,15 @@ extraction (``eco/start_timing.tcl``): arrival, required time and slack at every
    [frozen] table (``eco/removed_cells.toml``, which ``signoff/wue_eco.toml`` includes). The stage stops if the
    committed list is not the patch's own, and ``make eco-removed`` renews it.
 
+A register of the reference that the start lacks (the 32 tag registers of the cache mend, bits 26:25 of ``l2_tag``
+to ``l5_tag`` in each bank) becomes a new cell of the patch. It is a scan flop of its sibling's master, the sibling
+being the start register of the same group nearest in index, with the same clock in the reference and room on its
+chain. It takes the sibling's clock leaf net and scan enable and goes into the chain right behind the sibling, at the
+first pin on the sibling's scan path that serves the chain alone, and its data pin is a compare point like any other.
+The stage places it on the sibling's site before legalization. The tree's cells and places stay and only sinks are
+added, so the new registers are except entries of the [frozen] table beside the removed cells. A copied cell that
+drives three pins or more takes the next drive of its function, since the reference was sized without wires.
+
 No start cell is resized, and no start cell that stays is moved. The signatures only choose the patch, and the
 proof decides: ``make equivalence-eco`` proves the reference against the release's RTL and then the final netlist
 against the reference with every register paired by name, and the start netlist must fail the second proof.
@@ -1008,14 +1019,19 @@ globally, and an electrical repair against those global routes follows, as the l
 global route. Every start cell and every start net is kept from it, so it can only size and buffer the patch's own
 nets. The touched nets lose their wires and are routed again alone. Where a scene misses the margins of the
 layout's ECO stage (10 ps of setup, 8 ps of hold), a repair round follows under the same keep. Detailed routing may
-still patch the wires of a neighbouring net, clock nets among them: the clock tree's cells, places and sinks are
-not touched, but the router may move a via of its wires. The fill is then put back, each start cell gets its
+still patch the wires of a neighbouring net, clock nets among them: the clock tree's cells and places are not
+touched, and its sinks change only by the new registers, but the router may move a via of its wires. The fill is then put back, each start cell gets its
 placement status back, and the stage writes the final DEF, netlist, parasitics and GDS as the finishing stage does.
 The stage fails if a start cell that stays moved or changed its master, if a cell that the patch does not list went,
 if a start pin left its start net other than where the patch moves it, or if the database that it reads does not
 give 1.1's DEF.
 
-Estimate for the plan, from the patch script's figures before the stage ran: about 1,900 cells (6 flags, 9 index
+Release 1.4's patch, on the working build of commit b3c826f: 3,049 cells (32 registers, 6 flags, 10 index bits, 842
+read gates, 1,257 copied cells of which 89 take a larger drive, 192 clones and 710 buffers on start nets), 1,130 start
+cells removed and 1,233 start pins moved, 16 of them on scan chains. With the trees and the repair the stage adds
+3,162 cells and routes 6,469 nets again. The new registers sit behind 16 siblings on 8 chains, the longest now 394.
+
+Release 1.3's estimate for the plan, from the patch script's figures before the stage ran: about 1,900 cells (6 flags, 9 index
 bits, about 820 read gates, 513 copied cells, about 160 clones and 365 buffers on start nets), 564 start cells
 removed, and with the trees and the repair about 2,000 cells added against 85,089 start cells. About 4,100 nets
 are routed again (3,254 in 1.2). Gated at the legs with an index bit, the inbound head's reads still pay on the
@@ -1097,7 +1113,7 @@ Fast grade clock tree
 ~~~~~~~~~~~~~~~~~~~~~
 
 The gates and their nesting are those of the RTL (Clock structure): 152 gates
-on ``clk``, one to four levels below the clock port, over 17,955 clock pins.
+on ``clk``, one to four levels below the clock port, over about 18,000 clock pins.
 The tree script (``flow/clock_tree_fast.tcl``) finds the gates by query, gives
 each its level, and places each one at the middle of its loads, the deepest
 level first, so that a parent stands where its children went. A gate then sits
