@@ -1070,8 +1070,13 @@ def main():
     for name, master, inputs, outputs in cells_new:
         for net in outputs.values():
             lines.append(f'lappend eco_nets [eco_net {{{net}}}]')
+    # A new register takes its reference name with the brackets escaped, as the database holds its siblings, so
+    # that the DEF, the netlist and the parasitics all give it one name.
+    def db_name(name):
+        return name.replace('[', '\\[').replace(']', '\\]') if name in new_registers else name
+
     for name, master, inputs, outputs in cells_new:
-        lines.append(f'set c [eco_cell {{{name}}} {master}]')
+        lines.append(f'set c [eco_cell {{{db_name(name)}}} {master}]')
         lines.append('lappend eco_cells $c')
         for pin, net in list(inputs.items()) + list(outputs.items()):
             lines.append(f'[$c findITerm {pin}] connect [old_net {{{net}}}]')
@@ -1081,7 +1086,7 @@ def main():
         lines.append('$t disconnect')
         lines.append(f'$t connect [old_net {{{net}}}]')
     lines.append('set eco_removed {' + ' '.join('{' + name + '}' for name in removed) + '}')
-    lines.append('set eco_registers {' + ' '.join(f'{{{{{name}}} {{{sibling}}}}}' for name, (sibling, _)
+    lines.append('set eco_registers {' + ' '.join(f'{{{{{db_name(name)}}} {{{sibling}}}}}' for name, (sibling, _)
                                                    in sorted(new_registers.items())) + '}')
     lines.append(f'puts "eco: patch of {len(cells_new)} cells and {len(rewires)} moved pins, '
                  f'{len(removed)} start cells to remove"')
