@@ -48,20 +48,20 @@ wue_eco,bench_lines_per_kcycle,513
 wue_eco,bench_peak_lines_per_kcycle,1000
 wue_eco,bench_sustained_end_ns,3401
 wue_eco,bench_sustained_start_ns,1519
-wue_eco,cell_area_um2,12429.6
+wue_eco,cell_area_um2,12490.9
 wue_eco,core_area_um2,44323.6
 wue_eco,die_area_um2,46200.4
 wue_eco,excepted_endpoints,220
 wue_eco,exceptions,15
-wue_eco,hold_slack_ns,0.007086
+wue_eco,hold_slack_ns,0.00697
 wue_eco,macro_liberty_power_mw,35.1639
 wue_eco,max_delays_ns,10.941
 wue_eco,period_ns,0.941
-wue_eco,power_mw,134.465
-wue_eco,setup_slack_ns,0.050962
-wue_eco,synth_cells,63186
-wue_eco,timed_endpoints,77510
-wue_eco,wire_length_um,701085
+wue_eco,power_mw,134.555
+wue_eco,setup_slack_ns,0.051521
+wue_eco,synth_cells,63263
+wue_eco,timed_endpoints,77638
+wue_eco,wire_length_um,715152
 wue_fast,bench_cycles,5577
 wue_fast,bench_idle_end_ns,3977
 wue_fast,bench_idle_start_ns,3144
