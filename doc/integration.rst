@@ -16,6 +16,58 @@ clock gates are nested and each bank macro has a gate of its own, so the clock
 insertion delay is about 60 ps longer than in 1.0 and a top's tree must allow
 for it (Clocks, below).
 
+Releases 1.4, 2.2 and 3.1
+-------------------------
+
+These releases mend two faults of the RTL that every earlier release shares.
+The sharer cache now stores and compares ``line[1:0]`` with the tag, so the
+four lines that share ``line[36:2]`` have entries of their own, and a core
+reset no longer cuts the ring acknowledge short (the Perthite-WUE
+specification, section Functional ECO, and the interface, sections Inbound
+header and Resets). Each release takes the form of the one before it in its
+line, and each must be timed again at the top with its own models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Form and build
+     - Outline, pins, abstract
+     - Timing models
+     - ``REVISION``
+   * - 1.4, standard
+     - Functional ECO on 1.1's routed layout, as 1.3 (``make signoff``)
+     - 1.1's byte for byte (views/wue.lef, views/wue_pins.csv)
+     - views/eco
+     - none, 0x0A answers with ``error`` as in 1.3
+   * - 2.2, fast
+     - Laid out anew at 0.833 ns, as 2.0 (``make signoff-fast``)
+     - The standard grade's byte for byte
+     - views/fast
+     - 0x0202
+   * - 3.1, compact
+     - Laid out anew in the compact outline, as 3.0 (``make signoff-compact``)
+     - 3.0's byte for byte (views/compact)
+     - views/compact
+     - 0x0301
+
+For a top they change the following:
+
+- Release 1.4 keeps 1.1's clock tree cells and places, so the Clocks section's
+  insertion delays stand. Its 32 new registers hang on the tree's leaf nets
+  beside their siblings.
+- Release 2.2's tree is built anew. Its insertion delay at SS is 228.4 to
+  291.2 ps (mean 279.4 ps, skew 62.8 ps), against 245.6 to 315.2 ps in 2.0.
+  Release 3.1's is 330.2 to 352.6 ps (mean 339.0 ps, skew 22.3 ps), against
+  329.2 to 353.8 ps in 3.0. The figures at each corner are in the release
+  record.
+- Release 1.4 cannot be told from 1.3 by its registers, since neither has
+  ``REVISION``.
+- Both resets must be asserted at power-up with both clocks running, and the
+  ring master discards a frame that a ring reset cuts short (the interface,
+  section Resets).
+- The constraints are unchanged.
+
 Release 3.0
 -----------
 

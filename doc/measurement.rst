@@ -350,3 +350,45 @@ The 3.0 figures come from the working build that the release run repeats (run
 record Release 3.0); 1.3's from its rerun at commit 446ee69. Power and drop
 rest on typical SRAM models and the specification's macro power, so they are
 estimates.
+
+Releases 1.4, 2.2 and 3.1
+-------------------------
+
+The mends of the sharer cache's line bits and of the ring acknowledge change
+no latency or throughput in cycles: lookup 6 cycles when taken at once,
+staging read to the outbound port 1 cycle, 513 lines per 1000 cycles
+sustained and 1000 at peak, in all three. Their power stays within 0.6 mW of
+the release before each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (1.3)
+     - 2.2 (2.0)
+     - 3.1 (3.0)
+   * - Sustained power at TT
+     - 134.56 mW (134.46 mW)
+     - 152.19 mW (152.45 mW)
+     - 133.73 mW (134.26 mW)
+   * - Standard cells, of which clock network
+     - 21.44 mW, 6.48 mW (21.30 mW, 6.38 mW)
+     - 24.62 mW, 7.85 mW
+     - 20.60 mW, 6.06 mW (21.08 mW, 6.53 mW)
+   * - Macros' Liberty part
+     - 35.16 mW (35.16 mW)
+     - 39.45 mW (39.47 mW)
+     - 35.15 mW (35.17 mW)
+   * - Idle standard-cell power, share of the sustained
+     - 0.875 mW, 4.1% (0.861 mW, 4.0%)
+     - 1.094 mW, 4.4% (1.129 mW, 4.5%)
+     - 0.823 mW, 4.0% (0.784 mW, 3.7%)
+   * - Static drop, worst rail
+     - 1.70% (1.70%)
+     - 1.92% (1.92%)
+     - 1.56% (1.56%)
+
+The figures come from the release runs in the run record Releases 1.4, 2.2 and
+3.1, the earlier releases' from their own records. Power and drop rest on
+typical SRAM models and the specification's macro power, so they are
+estimates.

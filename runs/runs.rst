@@ -19,6 +19,63 @@ is built. Area is standard-cell area after the stage, without the macros'
      - DRC
      - Area (um2)
      - Record
+   * - Release 1.4, ``make signoff`` with ``--release`` on a clean checkout
+     - 526ccb2
+     - GDS, SIGNOFF PASS on signoff/wue_eco.toml with the release bars (31
+       passed, frozen 7 of 7, record 23 of 23), every own check passing, final
+       DEF as the working build's
+     - +51.5 (sign-off)
+     - 0
+     - +7.0 at FF (func and shift)
+     - not counted (the ECO routes its touched nets alone)
+     - 0
+     - 12,491
+     - release_1.4_2.2_3.1.rst
+   * - Releases 2.2 and 3.1, ``make signoff-fast`` and ``make signoff-compact`` with ``--release`` on clean checkouts
+     - e3575ed
+     - GDS, SIGNOFF PASS for each (2.2: 30 passed, record 23 of 23; 3.1: 30
+       passed), every own check passing, final DEFs as the working builds'
+     - 2.2: +40.3; 3.1: +49.9 (sign-off)
+     - 0
+     - 2.2: +9.1; 3.1: +9.9 at FF
+     - 2.2: 74 edges, 3.1: 30 edges over capacity after repair
+     - 0
+     - 2.2: 12,545; 3.1: 12,468
+     - release_1.4_2.2_3.1.rst
+   * - Release 1.4 working run W6, ``make signoff`` with ``--record``, new registers under plain names
+     - 10fb3fd
+     - GDS, SIGNOFF FAIL: parasitics (108 nets with partial parasitics at each
+       corner), power, drop and goals behind it; frozen 7 of 7
+     - +51.5 (sign-off)
+     - 0
+     - +7.0 at FF
+     - not counted
+     - 0
+     - 12,491
+     - release_1.4_2.2_3.1.rst
+   * - Release 1.4 working run W4, the ECO with new registers, partial sign-off
+     - 0962bdb
+     - GDS; placement, electrical, slack, routing passing, frozen failing on
+       the tree's 32 new sinks (before their except entries)
+     - +51.5 (sign-off; +41.6 before the drive rule)
+     - 0
+     - +7.0 at FF
+     - not counted
+     - 0
+     - 12,491
+     - release_1.4_2.2_3.1.rst
+   * - Releases 2.2 and 3.1 working runs W1 to W3, mended RTL, ``--record``
+     - ed645c0 to 6df0dfd
+     - GDS, SIGNOFF PASS (29 passed each) on the second attempt; the first two
+       runs were killed for want of memory; the fast grade's old bad proof
+       case ended inconclusive
+     - 2.2: +40.3; 3.1: +49.9 (sign-off; flow +36.0 and +44.8)
+     - 0
+     - 2.2: +9.1; 3.1: +9.9 at FF
+     - 2.2: 74 edges, 3.1: 30 edges over capacity after repair
+     - 0
+     - 2.2: 12,545; 3.1: 12,468
+     - release_1.4_2.2_3.1.rst
    * - Releases 1.3, 2.0 and 2.1 built again at 4930013 with ``--release`` on clean checkouts
      - 4930013
      - GDS, SIGNOFF PASS for each (1.3: 31 passed, frozen 7 of 7; 2.0: 30
